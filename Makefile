@@ -36,7 +36,7 @@ export ECO_REROUTE ?= 0
 .PHONY: all synth floorplan pdn scan place cts grt route finish eco
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
 .PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-map ir-map-case ir-picture ir-picture-case grid-table pin-map
-.PHONY: signoff ci ci-flow check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
+.PHONY: signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
 
 all: place
 
@@ -90,7 +90,7 @@ floorplan: $(RESULTS)/2_1_floorplan.odb
 
 # power grid
 $(STAMPS)/pdn: FORCE | $(RESULTS)/2_1_floorplan.odb
-	$(call stamp,$(RESULTS)/2_1_floorplan.odb $(SETUP) flow/pdn.tcl)
+	$(call stamp,$(RESULTS)/2_1_floorplan.odb $(SETUP) flow/pdn.tcl scripts/stack_check.tcl)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn
 	$(call openroad_stage,pdn,2_2_pdn)
@@ -398,7 +398,15 @@ layout-picture: $(RESULTS)/6_final.gds
 bench:
 	tb/run_bench.sh
 
-ci-flow: $(RESULTS)/3_place.odb check-floorplan-case
+# the grid's stack count on a grid that has lost stacks, which must fail
+pdn-stacks-case: $(RESULTS)/2_floorplan.odb
+	@echo "make: running the stack count on tests/cases/stacks_bad.tcl, which must fail"
+	@STACK_CASE=tests/cases/stacks_bad.tcl $(OPENROAD) scripts/stack_check.tcl 2>&1 | tee $(LOGS)/stacks_case.log || true
+	@if grep -q "M5 and M8 strap crossings have no via stack" $(LOGS)/stacks_case.log; then \
+	  echo "make: the bad case failed the stack count, as it must"; \
+	else echo "make: the stack count did not fail on the bad case"; exit 1; fi
+
+ci-flow: $(RESULTS)/3_place.odb check-floorplan-case pdn-stacks-case
 	@echo "make: flow through placement passed"
 
 ci:

@@ -34,15 +34,21 @@ set west_straps [expr {int($core_width / 3 / $pitch)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 2.22 \
   -number_of_straps $west_straps
 
-# Double the M6 straps above the delay line, over the estimator field. They sit
-# between the M8 straps so that the M5 to M8 via stacks find free M6.
+# Double the M6 straps above the delay line, over the estimator field. Within
+# each 5.376 um pitch the VSS M8 strap spans 1.0 to 2.6 um and the VDD one 3.688
+# to 5.288 um, and pdngen leaves out a whole M5 to M8 stack wherever an M6
+# strap of the other net lies under the M8 strap. The extra pair (0.672 um,
+# VSS at 2.806 to 3.094 um, VDD at 3.19 to 3.478 um) therefore sits in the
+# middle of the 1.088 um gap between the two M8 straps, 0.2 um from each.
+# Offsets of 1.5 to 2.8 um lost 969 VSS stacks there and 3.1 to 4.3 um lost
+# up to 907 VDD stacks; 2.9 to 3.0 um lost none (the stack count below).
 set line_top 0.0
 foreach inst [$block getInsts] {
   if {[string match {u_dly.u_mem*} [$inst getName]] && [[$inst getMaster] isBlock]} {
     set line_top [expr {max($line_top, double([[$inst getBBox] yMax] - [$core yMin]) / $dbu)}]
   }
 }
-set north_offset [expr {$pitch * ceil($line_top / $pitch) + 4.3}]
+set north_offset [expr {$pitch * ceil($line_top / $pitch) + 2.95}]
 set north_straps [expr {int(($core_height - $north_offset) / $pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset $north_offset \
   -number_of_straps $north_straps
@@ -105,6 +111,9 @@ if {$unconnected > 0} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+source scripts/stack_check.tcl
+check_stacks $block
 
 # Every M5 strap and every via to M8 must stay out of the M7 bands.
 set m7_bands {}
