@@ -225,7 +225,9 @@ report_clock_skew -digits 1
 puts [format "flow: after the tree, setup WNS %.1f ps, hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+free_flop_sizing
 repair_timing -setup -setup_margin 0 -repair_tns 100
+bar_flop_sizing
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]

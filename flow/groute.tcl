@@ -51,12 +51,16 @@ puts [format "flow: at global route, setup WNS %.1f ps, hold WNS %.1f ps" [sta::
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+free_flop_sizing
 repair_timing -setup -setup_margin 0 -repair_tns 100
+bar_flop_sizing
 
 # Let hold repair use the platform's delay cells, which give in one cell what
-# takes three plain buffers.
+# takes three plain buffers. The margin covers what detailed routing takes:
+# a scan hop left at +8.1 ps here ended at -1.2 ps at FF after routing and
+# extraction (runs grt-d and signoff-d).
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 detailed_placement
 check_placement -verbose

@@ -45,6 +45,21 @@ proc restrict_cells {} {
   }
 }
 
+# Let setup repair size the rising-edge scan flops and change their flavour.
+# The loop's worst path at global route starts and ends on SDFHx1 LVT flops,
+# with 85 ps from clock to QN and 25 ps of setup (run grt-d), and the flops
+# stay barred from every other repair.
+proc free_flop_sizing {} {
+  set flops [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_R}]
+  if {[info exists ::allow_slvt] && $::allow_slvt} {
+    lappend flops {*}[get_lib_cells SDFHx*_ASAP7_75t_SL]
+  }
+  unset_dont_use $flops
+}
+proc bar_flop_sizing {} {
+  set_dont_use [get_lib_cells SDFHx*_ASAP7_75t_*]
+}
+
 # Read a stage database with its wire models.
 proc load_stage {name} {
   global results platform
