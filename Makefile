@@ -163,8 +163,9 @@ finish: $(RESULTS)/6_final.odb
 
 
 # GDS, the final DEF merged with the cell layouts by the flow's own
-# def2stream.py. The platform has no SRAM layout, so their LEF abstracts are
-# written as a GDS first and merged like any cell.
+# def2stream.py. The platform has no SRAM layout, so the SRAMs stay empty
+# cells, as the platform's GDS_ALLOW_EMPTY sets them, and sign-off takes each
+# as its LEF pins (a black box).
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 GDS_WORK := $(FLOW)/gds
@@ -175,9 +176,11 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 # any warning but these two fails the stream. The guard also caught a DEF
 # without the router's patches, whose 3 nm M2 stubs KLayout joined and lost.
 GDS_EXPECTED_WARNINGS := DEF UNITS does not match reader DBU\|No mapping for layer 'M7', purpose 'BLK'
+# the SRAMs, whose LEFs name a FOREIGN cell that the platform does not have
+GDS_EMPTY := fakeram.*
 
 $(STAMPS)/gds: FORCE | $(RESULTS)/6_final.odb
-	$(call stamp,$(RESULTS)/6_final.def scripts/sram_abstract_gds.py)
+	$(call stamp,$(RESULTS)/6_final.def,$(GDS_EMPTY))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	@echo "make: running gds"
@@ -186,10 +189,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(GDS_WORK)/klayout.lyt --lef-files $(GDS_WORK)/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --reference-dir $(RESULTS) --map-files
-	$(PYTHON_EXE) scripts/sram_abstract_gds.py $(GDS_WORK)/sram_abstracts.gds --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  --tech-lef $(GDS_WORK)/klayout_tech.lef $(addprefix --macro ,$(MACRO_LEFS))
-	GDS_ALLOW_EMPTY= $(KLAYOUT) -zz -rd design_name=typhoon_acq -rd in_def=$(RESULTS)/6_final.def \
-	  -rd in_files="$(CELL_GDS) $(GDS_WORK)/sram_abstracts.gds" -rd seal_file= -rd out_file=$@ \
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=typhoon_acq -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(GDS_WORK)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	@if grep "^Warning:" $(LOGS)/6_gds.log | grep -v "$(GDS_EXPECTED_WARNINGS)"; then \
 	  echo "make: KLayout warned while streaming (above), the GDS is not kept"; rm -f $@; exit 1; fi

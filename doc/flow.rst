@@ -355,9 +355,7 @@ are made first in ``build/flow/gds/``:
 
 * a copy of the technology LEF (``klayout_tech.lef``);
 * ``klayout.lyt``, written by the flow's ``generate_klayout_tech.py`` from the
-  platform's ``asap7.lyt`` with the technology, cell and SRAM LEFs;
-* ``sram_abstracts.gds``, the LEF abstract of each SRAM, written by
-  ``scripts/sram_abstract_gds.py``.
+  platform's ``asap7.lyt`` with the technology, cell and SRAM LEFs.
 
 The ``.lyt`` names its LEFs relative to the DEF's folder
 (``build/typhoon_acq``). A DEF streamed from any other folder loses its vias,
@@ -371,12 +369,19 @@ once, on a ``.lyt`` generated for ``build/flow/gds`` instead of the DEF's
 folder.
 
 The platform has no layout for the SRAMs, and their LEFs name a FOREIGN
-cell, so the stock step leaves them as empty cells when the platform's
-``GDS_ALLOW_EMPTY=fakeram.*`` is set. The Makefile clears that setting and
-merges the abstracts instead, which give each SRAM its outline on 235/0, its
-pins on 40/251 and its labels on 40/2. Without the abstracts the merge
-script reports each SRAM as a cell without GDS and exits with 3, so a master
-of the DEF without layout stops the stream.
+cell, so the stream leaves them as empty cells with the platform's own
+setting ``GDS_ALLOW_EMPTY=fakeram.*``, as the stock step does; the merge
+script then names each of the three in a "LEF Cell ignored" line. Sign-off
+takes a macro without layout as a black box drawn as its LEF pins, and does
+not count a marker that lies among one macro's own pins. Up to run
+signoff-d the stream merged a GDS drawn from each SRAM's LEF instead, and
+the deck then found M4.S.2 (40 nm end-to-end spacing) inside the SRAMs: the
+LEFs put each signal pin, a 24 nm square at the west edge, 24 nm from an M4
+supply strip of the macro on the same track (40 markers at the 256x32 SRAM
+in signoff-d, more at the 256x128 ones in the release run). These lie between
+two shapes of the kit's abstract and not in the block's wiring; a probe
+(probe-bb, the route of eco-c streamed with empty SRAMs) left no M4.S.2
+marker.
 
 The merged stream of route-a was compared with the one that the project's
 former stream script wrote from the same DEF. Both hold 216 cells and
