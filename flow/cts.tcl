@@ -115,6 +115,64 @@ foreach entry $macro_clocks {
 global_connect
 repair_clock_nets
 
+# Give each register that the tree builder hung on a branch net a buffer of
+# its own beside it. Such a register shares its net with the next level's
+# buffers, and that wire spans the branch: u_burst_in.est_lanes[80] had
+# 61.3 ps of clock slew at TT after routing (run signoff-d, limit 60), and
+# this stage's placement estimate read 145 ps there and 52 to 73 ps on three
+# more such registers (run cts-g).
+set branch_count 0
+set branch_loads {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} { continue }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} { continue }
+  set clock_net [$clock_iterm getNet]
+  # A tree buffer drives a net; the builder's dummy loads (clkload*) do not.
+  set on_branch 0
+  foreach iterm [$clock_net getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$other getMaster] getName]]
+        && [[$other findITerm Y] getNet] ne "NULL"} {
+      set on_branch 1
+      break
+    }
+  }
+  if {!$on_branch} { continue }
+  set load ""
+  foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
+    # The database keeps the escapes of bus brackets in its names, the timer not.
+    if {[get_full_name [get_cells -of_objects $pin]] eq [string map {\\ {}} [$inst getName]]} {
+      set load $pin
+    }
+  }
+  if {$load eq ""} {
+    utl::error FLW 11 "no timing pin for the clock of [$inst getName]"
+  }
+  lappend branch_loads [list $inst $clock_net $load]
+}
+foreach entry $branch_loads {
+  lassign $entry inst clock_net load
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $load] \
+    -location [list [expr {double($x) / $tech_dbu}] [expr {double($y) / $tech_dbu}]] \
+    -buffer_name clkbuf_branch_$branch_count -net_name clknet_branch_$branch_count
+  set new_net [[$inst findITerm CLK] getNet]
+  if {$new_net eq "NULL" || [$new_net getName] eq [$clock_net getName]} {
+    utl::error FLW 12 "no buffer was put ahead of [$inst getName]"
+  }
+  $new_net setSigType CLOCK
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  puts "flow: [$inst getName] hung on branch net [$clock_net getName], given $buffer on [$new_net getName]"
+  incr branch_count
+}
+puts "flow: $branch_count registers on branch nets given a clock buffer of their own"
+
 # The clock gates are clocked near the root of clk_core, about 350 ps ahead of
 # the registers that launch their enables (run cts-b). Placement buffered
 # high-fanout enables such as run in deep trees that no longer fit, so feed
