@@ -26,3 +26,7 @@ signoff-b,95b36e6,signoff,2,97113,-1.2,-0.003,-1.2,0,30002,15254,59.2,whole sign
 signoff-c,90501cd,signoff,2,97113,-1.2,-0.003,-1.2,0,40,15254,59.2,whole signoff run on eco-c with the ECO's swaps applied to the patched route: SIGNOFF FAIL on 40 M4.S.2 markers at the 256x32 SRAM's pins that signoff/pending did not list; routing lvs and 21 more pass; open: power and ir (tool) slack clocks
 release-1.0,90501cd,release,2,97113,-1.2,-0.003,-1.2,0,40,15254,59.2,signoff run --release on eco-c from 14:38 to about 15:28 at 4 jobs: SIGNOFF FAIL; 24 checks pass; failed: power and ir (they can't run with the limits' 0 mW SRAM entries) drc slack clocks; release 1.0 goes out not signed off
 signoff-d,74eece4,signoff,2,97113,-1.2,-0.003,-1.2,0,40,15254,59.2,whole signoff run on eco-c recorded in runs/signoff.csv: SIGNOFF OPEN; 23 checks pass; open: power and ir (tool) drc slack clocks
+place-h,62914bc,place,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,rebuild on the grid whose extra M6 pairs sit between the M8 straps (all 1714 VDD and 1772 VSS M5 to M8 stacks present); placement figures equal place-g's
+cts-g,62914bc,cts,2,97122,-9.0,-0.05,9.1,not run,not run,not recorded,not recorded,setup repair may size the scan flops and change their flavour; 613 hold buffers; placement estimate of the TT clock-pin slew 145 ps at a register on a branch net
+cts-h,ae5edfb,cts,2,97122,-8.7,-0.05,9.2,not run,not run,not recorded,not recorded,six registers on branch nets given a clock buffer each; worst estimated TT clock-pin slew 42.9 ps; 562 hold buffers
+grt-e,ae5edfb,grt,2,97122,0.0,0.0,11.6,0,not run,26351,59,global route of cts-h; setup met after repair with the scan flops sizeable; hold margin 12 ps
