@@ -142,11 +142,13 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 
 route: $(RESULTS)/5_route.odb
 
-# timing ECO on the routed database; a clean route passes through unchanged
+# ECO on the routed database: clock-pin slew swaps at TT, then timing swaps;
+# a clean route passes through unchanged
 $(STAMPS)/eco: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco.tcl flow/eco_apply.tcl $(FUNC_SDC),$(ECO_REROUTE))
+	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl $(FUNC_SDC),$(ECO_REROUTE))
 
 $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
+	$(call openroad_stage,eco_clock,5_2_eco_clock)
 	$(call openroad_stage,eco,5_2_eco)
 	@if [ "$(ECO_REROUTE)" != 1 ]; then $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/5_2_eco_apply.log; fi
 

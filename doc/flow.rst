@@ -89,7 +89,12 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid that the floorplan section describes. It
 stops if any supply pin of any instance is left on no net, and it runs
-``check_power_grid`` on VDD and VSS. It also computes the bump array and
+``check_power_grid`` on VDD and VSS. pdngen leaves out an M5 to M8 via stack
+without a message wherever another net's shape lies in its way, so the stage
+then looks for a stack at every crossing of an M5 strap with an M8 strap of
+the same net and stops on any that lacks one (``scripts/stack_check.tcl``;
+``make pdn-stacks-case`` takes the northern VDD cuts out and must see it
+fail). It also computes the bump array and
 writes the feed points under each pad to ``power_sources.toml``, which is the
 ``[power]`` table for sign-off's drop analysis.
 
@@ -139,7 +144,18 @@ reference pin at the mean arrival, and ``scan_en`` is freed for hold repair
 only. SLVT stays allowed. The stage saves the built tree as ``4_1_cts``
 before repair and the repaired database as ``4_cts``. Leaf clusters are kept
 within 35 um, since one delay-line leaf of run route-a reached 67 ps of
-clock slew at TT against the 60 ps limit.
+clock slew at TT against the 60 ps limit. The tree builder hangs a few
+registers on a branch net, beside the next level's buffers, whose wire spans
+the branch; one of them had 61.3 ps at TT in signoff-d. After the tree each
+such register gets a BUFx4 of its own beside it (six in run cts-h), which
+took the worst estimated clock-pin slew at TT from 145 to 42.9 ps.
+
+The setup repairs of this stage and of global routing may size the
+rising-edge scan flops and change their flavour (SDFHx1 to x4, RVT to SLVT);
+every other repair leaves the flops alone. The loop's worst path at global
+route had started and ended on SDFHx1 LVT flops, 85 ps from clock to QN,
+with every cell between already SLVT. With the flops sizeable, setup at
+global route went from -24.8 ps (grt-d) to met (grt-e).
 
 Three repairs are made before routing so that sign-off finds nothing left
 for them. ``test_mode`` is freed from its case analysis for the design-rule
@@ -153,7 +169,8 @@ are put ahead of each reset synchronizer's clear pin, because in scan shift
 the reset pins have their budget against the registers' mean arrival while
 the synchronizers are clocked 48 ps later, and removal failed there by 27 ps.
 Hold repair may use the platform's HB delay cells, in this stage and at
-global route.
+global route. At global route it keeps 12 ps of margin, since a scan hop left
+at +8.1 ps there ended at -1.2 ps at FF after routing.
 
 ``flow/groute.tcl`` routes globally on M2 to M7 (clocks on M4 to M7), with
 M2 and M3 derated by 0.30 and the rest by 0.20, the most critical tenth of
@@ -170,19 +187,30 @@ the extracted SPEF into every corner, since ``extract_parasitics`` annotates
 only one corner of a session. On route-a it gave sign-off's setup slack
 (-32.2 ps) and read hold at SS 9 ps better than sign-off did.
 
-``flow/eco.tcl`` reads ``5_route`` and repairs what still misses on those
+The ECO starts with ``flow/eco_clock.tcl``, a session with the TT corner
+alone, because sign-off judges the clock-pin slew at TT and a session with
+several corners reads a pin's slew as the worst of them. On its own
+extraction it read the worst pin of route-b at 61.3 ps, sign-off's figure.
+It swaps to SLVT the LVT or RVT buffer that drives each register clock pin
+over 57 ps, and writes the swaps to ``5_2_eco_clock_swaps.txt``; a pin whose
+driver is no such buffer is reported as not mended.
+
+``flow/eco.tcl`` applies those clock swaps first, so that their registers'
+earlier clock is timed with the rest, then reads ``5_route`` and repairs what still misses on those
 parasitics without moving a cell or changing a wire. ASAP7's RVT, LVT and
 SLVT cells share one layout, so a change of flavour keeps every pin where it
 was and the extracted parasitics stay valid. In up to six rounds the stage
 swaps to SLVT every RVT and LVT cell of the data part of each path within
-5 ps of its setup (registers included, clock gates and delay cells left
-alone), except a cell that drives a hold path with less than 4 ps. The
+5 ps of its setup (the launching scan flop included, clock gates and delay
+cells left alone), except a cell that drives a hold path with less than
+4 ps. The
 clock network ahead of each startpoint is left out, because its buffers
 clock many other registers. OpenSTA lists a path's pins from the endpoint
 back to the clock source, and a first try that read them the other way
 round swapped clock buffers and lost 40 ps of hold. Afterwards, for paths
 under the hold margin, it makes cells one flavour slower where they keep
-four times the setup margin. A route with nothing to repair passes through
+four times the setup margin, the launching scan flop among them, since a
+scan hop from QN straight to the next flop's SI has no other cell. A route with nothing to repair passes through
 unchanged as ``5_2_eco``. On route-b the swaps took setup from -16.1 to
 -1.2 ps on the stage's own extraction (run eco-c).
 

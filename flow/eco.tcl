@@ -30,6 +30,24 @@ proc report_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
+# Apply the clock buffers' swaps that flow/eco_clock.tcl chose at TT first,
+# so that the repair below times their registers' earlier clock.
+set clock_swaps {}
+set handle [open $results/5_2_eco_clock_swaps.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} { continue }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 61 "no instance $name or master $master_name for a clock buffer swap"
+  }
+  $inst swapMaster $master
+  lappend clock_swaps $name $master_name
+}
+close $handle
+puts "flow: [expr {[llength $clock_swaps] / 2}] clock buffers swapped to SLVT for the clock-pin slew"
+
 # Time on parasitics extracted from the routed wires.
 extract_routed $results/5_route.spef
 report_slack "routed, before the ECO"
@@ -45,7 +63,7 @@ puts "flow: $slew_misses pins over their slew limit"
 # The swaps are written to a list that flow/eco_apply.tcl makes on a fresh
 # copy of the route, because extract_parasitics drops the router's patches
 # from this session's database (sign-off's routing check on run eco-c).
-set swaps {}
+set swaps $clock_swaps
 proc write_swaps {} {
   global results swaps
   set handle [open $results/5_2_eco_swaps.txt w]
@@ -66,7 +84,7 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0} {
 # the clock network ahead of the startpoint, whose buffers must keep their
 # flavour, since each of them clocks many other registers.
 set clock_ports [lmap port [get_ports {clk_core clk_reg}] {get_full_name $port}]
-proc data_path_cells {path_end} {
+proc data_path_cells {path_end {with_launch 0}} {
   set cells [dict create]
   set started 0
   set pins [[$path_end path] pins]
@@ -81,6 +99,9 @@ proc data_path_cells {path_end} {
         set started 1
       } elseif {$name ne "" && [regexp {^(DFF|SDF|fakeram)} [get_property $inst ref_name]]} {
         set started 1
+        if {$with_launch && [regexp {^SDFH} [get_property $inst ref_name]]} {
+          dict set cells $name $inst
+        }
       }
       continue
     }
@@ -91,7 +112,9 @@ proc data_path_cells {path_end} {
   return $cells
 }
 
-# Swap the LVT and RVT cells of every path within the setup margin to SLVT.
+# Swap the LVT and RVT cells of every path within the setup margin to SLVT,
+# the launching scan flop included: SDFHx1 LVT takes 85 ps from clock to QN at
+# SS, and its SLVT flavour is faster (run grt-d).
 # The flavours share one layout, so no cell moves and no wire changes, and
 # the extracted parasitics stay valid. A cell with less than the hold margin
 # on its own pins stays, so that no hold path gets faster. Rerouting repairs
@@ -105,7 +128,7 @@ proc swap_to_slvt {setup_margin hold_margin} {
   set candidates [dict create]
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin]
   foreach path_end $paths {
-    dict for {name inst} [data_path_cells $path_end] {
+    dict for {name inst} [data_path_cells $path_end 1] {
       set cell [$block findInst $name]
       if {$cell eq "NULL"} { continue }
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$cell getMaster] getName] -> base]} { continue }
@@ -134,7 +157,9 @@ proc swap_to_slvt {setup_margin hold_margin} {
 }
 
 # Slow the cells of every path under the hold margin by one flavour (SLVT to
-# LVT, LVT to RVT), where the cell keeps the setup margin on its output.
+# LVT, LVT to RVT), where the cell keeps the setup margin on its output. The
+# launching scan flop is one of them: a scan hop from QN straight to the next
+# SI has no other cell (run signoff-d).
 proc swap_for_hold {setup_margin hold_margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -142,7 +167,7 @@ proc swap_for_hold {setup_margin hold_margin} {
   set candidates [dict create]
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
   foreach path_end $paths {
-    dict for {name inst} [data_path_cells $path_end] {
+    dict for {name inst} [data_path_cells $path_end 1] {
       set cell [$block findInst $name]
       if {$cell eq "NULL"} { continue }
       if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$cell getMaster] getName] -> base flavour]} { continue }

@@ -122,8 +122,12 @@ tracks, so the M7 bands below fall at the same place between every pair of
 straps. The extra M5 straps double the pitch over the west third of the core
 (14 pairs), where the ingress, correlator and estimators draw the most
 current. The extra M6 straps double it above the delay line, over the
-estimator field. Both extra sets sit between the M8 straps, so that the M5
-to M8 via stacks find free metal on M6 and M7.
+estimator field. Each extra M6 pair (0.672 um with its spacing) sits in the
+middle of the 1.088 um gap between a VSS and a VDD M8 strap, 0.2 um from
+both: pdngen leaves out a whole M5 to M8 stack wherever an M6 strap of the
+other net lies under the M8 strap, and a pair 4.3 um into the pitch had cost
+VDD 859 of its stacks there. The power grid stage counts a stack at every
+crossing of an M5 and an M8 strap of one net and fails on any shortfall.
 
 The layers are joined by vias at M1 to M2, M2 to M5, M5 to M6, M5 to M8 (a
 stack through M6 and M7 of seven cuts a layer at a pitch of 0.078 um) and
