@@ -395,7 +395,7 @@ picture: $(RESULTS)/3_place.odb
 
 # the picture of the final GDS, in the platform's layer colours
 layout-picture: $(RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(RESULTS)/6_final.gds $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png $(MACRO_LEFS)
 
 # top-level testbench on the RTL, outside sign-off
 bench:

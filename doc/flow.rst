@@ -210,9 +210,13 @@ back to the clock source, and a first try that read them the other way
 round swapped clock buffers and lost 40 ps of hold. Afterwards, for paths
 under the hold margin, it makes cells one flavour slower where they keep
 four times the setup margin, the launching scan flop among them, since a
-scan hop from QN straight to the next flop's SI has no other cell. A route with nothing to repair passes through
-unchanged as ``5_2_eco``. On route-b the swaps took setup from -16.1 to
--1.2 ps on the stage's own extraction (run eco-c).
+scan hop from QN straight to the next flop's SI has no other cell. A route
+with nothing to repair passes through unchanged as ``5_2_eco``. On route-b
+the swaps took setup from -16.1 to -1.2 ps on the stage's own extraction
+(run eco-c). On route-c one leaf clock buffer went to SLVT (worst clock pin
+59.3 to 57.3 ps at TT) and 133 cells took setup from -5.1 to +5.1 ps, with
+hold at +4.5 ps (run eco-d); sign-off read the same three figures in
+signoff-e.
 
 The stage writes the swaps to ``5_2_eco_swaps.txt`` rather than saving its
 own database, because ``extract_parasitics`` drops the router's patches from
@@ -646,9 +650,9 @@ then fed each point over the whole 16 um pad, read 2.59% at 1.25 times. With
 the same feed points both read the same kind of grid, and run route-a gave
 2.71% on VDD at 1.25 times here, with ten feed points a strap.
 
-The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-c,
+The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-d,
 drawn by ``python3 scripts/ir_picture.py --vdd build/measure/ir/voltage_VDD.csv
---vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-c
+--vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-d
 --out doc/images``, since the map's voltages are already at 1.25 times the
 power.
 

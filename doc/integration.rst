@@ -7,8 +7,8 @@ you need to place, route, clock, supply and test those copies. The function
 and the register map are in the specification and the interface document.
 
 The figures come from the final database, which is the detailed route of
-run route-b with the Vt swaps of run eco-c (no cell moved and no wire
-changed), and from the whole sign-off run on it, signoff-d. Each table names
+run route-c with the swaps of run eco-d (no cell moved and no wire
+changed), and from the whole sign-off run on it, signoff-e. Each table names
 its run. The tables marked as generated are rewritten by ``make pin-map``,
 and the last section lists the commands that refresh every other figure.
 
@@ -48,7 +48,7 @@ No supply strap or via stack stands in a band, which the power grid stage
 checks, and the band edges lie midway between M7 tracks.
 
 =================================  ==========================================
-Item                               Value (run eco-c)
+Item                               Value (run eco-d)
 =================================  ==========================================
 Bands                              43
 Width                              1.792 um (28 M7 tracks of 0.064 um)
@@ -58,22 +58,22 @@ Last band                          x 230.832 to 232.624 um
 Span                               y 2.160 to 194.400 um (the core)
 Tracks in bands                    1,204 (43 bands of 28) of the 3,611 M7
                                    tracks over the core (33.3%)
-Block signal wires in a band       none (1,386 tracks taken by signal wires,
+Block signal wires in a band       none (1,418 tracks taken by signal wires,
                                    0 of them in a band)
 Block M7 pins on a band track      0 of 55
-M7 tracks free in all              2,112 of 3,611 (58.5%)
+M7 tracks free in all              2,079 of 3,611 (57.6%)
 =================================  ==========================================
 
-The band positions come from ``make pin-map`` on eco-c, and every band is
+The band positions come from ``make pin-map`` on eco-d, and every band is
 listed in `M7 band positions`_.
-The use of the bands comes from ``make measure-layout`` on eco-c
+The use of the bands comes from ``make measure-layout`` on eco-d
 (``scripts/measure_layout.tcl``).
 
 The hand-off LEF obstructs M7 only where the block's own wires and vias
 run, so every band is open from the south edge of the die to the north edge.
 ``make views`` checks this and prints the number of band tracks that the LEF
 leaves free.
-On the views of eco-c it leaves all 1,204 free.
+On the views of eco-d it leaves all 1,204 free.
 
 Clocks
 ------
@@ -105,15 +105,15 @@ clock pins for your tool to balance against.
 ==========================================  ============  ============  ============
 Figure                                      SS            TT            FF
 ==========================================  ============  ============  ============
-``clk_core`` mean register arrival          343.4 ps      253.3 ps      203.8 ps
-``clk_core`` registers, least to greatest   289 to 389    not measured  171 to 235
-``clk_core`` SRAM clock pins, mean          346.8 ps      not measured  205.3 ps
-``clk_reg`` mean register arrival           83.6 ps       60.1 ps       47.4 ps
-``clk_reg`` registers, least to greatest    82 to 85      not measured  46 to 49
+``clk_core`` mean register arrival          343.5 ps      253.3 ps      203.9 ps
+``clk_core`` registers, least to greatest   315 to 389    not measured  183 to 237
+``clk_core`` SRAM clock pins, mean          347.9 ps      not measured  206.2 ps
+``clk_reg`` mean register arrival           83.5 ps       60.1 ps       47.3 ps
+``clk_reg`` registers, least to greatest    83 to 85      not measured  46 to 49
 ==========================================  ============  ============  ============
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-d,
-and the ranges come from ``make measure-clocks`` on eco-c, which runs at SS
+The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-e,
+and the ranges come from ``make measure-clocks`` on eco-d, which runs at SS
 and FF only. Register arrivals are in ps.
 
 The registers that face the ports are held close to the mean, so the same
@@ -124,18 +124,19 @@ its clock.
 ============  ==========  =========  ==================  ==================
 Interface     Clock       Registers  SS (ps)             FF (ps)
 ============  ==========  =========  ==================  ==================
-samples_in    clk_core    385        -8.1 to +19.8       -6.1 to +19.0
-samples_out   clk_core    391        -41.9 to +19.9      -23.6 to +19.1
-seeds         clk_core    194        -5.9 to +11.2       -7.5 to +8.2
-descriptors   clk_core    35         -14.1 to +4.4       -7.8 to +0.7
-register      clk_reg     85         -1.1 to +1.4        -1.0 to +1.3
+samples_in    clk_core    385        -8.9 to +18.4       -6.8 to +17.9
+samples_out   clk_core    391        -14.0 to +17.7      -8.5 to +17.6
+seeds         clk_core    194        -3.5 to +12.7       -5.9 to +9.5
+descriptors   clk_core    35         -13.5 to +2.5       -7.3 to +1.5
+register      clk_reg     85         -0.9 to +1.3        -0.8 to +1.3
 ============  ==========  =========  ==================  ==================
 
-The spread comes from ``make measure-clocks`` on eco-c.
+The spread comes from ``make measure-clocks`` on eco-d.
 
 The limit is 47 ps for ``clk_core`` and 400 ps for ``clk_reg`` (5% of each
 period). Sign-off also measures the worst port register against the mean of
-all registers: 45.7 ps at its worst corner in signoff-d.
+all registers: 33.7 ps at SS in function in signoff-e (45.6 ps in shift,
+where its limit is 500 ps).
 
 Port timing
 -----------
@@ -184,9 +185,9 @@ In scan shift every port has a budget of 3,000 ps on your side, against
 ``clk_reg`` for the register port, ``rst_reg_n`` and chain 15, and against
 ``clk_core`` for the rest.
 
-In signoff-d no port path misses its budget. The block's two remaining
-timing misses, 1.2 ps of setup in the loop and 1.2 ps of hold on one scan
-hop at FF, lie inside the block.
+In signoff-e no port path misses its budget, and no path inside the block
+misses either: the least setup slack is +5.1 ps at SS, in the loop, and
+the least hold slack +4.5 ps at FF, on a scan hop.
 
 Resets
 ------
@@ -290,15 +291,15 @@ fed at the same points.
 Figure                                          VDD            VSS
 ==============================================  =============  =============
 Specification's limit, 1.25 times peak power    3% (21 mV)     3% (21 mV)
-Own map, 1.25 times, run eco-c                  10.04%         1.63%
+Own map, 1.25 times, run eco-d                  2.03%          1.64%
 Sign-off's ir check                             not run        not run
 ==============================================  =============  =============
 
-The VDD figure misses the limit. North of the delay line most of VDD's M5
-to M8 via stacks are missing, because their M6 landings would overlap the
-VSS straps of the extra M6 pairs there once M8 took the M5 pitch (the run
-record of the closure gives the counts). Treat the block's drop on VDD as
-over budget until the grid is rebuilt. The map is drawn in
+Both rails meet the limit on the own map. The worst VDD point lies at the
+north edge of the delay line, between two SRAMs (125.3, 86.1 um). Up to
+eco-c the grid had lost most of VDD's M5 to M8 stacks north of the delay
+line and read 10.04% on VDD; the grid stage now counts the stacks at every
+crossing and stops on a shortfall. The map is drawn in
 doc/images/ir_vdd.png and ir_vss.png.
 
 Power
@@ -306,7 +307,10 @@ Power
 
 Sign-off's power check stops at the same limits as its ir check, so the
 power of one copy at the peak workload is not available from sign-off for
-the final database, and it was not measured on eco-c by other means.
+the final database. The check writes each instance's workload power before
+it stops; on eco-d those powers and the limits' SRAM additions sum to
+70.1 mW, which is the power that the own drop map scales by 1.25. That sum
+is a reading of sign-off's intermediate file, not a sign-off figure.
 
 The workload is the testbench run ``workload``: 30 back-to-back minimum
 bursts from two alternating ONUs at D = 512, with ``smp_in_valid`` in every
@@ -334,7 +338,7 @@ Chains         Clock         Flops    Pattern at the
 15             ``clk_reg``   90       not inverted
 =============  ============  =======  ===============
 
-The lengths and polarities are those of the final netlist of eco-c, traced
+The lengths and polarities are those of the final netlist of eco-d, traced
 and shifted by ``make scan-shift`` (13,057 scan flops, every chain passes).
 The flow stitches the chains by placement, so a new layout can change them.
 Read them from that check on the netlist you receive.
@@ -393,8 +397,8 @@ Setup and hold at SS and FF of every path    the SRAM's clock-to-output, setup a
 that starts or ends at an SRAM pin           derated by 10% in place of a real corner
 Hand-off Liberty models at SS and FF         the same paths, through the block's
                                              constraints
-SRAM clock pin arrival (346.8 ps at SS on    the SRAM clock pin load
-eco-c)
+SRAM clock pin arrival (347.9 ps at SS on    the SRAM clock pin load
+eco-d)
 Power of the SRAMs and the total power       the views' own power plus the
                                              specification's figure
 Drop on both rails                           the SRAM power above

@@ -30,3 +30,6 @@ place-h,62914bc,place,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,rebui
 cts-g,62914bc,cts,2,97122,-9.0,-0.05,9.1,not run,not run,not recorded,not recorded,setup repair may size the scan flops and change their flavour; 613 hold buffers; placement estimate of the TT clock-pin slew 145 ps at a register on a branch net
 cts-h,ae5edfb,cts,2,97122,-8.7,-0.05,9.2,not run,not run,not recorded,not recorded,six registers on branch nets given a clock buffer each; worst estimated TT clock-pin slew 42.9 ps; 562 hold buffers
 grt-e,ae5edfb,grt,2,97122,0.0,0.0,11.6,0,not run,26351,59,global route of cts-h; setup met after repair with the scan flops sizeable; hold margin 12 ps
+route-c,bc13bc3,route,2,97122,-5.1,-0.032,4.5,0,0,not recorded,not recorded,detailed route of grt-e; 53 min of detailed routing at 8 threads (peak 37.2 GB); 27642 violations after the first pass and 0 at the end; timing on extracted parasitics
+eco-d,0933a41,eco,2,97122,5.1,0.0,4.5,not run,not run,not recorded,not recorded,swaps on route-c: one leaf clock buffer to SLVT (worst TT clock-pin slew 59.3 to 57.3 ps) then 133 cells to SLVT on paths within 5 ps of setup; no cell moved and no wire changed
+signoff-e,0933a41,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,whole signoff run on eco-d recorded in runs/signoff.csv: SIGNOFF OPEN; 26 checks pass; open: power and ir (tool rows: the limits' 0 mW SRAM entries are refused); the own checks of make signoff pass, own drop map 2.03% VDD and 1.64% VSS at 1.25 times

@@ -110,7 +110,7 @@ M2     followpins on every row     0.018  -        0.54     0
 M5     straps, whole core          0.120  0.072    5.376    0.30
 M5     extra straps, west third    0.120  0.072    5.376    2.22
 M6     straps, whole core          0.288  0.096    5.376    0.30
-M6     extra straps, north of the  0.288  0.096    5.376    90.32
+M6     extra straps, north of the  0.288  0.096    5.376    88.97
        delay line
 M7     none                        -      -        -        -
 M8     wide straps                 1.600  1.088    5.376    1.80

@@ -12,95 +12,87 @@ per-ONU state for 256 ONUs is kept in three more. The block is one flat level,
 
 ![Layout of typhoon_acq](doc/images/layout.png)
 
-Final layout of runs route-b and eco-c, from its GDS: M3 in green, M5 in red
-and M7 in dark blue, with the nine SRAMs outlined (the delay line along the
-south edge, per-ONU state in the north). The M7 wires keep to the columns
-between the 43 bands that are left free for the top level.
+Final layout of runs route-c and eco-d, from its GDS: M3 in green, M5 in red
+and M7 in dark blue, with the nine SRAMs outlined from their LEFs (the
+delay line along the south edge, per-ONU state in the north; the GDS holds
+the SRAMs as empty cells). The M7 wires keep to the columns between the 43
+bands that are left free for the top level.
 
-The block is **not signed off**. The whole sign-off run on this layout
-(signoff-d, commit 74eece4) ends SIGNOFF OPEN. Setup and hold miss by about
-1 ps on a few endpoints, one clock pin has 61.3 ps of slew against 60 ps,
-the deck finds 40 M4 spacing markers at one SRAM's pins, the project's own
-drop map fails on VDD after a grid change, and sign-off's
-power and drop checks can't run with the specification's current SRAM power
-entries. Each is listed below, and the sign-off items in signoff/pending.
-Release 1.0 goes out as not signed off: its release run (release-1.0, commit
-90501cd) ends SIGNOFF FAIL, as a release run accepts no pending item.
+The block is **not signed off**, and only because sign-off's power and drop
+checks can't run. The whole sign-off run on this layout (signoff-e, commit
+0933a41, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 26 checks pass,
+among them setup, hold, clock slew, DRC, LVS and routing, and the two open
+items are power and ir. Both stop on the specification's SRAM power entries
+of 0 mW, which the command refuses; they are listed in signoff/pending with
+a reason that starts with "tool:", and the project's own drop map stands in
+(2.03% on VDD at 1.25 times the power, limit 3%). A release run, which
+accepts no open item, would therefore still end SIGNOFF FAIL. Release 1.0
+(eco-c) went out not signed off; the views of eco-d supersede it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, core clock | 941 ps period, no negative slack | **-1.2 ps** on 3 of 27,054 endpoints (TNS -2.5 ps), the loop's word terms | signoff-d on eco-c |
-| Hold at SS, TT and FF | no negative slack | **-1.2 ps** at FF on 2 endpoints, one scan hop; SS and TT pass | signoff-d on eco-c |
-| Reset removal in scan shift | no negative slack | passes | signoff-d on eco-c |
-| Slew and capacitance | Liberty's limits | no pin over | signoff-d on eco-c |
-| Clock-pin slew | 60 ps | **61.3 ps** at TT on one pin; SS and FF pass | signoff-d on eco-c |
-| Port-register arrivals | within 47 ps of the mean | within 45.7 ps (sign-off), 41.9 ps at SS and 23.6 ps at FF (own check) | signoff-d, `make measure-clocks` on eco-c |
-| Clock insertion and skew, `clk_core` registers | reported | mean 343.4 ps, skew 99.8 ps at SS; mean 203.8 ps at FF | eco-c, `make measure-clocks` |
+| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +5.1 ps (u_track lane output to word_kappa_im) | signoff-e on eco-d |
+| Hold at SS, TT and FF | no negative slack | +4.5 ps at FF (a scan hop), +16.8 ps at SS, +14.1 ps at TT | signoff-e on eco-d |
+| Reset removal in scan shift | no negative slack | +30.8 ps at FF, the worst corner | signoff-e on eco-d |
+| Slew and capacitance | Liberty's limits | no pin over | signoff-e on eco-d |
+| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-e on eco-d |
+| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-e, `make measure-clocks` on eco-d |
+| Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.9 ps, skew 53.7 ps at FF | eco-d, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
-| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-d size |
-| Starting utilization | 53% | 52.8% at floorplan, 59.2% in the final layout (110,576 cells) | eco-c, `make measure-layout` |
-| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-d goals |
-| M7 tracks free for the top level | one third | 58.5% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-c, `make measure-layout` |
-| SLVT share | at most 25% | 5.3% (5,817 cells) | eco-c, `make counts` |
-| Static IR drop | 3% at 1.25 times peak power | **10.04%** VDD, 1.63% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-c, `make ir-map` |
-| Power at the workload | reported | not given: sign-off's power check can't run | signoff-d |
-| DRC | no class beyond a stock block's | **40 M4.S.2 markers** at the 256x32 SRAM's west-edge pins, in the 96 of 480 windows sampled; the grid-via markers of signoff-a are gone | signoff-d on eco-c |
-| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck) | signoff-d on eco-c |
-| Routing | no marker, no open or short | no marker, open or short | signoff-d on eco-c |
-| Testbench, RTL | every run passes | 16 of 16 items | signoff-d bench |
-| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-d gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-d mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-d coverage |
-| Equivalence and RTL match of the final netlist | proved | pass | signoff-d equiv, rtl |
-| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-c, `make scan-shift` |
-| Four-state reset | every output known after reset | pass | eco-c, `make reset-sim` |
-| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-c, `make bist-final` |
+| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-e size |
+| Starting utilization | 53% | 52.8% at floorplan, 59.3% in the final layout (110,783 cells) | eco-d, `make measure-layout` |
+| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-e goals |
+| M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-d, `make measure-layout` |
+| SLVT share | at most 25% | 4.5% (5,035 cells) | eco-d, `make counts` |
+| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.64% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-d, `make ir-map` |
+| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-e, `make ir-map` |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows sampled (51,972 markers of the 18 rules that stock blocks break too) | signoff-e on eco-d |
+| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-e on eco-d |
+| Routing | no marker, no open or short | no marker, open or short | signoff-e on eco-d |
+| Testbench, RTL | every run passes | 16 of 16 items | signoff-e bench |
+| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-e gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-e mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-e coverage |
+| Equivalence and RTL match of the final netlist | proved | pass | signoff-e equiv, rtl |
+| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-d, `make scan-shift` |
+| Four-state reset | every output known after reset | pass | eco-d, `make reset-sim` |
+| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-d, `make bist-final` |
 
 Every figure names the run that made it. runs/runs.csv lists each run, and
-runs/*.rst records the runs that decided something (runs/08_closure.rst for
-this layout). runs/signoff.csv keeps the main figures of signoff-d.
+runs/*.rst records the runs that decided something (runs/09_grid_and_second_closure.rst
+for this layout). runs/signoff.csv keeps the main figures of signoff-e.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 every unit at full size, the bit-exact model and the self-checking testbench,
 the constraints for both modes, and the flow from synthesis through detailed
-routing, the ECO, fill, GDS and the hand-off views. signoff-d passes lock,
+routing, the ECO, fill, GDS and the hand-off views. signoff-e passes lock,
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, lvs, corners, parasitics,
-electrical, sdc, constrained, exceptions and goals. The slew of the test nets, the reset removal in scan shift and the grid-via
-DRC markers of the first whole run are mended.
+crossings, placement, macros, grid, routing, lvs, drc, corners, parasitics,
+electrical, slack, clocks, sdc, constrained, exceptions and goals. The
+misses of signoff-d are mended at their causes (runs/09_grid_and_second_closure.rst):
+the grid's lost VDD stacks, the branch-net register behind the clock-pin
+slew, setup through sizeable scan flops, hold through a wider margin at
+global route, and the M4.S.2 markers, which lay inside the SRAMs between
+shapes of the kit's LEF and are no longer drawn into the GDS.
 
-Open, with the sign-off items in signoff/pending:
+Open:
 
-- Setup misses by 1.2 ps on three endpoints of the loop's word terms. The
-  loop's state update, which missed by 32.2 ps on route-a, now reads its old
-  entry a cycle early and adds in carry-save form. The ECO's Vt swaps took
-  the route from -16.1 ps to -1.2 ps, and every cell left on those paths is
-  SLVT, a delay cell, or drives a hold path of less than 4 ps.
-- Hold misses by 1.2 ps at FF on one scan hop (two endpoints) with no cell
-  between its flops. A delay cell there needs a rerouted net, and the ECO
-  reroutes nothing by default.
-- One clock pin has 61.3 ps of slew at TT against 60 ps (67.1 ps on
-  route-a).
-- The deck finds 40 M4.S.2 markers (40 nm horizontal M4 spacing) at the
-  west-edge pins of the 256x32 SRAM u_state.u_sta, in the 96 of 480 windows
-  that it samples. The cause is not analysed.
-- The own drop map reads 10.04% on VDD at 1.25 times the power. The VDD
-  field north of the delay line lost most of its M5 to M8 stacks when M8
-  took the M5 pitch, because their M6 landings overlap the VSS straps of
-  the extra M6 pairs there (runs/08_closure.rst). VSS reads 1.63%, and
-  route-a's grid read 2.71% on VDD. A placement of the extra M6 pairs that
-  keeps both nets' stacks is the next grid change.
 - Sign-off's power and ir checks can't run. The specification's limits give
   two SRAM types 0 mW of added power, and the checks refuse any figure that
   is not above zero. They are listed with a reason that starts with "tool:",
-  and `make ir-map` stands in for the drop.
+  and `make ir-map` stands in for the drop. No power figure of sign-off is
+  available for the final database.
+- The margins are thin: setup +5.1 ps at SS and hold +4.5 ps at FF. The
+  ECO made 133 cells SLVT to turn -5.1 ps of setup after routing into +5.1.
 - The routed ECO that adds cells (`ECO_REROUTE=1`) does not converge: its
   incremental detailed route reported 1.3 million violations in runs eco-a
   and eco-b. The ECO therefore changes cell flavours only.
+- The deck runs on a fifth of the die's windows, as sign-off draws them;
+  the other windows were not checked.
 - The loop's convergence sweep at 15 dB (`converge.py --sweep 72`) misses the
   rotation limit at w0 + 63 on one burst, 5.48 against 5 degrees, and that
   limit is not derived yet. Three mutants survive, argued equivalent in the
@@ -116,17 +108,17 @@ tool that the project needs and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the flow through placement, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
+| `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
-| `make eco` | the ECO on the routed database, part of the default chain: Vt swaps that move no cell and change no wire (`ECO_REROUTE=1` reroutes new cells instead, which has not converged) |
+| `make eco` | the ECO on the routed database, part of the default chain: clock-buffer swaps for the clock-pin slew at TT, then Vt swaps on setup and hold paths; no cell moves and no wire changes (`ECO_REROUTE=1` reroutes new cells instead, which has not converged) |
 | `make measure-layout` | utilization and the free M7 tracks of the final layout |
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
 | `make ir-map` | static drop of both rails at 1.25 times the workload's power, the project's own solver with sign-off's feed points and instance powers, while sign-off's ir check can't run |
-| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-c, drawn as doc/flow.rst says) |
+| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-d, drawn as doc/flow.rst says) |
 | `make grid-table` | the power grid table in doc/plan.rst, from the final database |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make bist-final` | the memory BIST on the final netlist, one pass or fail line for each of the nine SRAMs |
@@ -137,10 +129,11 @@ tool that the project needs and is not part of this repository.
 
 ## Hand-off views
 
-The netlist and constraints of release 1.0 are those of run eco-c: the
-stages through detailed routing ran on commit 6d4a31a, and the ECO, fill,
-GDS and views on commit 417d48d and later commits that change no stage
-before them. Run `make views` to rebuild them from the committed files.
+The views of the final layout are those of run eco-d: the stages through
+global routing ran on commit ae5edfb, detailed routing on bc13bc3, and the
+ECO, fill, GDS and views on commit 0933a41, none of which changes a stage
+before it. Release 1.0 carried the views of eco-c. Run `make views` to
+rebuild them from the committed files.
 
 `make views` writes the views from the final database into
 `build/typhoon_acq/views/`. None of them is committed. Each timing model
@@ -150,13 +143,13 @@ SPEF in that session. doc/flow.rst describes how each file is made.
 
 | File | Content | Run |
 | --- | --- | --- |
-| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-c |
-| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-c |
-| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-c |
-| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-c |
-| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-c |
-| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-c |
-| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-c |
+| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-d |
+| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-d |
+| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-d |
+| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-d |
+| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-d |
+| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-d |
+| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-d |
 
 ## Documents
 
