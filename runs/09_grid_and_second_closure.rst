@@ -19,15 +19,15 @@ a message. A probe of the grid stage alone (probe scripts run on the
 floorplan database, not kept) counted a stack at each crossing of an M5 and
 an M8 strap of one net for several offsets of the pair:
 
-=============  =====================  =====================
-Offset (um)    VDD stacks missing     VSS stacks missing
-=============  =====================  =====================
-1.5, 2.2, 2.8  0                      969
-2.9, 2.95, 3.0 0                      0
-3.1            907                    0
-3.5            907                    0
-4.3            859                    0
-=============  =====================  =====================
+==============  ==================  ==================
+Offset (um)     VDD stacks missing  VSS stacks missing
+==============  ==================  ==================
+1.5, 2.2, 2.8   0                   969
+2.9, 2.95, 3.0  0                   0
+3.1             907                 0
+3.5             907                 0
+4.3             859                 0
+==============  ==================  ==================
 
 The pair now starts at 2.95 um, in the middle of the 1.088 um gap between
 the two M8 straps. The grid stage counts the stacks at every crossing and
@@ -96,19 +96,20 @@ passed 7 of 7 items.
 The rebuild
 -----------
 
-=========  =======  =================================================================
-Run        Commit   Result
-=========  =======  =================================================================
-place-h    62914bc  setup -35.7 ps, TNS -1.28 ns, 58% utilization (as place-g)
-cts-g      62914bc  setup -9.0 ps, hold +9.1 ps after repair; 613 hold buffers
-cts-h      ae5edfb  six branch-net registers buffered; setup -8.7 ps, hold +9.2 ps
-grt-e      ae5edfb  no overflow; setup met, hold +11.6 ps after repair
-route-c    bc13bc3  0 router violations after 53 min (peak 37.2 GB); setup -5.1 ps,
-                    TNS -31.8 ps, hold +4.5 ps on the flow's extraction
-eco-d      0933a41  one leaf clock buffer and 133 data-path cells to SLVT; setup
-                    +5.1 ps, hold +4.5 ps, worst TT clock pin 57.3 ps
-signoff-e  0933a41  SIGNOFF OPEN, 26 checks pass; open: power and ir (tool rows)
-=========  =======  =================================================================
+===========  =======  =================================================================
+Run          Commit   Result
+===========  =======  =================================================================
+place-h      62914bc  setup -35.7 ps, TNS -1.28 ns, 58% utilization (as place-g)
+cts-g        62914bc  setup -9.0 ps, hold +9.1 ps after repair; 613 hold buffers
+cts-h        ae5edfb  six branch-net registers buffered; setup -8.7 ps, hold +9.2 ps
+grt-e        ae5edfb  no overflow; setup met, hold +11.6 ps after repair
+route-c      bc13bc3  0 router violations after 53 min (peak 37.2 GB); setup -5.1 ps,
+                      TNS -31.8 ps, hold +4.5 ps on the flow's extraction
+eco-d        0933a41  one leaf clock buffer and 133 data-path cells to SLVT; setup
+                      +5.1 ps, hold +4.5 ps, worst TT clock pin 57.3 ps
+signoff-e    0933a41  SIGNOFF OPEN, 26 checks pass; open: power and ir (tool rows)
+release-1.1  56fedf6  ``--release``: SIGNOFF FAIL, 27 checks pass; failed: power and ir
+===========  =======  =================================================================
 
 Whole sign-off run
 ------------------

@@ -33,3 +33,4 @@ grt-e,ae5edfb,grt,2,97122,0.0,0.0,11.6,0,not run,26351,59,global route of cts-h;
 route-c,bc13bc3,route,2,97122,-5.1,-0.032,4.5,0,0,not recorded,not recorded,detailed route of grt-e; 53 min of detailed routing at 8 threads (peak 37.2 GB); 27642 violations after the first pass and 0 at the end; timing on extracted parasitics
 eco-d,0933a41,eco,2,97122,5.1,0.0,4.5,not run,not run,not recorded,not recorded,swaps on route-c: one leaf clock buffer to SLVT (worst TT clock-pin slew 59.3 to 57.3 ps) then 133 cells to SLVT on paths within 5 ps of setup; no cell moved and no wire changed
 signoff-e,0933a41,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,whole signoff run on eco-d recorded in runs/signoff.csv: SIGNOFF OPEN; 26 checks pass; open: power and ir (tool rows: the limits' 0 mW SRAM entries are refused); the own checks of make signoff pass, own drop map 2.03% VDD and 1.64% VSS at 1.25 times
+release-1.1,56fedf6,release,2,97113,5.1,0.0,4.5,0,0,15284,59.3,signoff run --release on eco-d at 8 jobs: SIGNOFF FAIL; 27 checks pass; failed only power and ir (errors: the limits' 0 mW SRAM entries are refused); release 1.1 goes out not signed off

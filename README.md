@@ -25,9 +25,11 @@ among them setup, hold, clock slew, DRC, LVS and routing, and the two open
 items are power and ir. Both stop on the specification's SRAM power entries
 of 0 mW, which the command refuses; they are listed in signoff/pending with
 a reason that starts with "tool:", and the project's own drop map stands in
-(2.03% on VDD at 1.25 times the power, limit 3%). A release run, which
-accepts no open item, would therefore still end SIGNOFF FAIL. Release 1.0
-(eco-c) went out not signed off; the views of eco-d supersede it.
+(2.03% on VDD at 1.25 times the power, limit 3%). Release 1.1 carries the
+views of eco-d and goes out not signed off: its release run (release-1.1,
+commit 56fedf6), which accepts no open item, ends SIGNOFF FAIL with 27
+checks passing and only power and ir failing, on the same refusal. Release
+1.0 (eco-c) went out not signed off too.
 
 ## Targets and results
 
@@ -132,7 +134,7 @@ tool that the project needs and is not part of this repository.
 The views of the final layout are those of run eco-d: the stages through
 global routing ran on commit ae5edfb, detailed routing on bc13bc3, and the
 ECO, fill, GDS and views on commit 0933a41, none of which changes a stage
-before it. Release 1.0 carried the views of eco-c. Run `make views` to
+before it. They are release 1.1; release 1.0 carried the views of eco-c. Run `make views` to
 rebuild them from the committed files.
 
 `make views` writes the views from the final database into
