@@ -186,9 +186,10 @@ R = 40 um, this gives 4.4 mV. The first grid, with 1.6 um straps every
 estimate, which is why M9 takes the deck's 2 um maximum and M8 twice the
 straps.
 
-Below M8 the current spreads over many paths. About 2,000 stacks a net join
-M5 to M8, each of 7 cuts on V5, V6 and V7 (4 ohm a stack), at about 60 uA a
-stack, which is 0.2 mV. The M5 straps carry each 5.376 um square's 75 uA
+Below M8 the current spreads over many paths. About 1,700 stacks a net join
+M5 to M8 (1,714 on VDD and 1,772 on VSS, counted by the grid stage), each
+of 7 cuts on V5, V6 and V7 (4 ohm a stack), at about 65 uA a stack, which is
+0.3 mV. The M5 straps carry each 5.376 um square's 75 uA
 over at most 2.7 um to a stack, 0.1 mV at 3.86 ohm per um. The M1 and M2
 rails carry 1.4 uA per um of row over at most 2.7 um to an M5 strap, 0.1 mV
 at 28 ohm per um, and each rail's M2 to M5 stack carries 7.5 uA, 0.3 mV.
@@ -198,7 +199,9 @@ The estimate leaves about 11 mV of the 16.8 mV budget for what a uniform
 sheet does not show: the die's edges, where a share has a bump on one side
 only, and the channels between macros, where the core straps stop at the
 macro halo. Those are the hot spots of the measured map, which is the
-figure that counts (see the README for the run).
+figure that counts. The own map of run eco-d reads 14.2 mV on VDD and
+11.5 mV on VSS at 1.25 times the power (2.03% and 1.64%), its worst VDD
+point at the north edge of the delay line between two SRAMs.
 
 
 M7 bands
