@@ -87,6 +87,23 @@ class Burst:
         turn = math.degrees(2.0 * math.acos(ratio))
         return phase, turn, math.sqrt(det)
 
+    def rotation_axes(self, m, theta, j_next):
+        """Rotation error of (M, theta) split over the S1, S2 and S3 axes,
+        degrees, in the sign convention of rotation()."""
+        k = self.symbol_index(j_next, 0)
+        e = (m @ self.channel(k)) * np.exp(1j * (self.carrier(k) - theta))
+        tr = e[0, 0] + e[1, 1]
+        scale = math.sqrt(abs(np.linalg.det(e)))
+        if abs(tr) == 0 or scale == 0:
+            return 0.0, 0.0, 0.0
+        u = e * (abs(tr) / tr) / scale
+        axes = np.array([-u[0, 0].imag, -u[0, 1].imag, -u[0, 1].real])
+        size = np.linalg.norm(axes)
+        if size == 0:
+            return 0.0, 0.0, 0.0
+        turn = 2.0 * math.degrees(math.atan2(size, u[0, 0].real))
+        return tuple(float(x) for x in turn * axes / size)
+
 
 def seed(rng, burst, phase_err_deg, rot_err_deg, freq_err):
     """Solver-like seed: derotation with an arbitrary common phase and a small

@@ -33,12 +33,21 @@ def rotate_seed(m0, degrees):
 
 
 def run_burst(rng, phase_err, rot_err, freq_err, payload, gap, gains, p=None, log=None,
-              snr_db=15.0, start_error=None):
+              snr_db=15.0, start_error=None, judge=True):
     p = int(rng.integers(0, 12)) if p is None else p
     omega = rng.uniform(-0.2, 0.2)
     burst = channel.Burst(rng, p, 63 + payload, omega, rng.uniform(-math.pi, math.pi),
                           snr_db=snr_db)
     m0, f0 = channel.seed(rng, burst, phase_err, rot_err, freq_err)
+
+    # draw the words only, to keep the random stream of later bursts
+    if not judge:
+        j = 1
+        while j <= 63 + payload:
+            if rng.random() >= gap:
+                burst.word(j)
+                j += 1
+        return None
 
     # turn the seed so that word w0 + 1 starts at the requested phase error
     if start_error is not None:
@@ -70,8 +79,10 @@ def run_burst(rng, phase_err, rot_err, freq_err, payload, gap, gains, p=None, lo
             worst_payload = max(worst_payload, abs(phase))
             worst_turn = max(worst_turn, turn)
         if log is not None and (j % 8 == 0 or j == 63):
-            log.write("  word %4d  phase %7.2f  rotation %6.2f  gain %5.3f  integ %d\n"
-                      % (j, phase, turn, gain, model.integ))
+            s1, s2, s3 = burst.rotation_axes(channel.matrix(model.trk_m), theta, j + 1)
+            log.write("  word %4d  phase %7.2f  rotation %6.2f (S1 %5.2f S2 %5.2f S3 %5.2f)"
+                      "  gain %5.3f  integ %d\n"
+                      % (j, phase, turn, s1, s2, s3, gain, model.integ))
         j += 1
     return start, at_seed, worst_payload, worst_turn, model.integ
 
@@ -86,6 +97,12 @@ def main():
     parser.add_argument("--snr", type=float, default=15.0)
     parser.add_argument("--sweep", type=int, default=0,
                         help="run this many bursts with start errors spread over the circle")
+    parser.add_argument("--only", type=int, default=None,
+                        help="judge this burst alone, with the stimulus it has in the full run")
+    parser.add_argument("--start-error", type=float, default=None,
+                        help="phase error at word w0 + 1 of every burst, degrees")
+    parser.add_argument("--rot-error", type=float, default=None,
+                        help="rotation error of every seed, degrees")
     args = parser.parse_args()
     gains = tuple(int(x) for x in args.gains.split(","))
     rng = np.random.default_rng(args.seed)
@@ -97,13 +114,27 @@ def main():
     # or set the phase error at word w0 + 1 itself, without gaps
     if args.sweep:
         cases = [(0.0, 3.0, -180.0 + 360.0 * n / args.sweep, 0.0) for n in range(args.sweep)]
+    if args.start_error is not None:
+        cases = [(phase, rot, args.start_error, gap) for phase, rot, _, gap in cases]
+    if args.rot_error is not None:
+        cases = [(phase, args.rot_error, start, gap) for phase, _, start, gap in cases]
+
+    if args.only is not None and not 0 <= args.only < len(cases):
+        parser.error("--only %d is not a burst of this run" % args.only)
 
     print("limits: phase at w0 + 63 %.1f deg, rotation %.1f deg, payload phase %.1f deg"
           % (LIMIT_SEED_PHASE, LIMIT_ROTATION, LIMIT_PAYLOAD), flush=True)
     failures = 0
     worst_seed = 0.0
+    turns = []
     for n, (phase_err, rot_err, start_error, gap) in enumerate(cases):
         freq_err = 1e-4 * (1 if n % 2 == 0 else -1)
+        if args.only is not None and n < args.only:
+            run_burst(rng, phase_err, rot_err, freq_err, args.payload, gap, gains,
+                      snr_db=args.snr, start_error=start_error, judge=False)
+            continue
+        if args.only is not None and n > args.only:
+            break
         log = sys.stdout if args.verbose else None
         start, at_seed, worst, worst_turn, integ = run_burst(
             rng, phase_err, rot_err, freq_err, args.payload, gap, gains, log=log,
@@ -112,11 +143,14 @@ def main():
               and worst < LIMIT_PAYLOAD)
         failures += not ok
         worst_seed = max(worst_seed, abs(at_seed[0]))
+        turns.append(at_seed[1])
         print("burst %2d  offset %7.1f deg start %7.1f deg rot %4.1f deg  ->  at seed phase %6.2f"
               " rot %5.2f  payload worst phase %5.2f rot %5.2f  integ %6d  %s"
               % (n, phase_err, start, rot_err, at_seed[0], at_seed[1], worst, worst_turn,
                  integ, "ok" if ok else "FAIL"), flush=True)
     print("worst phase at w0 + 63: %.2f deg" % worst_seed)
+    print("rotation at w0 + 63: worst %.2f deg, rms %.2f deg"
+          % (max(turns), math.sqrt(sum(x * x for x in turns) / len(turns))))
     print("PASS" if failures == 0 else "FAIL (%d bursts)" % failures)
     return 0 if failures == 0 else 1
 
