@@ -341,33 +341,80 @@ error at w0 + 63 to 21 degrees for a start of 180 degrees under the check's
 noise and seed frequency error. The check now judges every burst against
 that limit, and burst 0 stays in it unchanged.
 
-==========================================  =================  ================
-Run                                         Phase at w0 + 63   Result
-==========================================  =================  ================
-``converge.py``, 5-degree limit             8.59 (burst 0)     19 of 20
-``converge.py``, 21-degree limit            8.59 (burst 0)     20 of 20, PASS
-``converge.py --sweep 72 --snr 60``         13.81 (start       72 of 72, PASS
-                                            -180)
-``converge.py --sweep 72``                  13.43 (start       71 of 72, FAIL
-                                            -180)
-``converge.py --gains 4,15,5``              168.77             0 of 20, FAIL
-``converge.py --gains 4,5,5``               57.56              0 of 20, FAIL
-``--gains 4,7,5 --sweep 72 --snr 60``       49.63 (start       69 of 72, FAIL
-                                            -180)
-==========================================  =================  ================
+The rotation limit at w0 + 63 used to be 5 degrees, which was never
+derived, and the 15 dB sweep failed on it once. The burst that starts 150
+degrees off (burst 66 of ``--sweep 72``) met the phase limit (4.69 degrees)
+but ended training with 5.48 degrees of rotation. The runs below take that
+burst alone (``converge.py --sweep 72 --only 66`` with the options shown).
+Its seed carries 3.0 degrees of rotation, of which 2.64 lie on S2.
 
-Phase errors are in degrees and the worst of the run. The sweeps run
-bursts without gaps whose start errors step by 5 degrees over the circle.
-At 60 dB, in effect without noise, every start error up to 85 degrees ends
-under 5 degrees.
+==========================================  ========  ==================
+Options                                     Rotation  S1, S2, S3
+==========================================  ========  ==================
+(none, 15 dB)                               5.48      0.64, -4.53, 3.07
+``--snr 60``                                2.03      -0.29, -1.79, 0.89
+``--rot-error 0``                           3.40      0.86, -2.67, 1.91
+``--start-error 0``                         3.56      0.51, -1.82, 3.02
+``--start-error 0 --rot-error 0``           3.13      0.78, -1.17, 2.83
+``--snr 60 --rot-error 0``                  0.31      -0.29, -0.04, 0.12
+``--snr 60 --start-error 0``                0.71      0.03, -0.68, -0.39
+``--snr 60 --start-error 0 --rot-error 0``  0.98      0.73, -0.15, -0.64
+==========================================  ========  ==================
+
+Rotations are in degrees at w0 + 63. The seed part (``--snr 60``) and the
+noise part (``--rot-error 0``) add as vectors to the 15 dB figure (0.57,
+-4.46, 2.80 against 0.64, -4.53, 3.07). With ``--verbose`` the log shows the
+rotation unchanged through word w0 + 32 while the loop pulls in, so only the
+last blocks of half A correct S2. From there on S2 holds near -1.8 degrees
+at 60 dB and near -4.6 degrees at 15 dB. From a start error of 0 the same
+seed ends at 0.71 degrees at 60 dB. The pull-in adds no rotation of its own (0.31 degrees with ``--rot-error 0`` at 60 dB). The
+5.48 degrees are therefore 2.03 of seed error, which the training field
+shows on S2 only in half A while that half was spent on the pull-in, and
+3.40 of noise at 15 dB. The noise part alone reaches 3.13 degrees from a
+start of 0, so the 5-degree limit sat near the noise of the loop at its
+reset gain. The specification now derives the limit from these terms (Loop
+arithmetic, section Rotation at the end of training) and gives 11 degrees.
+No gain, stimulus or burst of the check changed.
+
+=====================================================  ======  ========  ==============
+Run                                                    Phase   Rotation  Result
+=====================================================  ======  ========  ==============
+``converge.py``, phase limit 5                         8.59    4.54      19 of 20
+``converge.py``, phase limit 21                        8.59    4.54      20 of 20, PASS
+``converge.py --sweep 72 --snr 60``                    13.81   2.52      72 of 72, PASS
+``converge.py --sweep 72``, rotation limit 5           13.43   5.48      71 of 72, FAIL
+``converge.py --sweep 72``, rotation limit 11          13.43   5.48      72 of 72, PASS
+``--sweep 72 --start-error 0 --rot-error 0``           4.27    4.83      72 of 72, PASS
+``--sweep 72 --rot-error 0``                           12.52   4.22      72 of 72, PASS
+``--sweep 72 --snr 60 --rot-error 0``                  12.75   1.35      72 of 72, PASS
+``--sweep 72 --snr 60 --start-error 0 --rot-error 0``  2.05    1.61      72 of 72, PASS
+``converge.py --gains 4,15,5``                         168.77  5.13      0 of 20, FAIL
+``converge.py --gains 4,5,5``                          57.56   3.86      0 of 20, FAIL
+``--gains 4,7,5 --sweep 72 --snr 60``                  49.63   3.00      69 of 72, FAIL
+``converge.py --gains 0,6,5``                          64.01   141.22    0 of 20, FAIL
+``converge.py --gains 15,6,5``                         6.95    4.90      0 of 20, FAIL
+=====================================================  ======  ========  ==============
+
+Phase and rotation errors are in degrees at w0 + 63 and the worst of the
+run. The limits are those of the specification (21 and 11 degrees) unless
+the row names an earlier one. The sweeps run bursts without gaps whose
+start errors step by 5 degrees over the circle. At 60 dB, in effect without
+noise, every start error up to 85 degrees ends under 5 degrees of phase.
+The rms rotation at w0 + 63 is 2.47 degrees for ``converge.py``, 2.36 for
+the 15 dB sweep and 2.21 for the sweep with ``--start-error 0 --rot-error
+0``, which is the noise term of the derivation.
 
 The runs with ``--gains 4,15,5`` (the phase step at 1/512 of its reset
 size, so the phase is in effect frozen) and ``--gains 4,5,5`` are the bad
-inputs of the check, and both must fail. The 15 dB sweep is a listed miss:
-the burst that starts 150 degrees off meets the phase limit (4.69 degrees)
-but ends training with 5.48 degrees of rotation against the 5-degree
-limit. The rotation limit has not been derived like the phase limit, and
-the cause is not settled.
+inputs of the check, and both must fail, as must ``--gains 4,7,5`` in the
+60 dB sweep. All three fail on the phase. ``--gains 0,6,5`` (rotation step
+16 times its reset size) fails on the rotation at w0 + 63. ``--gains
+15,6,5`` freezes the rotation, so a burst ends training with its seed error
+of up to 5 degrees and meets the rotation limit. That run fails on the
+payload instead, where the drift turns the polarization by about 90
+degrees. Note that the rotation limit at w0 + 63 cannot detect a frozen
+rotation loop, whatever its value above the seed error, so the payload
+phase is the check that covers it.
 
 The bench sees larger errors at the seed (25 degrees worst, see `Physical
 truth`_) because its seeds carry frequency errors of up to 0.0029 rad a

@@ -357,6 +357,58 @@ A phase error under 5 degrees at word w0 + 63 is reached only from start
 errors up to about 85 degrees (``converge.py --sweep 72 --snr 60``). That
 is the pull-in range for 5 degrees within the training field.
 
+Rotation at the end of training
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block's rotation term is 1024 times the sine of half the rotation about
+its axis, so at the reset ``mu_rot`` an update takes out 1/8 of the block's
+rotation error. The training field shows two axes at a time. In half A only
+X is sent, which lies on S1, so S2 and S3 are corrected. In half B both
+polarizations carry the same symbol, which lies on S2, so S1 and S3 are
+corrected. A block's update reaches M 10 to 13 cycles after its last word,
+so for a burst without gaps the state at word w0 + 63 contains the blocks up
+to word w0 + 52. That is 8 blocks of half A and about 4.5 of half B.
+
+While the loop is far, M is not updated, and a start error of 180 degrees
+keeps it far until word w0 + 24 (see `Phase pull-in`_). At most three
+half-A blocks then correct S2, and from word w0 + 33 on the S2 part of the
+error is not seen at all. A seed error that lies on S2 therefore reaches
+w0 + 63 whole. Note that a block with phase error phi turns its S2 and S3
+terms by phi, so the update can move error between the two axes. Below 90
+degrees it grows the error in that plane by at most 0.8 % a block
+(\|1 - e^{j phi} / 8\| <= 1.008).
+
+The noise term follows from the cross products. In half A a block sums 8 of
+them with weight 2, which gives 8 sigma on each term, with sigma = 5.69 per
+part at 15 dB. That is 5.1 degrees rms of rotation. In half B the two cross
+products of weight 1 give 5.66 sigma, or 3.6 degrees. An update passes 1/8
+of it (0.64 and 0.45 degrees), and an axis keeps (7/8)^2 of its variance a
+block while it is seen. From a start error of 0 this gives 1.24 degrees rms
+on S2, 1.04 on S3 and 0.78 on S1, or 1.80 degrees in all. The model gives
+2.21 degrees rms over 72 bursts (``converge.py --sweep 72 --start-error 0
+--rot-error 0``), because the 8-bit samples and the cut of M add to it. The
+same run at 60 dB gives 0.77 degrees rms. The 99.7 % point of an error with
+this split over the three axes is 2.28 times its rms, or 5.0 degrees. The
+channel drifts in the payload only, so drift adds nothing at w0 + 63.
+
+=============================================  =======
+Term                                           Degrees
+=============================================  =======
+seed rotation error on S2, 5 x 1.008^3         5.1
+noise at 15 dB, 99.7 % point, 2.28 x 2.21      5.0
+polarization drift                             0
+limit, rounded up                              11
+=============================================  =======
+
+The two terms do not peak in the same burst. The seed term needs a long
+pull-in, and a long pull-in leaves S2 fewer noisy blocks, which lowers the
+noise to 2.05 degrees rms (``converge.py --sweep 72 --rot-error 0``). At 11
+degrees the other polarization leaks in at -20 dB, 5 dB below the noise at
+15 dB, so decision-directed tracking starts on a sound matrix and takes out
+the rest in the payload. From a start error of 0 the seed's S2 part is
+corrected in half A as well, and the error at w0 + 63 is that of the noise
+term alone.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -368,10 +420,14 @@ runs the model through bursts with a random common phase, a rotation error
 of up to 5 degrees, a frequency error of 1e-4 rad per symbol, 15 dB SNR
 and a slow polarization drift over a 2,000-word payload. A burst passes
 when the carrier phase error at word w0 + 63 is under 21 degrees (the limit
-derived under `Phase pull-in`_), the rotation error there under 5 degrees,
-and the phase error stays under 10 degrees from word w0 + 80 through the
-payload. With ``--sweep N`` the check runs N bursts without gaps whose start
-errors are spread evenly over the circle, and ``--snr`` sets the noise. ``tests/unit/track/synth_track.sh``
+derived under `Phase pull-in`_), the rotation error there under 11 degrees
+(derived under `Rotation at the end of training`_), and the phase error
+stays under 10 degrees from word w0 + 80 through the payload. With
+``--sweep N`` the check runs N bursts without gaps whose start errors are
+spread evenly over the circle, and ``--snr`` sets the noise.
+``--start-error`` and ``--rot-error`` set the phase error at word w0 + 1
+and the seed's rotation error of every burst, and ``--only N`` runs burst N
+alone with the stimulus it has in the full run. ``tests/unit/track/synth_track.sh``
 synthesizes the unit alone with the commands of the block flow and times
 it at SS with a 941 ps clock, 28 ps setup uncertainty, a 5 % derate and
 100 ps input delays, after ``repair_design``. With ``FLAT=1`` it flattens

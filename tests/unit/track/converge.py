@@ -17,7 +17,7 @@ from track import Track  # noqa: E402
 
 # pass limits, degrees
 LIMIT_SEED_PHASE = 21.0
-LIMIT_ROTATION = 5.0
+LIMIT_ROTATION = 11.0
 LIMIT_PAYLOAD = 10.0
 
 

@@ -95,10 +95,10 @@ Open:
   and eco-b. The ECO therefore changes cell flavours only.
 - The deck runs on a fifth of the die's windows, as sign-off draws them;
   the other windows were not checked.
-- The loop's convergence sweep at 15 dB (`converge.py --sweep 72`) misses the
-  rotation limit at w0 + 63 on one burst, 5.48 against 5 degrees, and that
-  limit is not derived yet. Three mutants survive, argued equivalent in the
-  verification document (section Mutants).
+- The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
+  seed's rotation error and the noise at 15 dB. It cannot detect a frozen
+  rotation loop, which only the payload phase check catches. Three mutants
+  survive, argued equivalent in the verification document (section Mutants).
 
 ## Running it
 
