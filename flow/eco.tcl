@@ -13,8 +13,13 @@ proc setting {name default} {
   return $default
 }
 set eco_source [setting ECO_SOURCE 5_route]
-set eco_hold_margin [setting ECO_HOLD_MARGIN 4]
-set eco_setup_margin [setting ECO_SETUP_MARGIN 5]
+# Margins that the swaps aim for on the routed database's own extraction.
+# Setup: 15 ps, so that a path keeps about one cell's delay beyond sign-off's
+# uncertainty. Hold: 8 ps, since flat timing at a top can read a block's
+# internal hold some picoseconds worse than the block's own timing; the swaps
+# reach what one flavour step on the path's own cells can give.
+set eco_hold_margin [setting ECO_HOLD_MARGIN 8]
+set eco_setup_margin [setting ECO_SETUP_MARGIN 15]
 set eco_reroute [setting ECO_REROUTE 0]
 
 load_stage $eco_source

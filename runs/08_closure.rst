@@ -156,7 +156,7 @@ sign-off's grid check passed, because the net stays in one piece.
 Moving the extra M6 pairs to 2.8 um into the pitch gave VDD 1,060 stacks in
 the field but took VSS down to 128, in a trial of the grid stage alone
 (``flow/pdn.tcl`` with that offset, not committed). A placement of the extra
-pairs that keeps the stacks of both nets was not found in this session, and
+pairs that keeps the stacks of both nets was not found before this record was written, and
 the final layout keeps the regression. The next grid change must count the
 stacks of each net per field, as done here by hand, and fail on a shortfall.
 
