@@ -201,9 +201,9 @@ parasitics without moving a cell or changing a wire. ASAP7's RVT, LVT and
 SLVT cells share one layout, so a change of flavour keeps every pin where it
 was and the extracted parasitics stay valid. In up to six rounds the stage
 swaps to SLVT every RVT and LVT cell of the data part of each path within
-5 ps of its setup (the launching scan flop included, clock gates and delay
+15 ps of its setup (the launching scan flop included, clock gates and delay
 cells left alone), except a cell that drives a hold path with less than
-4 ps. The
+8 ps. The
 clock network ahead of each startpoint is left out, because its buffers
 clock many other registers. OpenSTA lists a path's pins from the endpoint
 back to the clock source, and a first try that read them the other way
@@ -216,7 +216,19 @@ the swaps took setup from -16.1 to -1.2 ps on the stage's own extraction
 (run eco-c). On route-c one leaf clock buffer went to SLVT (worst clock pin
 59.3 to 57.3 ps at TT) and 133 cells took setup from -5.1 to +5.1 ps, with
 hold at +4.5 ps (run eco-d); sign-off read the same three figures in
-signoff-e.
+signoff-e. Those runs aimed for 5 ps of setup and 4 ps of hold. The margins
+are now 15 and 8 ps, since
+flat timing at a top can read a block's internal hold some picoseconds
+worse than the block's own timing, and a thin setup margin leaves nothing
+for the difference between extractions. On the same route 400 cells went to
+SLVT in three rounds (setup +15.1 ps) and two cells one flavour slower
+(hold +4.5 to +5.6 ps); the worst hold path is then a scan hop through an
+RVT delay cell whose launching flop keeps less than 60 ps of setup on its
+other fanout, so no further flavour step is allowed on it (run eco-e).
+Sign-off read the same figures in signoff-g. ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` in the environment override the two margins for a
+trial; they are not part of the stage's stamp, so a trial must remove
+``build/flow/stamps/eco`` to rerun the stage.
 
 The stage writes the swaps to ``5_2_eco_swaps.txt`` rather than saving its
 own database, because ``extract_parasitics`` drops the router's patches from
@@ -650,9 +662,9 @@ then fed each point over the whole 16 um pad, read 2.59% at 1.25 times. With
 the same feed points both read the same kind of grid, and run route-a gave
 2.71% on VDD at 1.25 times here, with ten feed points a strap.
 
-The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-d,
+The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-e,
 drawn by ``python3 scripts/ir_picture.py --vdd build/measure/ir/voltage_VDD.csv
---vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-d
+--vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-e
 --out doc/images``, since the map's voltages are already at 1.25 times the
 power.
 

@@ -32,5 +32,8 @@ cts-h,ae5edfb,cts,2,97122,-8.7,-0.05,9.2,not run,not run,not recorded,not record
 grt-e,ae5edfb,grt,2,97122,0.0,0.0,11.6,0,not run,26351,59,global route of cts-h; setup met after repair with the scan flops sizeable; hold margin 12 ps
 route-c,bc13bc3,route,2,97122,-5.1,-0.032,4.5,0,0,not recorded,not recorded,detailed route of grt-e; 53 min of detailed routing at 8 threads (peak 37.2 GB); 27642 violations after the first pass and 0 at the end; timing on extracted parasitics
 eco-d,0933a41,eco,2,97122,5.1,0.0,4.5,not run,not run,not recorded,not recorded,swaps on route-c: one leaf clock buffer to SLVT (worst TT clock-pin slew 59.3 to 57.3 ps) then 133 cells to SLVT on paths within 5 ps of setup; no cell moved and no wire changed
-signoff-e,0933a41,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,whole signoff run on eco-d recorded in runs/signoff.csv: SIGNOFF OPEN; 26 checks pass; open: power and ir (tool rows: the limits' 0 mW SRAM entries are refused); the own checks of make signoff pass, own drop map 2.03% VDD and 1.64% VSS at 1.25 times
+signoff-e,0933a41,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,whole signoff run on eco-d recorded in runs/signoff.csv: SIGNOFF OPEN; 26 checks pass; open: power and ir (tool rows: the limits' 0 mW SRAM entries are refused); the own checks of make signoff pass; own drop map 2.03% VDD and 1.64% VSS at 1.25 times
 release-1.1,56fedf6,release,2,97113,5.1,0.0,4.5,0,0,15284,59.3,signoff run --release on eco-d at 8 jobs: SIGNOFF FAIL; 27 checks pass; failed only power and ir (errors: the limits' 0 mW SRAM entries are refused); release 1.1 goes out not signed off
+signoff-f,2f6cb94,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,make signoff from an empty build folder in a fresh clone with a bare environment (3 h 13 min; detailed route 64.5 min at 8 threads): every stage reproduced cts-h grt-e route-c and eco-d; signoff 1.6d SIGNOFF OPEN with 25 checks passing and the figures of signoff-e (lock not applicable in the clone; it passes in the checkout); open: power and ir (tool rows); all 15 own steps pass
+eco-e,212ff97,eco,2,97122,15.1,0.0,5.6,not run,not run,not recorded,not recorded,swaps on the route of signoff-f with the ECO aiming for 15 ps of setup and 8 ps of hold: one leaf clock buffer to SLVT (57.3 ps at TT) then 400 cells to SLVT in three rounds and 2 cells one flavour slower for hold; no cell moved and no wire changed
+signoff-g,212ff97,signoff,2,97113,15.1,0.0,5.6,0,0,15284,59.3,whole signoff run on eco-e (make signoff; stages through route from signoff-f whose inputs are unchanged) recorded in runs/signoff.csv: SIGNOFF OPEN; 25 checks pass (lock passes in the checkout); open: power and ir (tool rows); all 15 own steps pass; own drop map 2.03% VDD and 1.65% VSS at 1.25 times; SLVT 4.8%

@@ -12,21 +12,25 @@ per-ONU state for 256 ONUs is kept in three more. The block is one flat level,
 
 ![Layout of typhoon_acq](doc/images/layout.png)
 
-Final layout of runs route-c and eco-d, from its GDS: M3 in green, M5 in red
+Final layout of runs route-c and eco-e, from the GDS of eco-e: M3 in green, M5 in red
 and M7 in dark blue, with the nine SRAMs outlined from their LEFs (the
 delay line along the south edge, per-ONU state in the north; the GDS holds
 the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
 The block is **not signed off**, and only because sign-off's power and drop
-checks can't run. The whole sign-off run on this layout (signoff-e, commit
-0933a41, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 26 checks pass,
-among them setup, hold, clock slew, DRC, LVS and routing, and the two open
+checks can't run. The whole sign-off run on this layout (signoff-g, commit
+212ff97, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 25 checks pass,
+among them setup, hold, clock slew, DRC, LVS and routing (lock, not
+applicable in the clone that ran it, passes in the checkout), and the two open
 items are power and ir. Both stop on the specification's SRAM power entries
 of 0 mW, which the command refuses; they are listed in signoff/pending with
 a reason that starts with "tool:", and the project's own drop map stands in
-(2.03% on VDD at 1.25 times the power, limit 3%). Release 1.1 carries the
-views of eco-d and goes out not signed off: its release run (release-1.1,
+(2.03% on VDD at 1.25 times the power, limit 3%). The same design, built
+from an empty build folder in a fresh clone with `make signoff` (signoff-f,
+commit 2f6cb94), reproduced every stage's figures and signoff-e's sign-off
+figures exactly. Release 1.1 carries the
+views of eco-d, the layout before the ECO's wider margins, and goes out not signed off: its release run (release-1.1,
 commit 56fedf6), which accepts no open item, ends SIGNOFF FAIL with 27
 checks passing and only power and ir failing, on the same refusal. Release
 1.0 (eco-c) went out not signed off too.
@@ -35,46 +39,51 @@ checks passing and only power and ir failing, on the same refusal. Release
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +5.1 ps (u_track lane output to word_kappa_im) | signoff-e on eco-d |
-| Hold at SS, TT and FF | no negative slack | +4.5 ps at FF (a scan hop), +16.8 ps at SS, +14.1 ps at TT | signoff-e on eco-d |
-| Reset removal in scan shift | no negative slack | +30.8 ps at FF, the worst corner | signoff-e on eco-d |
-| Slew and capacitance | Liberty's limits | no pin over | signoff-e on eco-d |
-| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-e on eco-d |
-| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-e, `make measure-clocks` on eco-d |
-| Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.9 ps, skew 53.7 ps at FF | eco-d, `make measure-clocks` |
+| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +15.1 ps (core reset stage to u_track lane phase_sin[5]) | signoff-g on eco-e |
+| Hold at SS, TT and FF | no negative slack | +5.6 ps at FF (a scan hop), +16.8 ps at SS, +14.1 ps at TT | signoff-g on eco-e |
+| Reset removal in scan shift | no negative slack | +30.8 ps at FF, the worst corner | signoff-g on eco-e |
+| Slew and capacitance | Liberty's limits | no pin over | signoff-g on eco-e |
+| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-g on eco-e |
+| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-g, `make measure-clocks` on eco-e |
+| Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.9 ps, skew 53.7 ps at FF | eco-e, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
-| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-e size |
-| Starting utilization | 53% | 52.8% at floorplan, 59.3% in the final layout (110,783 cells) | eco-d, `make measure-layout` |
-| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-e goals |
-| M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-d, `make measure-layout` |
-| SLVT share | at most 25% | 4.5% (5,035 cells) | eco-d, `make counts` |
-| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.64% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-d, `make ir-map` |
-| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-e, `make ir-map` |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows sampled (51,972 markers of the 18 rules that stock blocks break too) | signoff-e on eco-d |
-| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-e on eco-d |
-| Routing | no marker, no open or short | no marker, open or short | signoff-e on eco-d |
-| Testbench, RTL | every run passes | 16 of 16 items | signoff-e bench |
-| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-e gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-e mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-e coverage |
-| Equivalence and RTL match of the final netlist | proved | pass | signoff-e equiv, rtl |
-| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-d, `make scan-shift` |
-| Four-state reset | every output known after reset | pass | eco-d, `make reset-sim` |
-| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-d, `make bist-final` |
+| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-g size |
+| Starting utilization | 53% | 52.8% at floorplan, 59.3% in the final layout (110,783 cells) | eco-e, `make measure-layout` |
+| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-g goals |
+| M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-e, `make measure-layout` |
+| SLVT share | at most 25% | 4.8% (5,302 cells) | eco-e, `make counts` |
+| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-e, `make ir-map` |
+| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-g, `make ir-map` |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows sampled (51,972 markers of the 18 rules that stock blocks break too) | signoff-g on eco-e |
+| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-g on eco-e |
+| Routing | no marker, no open or short | no marker, open or short | signoff-g on eco-e |
+| Testbench, RTL | every run passes | 16 of 16 items | signoff-g bench |
+| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-g gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-g mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-g coverage |
+| Equivalence and RTL match of the final netlist | proved | pass | signoff-g equiv, rtl |
+| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-e, `make scan-shift` |
+| Four-state reset | every output known after reset | pass | eco-e, `make reset-sim` |
+| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-e, `make bist-final` |
 
 Every figure names the run that made it. runs/runs.csv lists each run, and
 runs/*.rst records the runs that decided something (runs/09_grid_and_second_closure.rst
-for this layout). runs/signoff.csv keeps the main figures of signoff-e.
+for the route, runs/10_clean_rebuild_and_margins.rst for the clean rebuild and
+the ECO of this layout). runs/signoff.csv keeps the main figures of signoff-g.
+The stages through detailed routing of eco-e are those of signoff-f, a
+rebuild of commit 2f6cb94 from an empty build folder, whose inputs 212ff97
+leaves unchanged; the ECO and every stage after it ran on 212ff97.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 every unit at full size, the bit-exact model and the self-checking testbench,
 the constraints for both modes, and the flow from synthesis through detailed
-routing, the ECO, fill, GDS and the hand-off views. signoff-e passes lock,
+routing, the ECO, fill, GDS and the hand-off views. signoff-g passes
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, routing, lvs, drc, corners, parasitics,
-electrical, slack, clocks, sdc, constrained, exceptions and goals. The
+electrical, slack, clocks, sdc, constrained, exceptions and goals, and
+`signoff lock` passes in the checkout. The
 misses of signoff-d are mended at their causes (runs/09_grid_and_second_closure.rst):
 the grid's lost VDD stacks, the branch-net register behind the clock-pin
 slew, setup through sizeable scan flops, hold through a wider margin at
@@ -88,8 +97,11 @@ Open:
   is not above zero. They are listed with a reason that starts with "tool:",
   and `make ir-map` stands in for the drop. No power figure of sign-off is
   available for the final database.
-- The margins are thin: setup +5.1 ps at SS and hold +4.5 ps at FF. The
-  ECO made 133 cells SLVT to turn -5.1 ps of setup after routing into +5.1.
+- The hold margin is small: +5.6 ps at FF on a scan hop through a delay
+  cell, against the ECO's aim of 8 ps; the flavour swaps can give no more
+  there, and a larger delay cell would need a rerouting ECO. Setup is
+  +15.1 ps at SS, after the ECO made 400 cells SLVT on a route that ended
+  at -5.1 ps.
 - The routed ECO that adds cells (`ECO_REROUTE=1`) does not converge: its
   incremental detailed route reported 1.3 million violations in runs eco-a
   and eco-b. The ECO therefore changes cell flavours only.
@@ -120,7 +132,7 @@ tool that the project needs and is not part of this repository.
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
 | `make ir-map` | static drop of both rails at 1.25 times the workload's power, the project's own solver with sign-off's feed points and instance powers, while sign-off's ir check can't run |
-| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-d, drawn as doc/flow.rst says) |
+| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-e, drawn as doc/flow.rst says) |
 | `make grid-table` | the power grid table in doc/plan.rst, from the final database |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make bist-final` | the memory BIST on the final netlist, one pass or fail line for each of the nine SRAMs |
