@@ -79,9 +79,9 @@ round 1 of hold swaps          +15.1       +5.6        2
 =============================  ==========  ==========  ==============
 
 The clock step swapped the same leaf buffer as in eco-d (57.3 ps at TT).
-The hold swaps made two cells of the scan hop from
-``u_egress.smp_out_data[204]`` one flavour slower, and stopped at the next
-hop, ``u_corr.lanes_pipe[1][42]`` to ``u_burst_in.est_lanes[76]`` (SI),
+The hold swaps made two BUFx2 buffers on scan hops RVT (``place25177``
+on the hop from ``u_egress.smp_out_data[204]``, eco-d's worst, and
+``place25224``), and stopped at the next hop, ``u_corr.lanes_pipe[1][42]`` to ``u_burst_in.est_lanes[76]`` (SI),
 +5.6 ps at FF: its only cells are the launching SDFHx1 LVT flop and an
 HB4xp67 RVT delay cell, which has no slower flavour. The flop keeps less
 than the 60 ps of setup on its other fanout that a hold swap requires, and a
