@@ -114,3 +114,16 @@ chains (13,057 flops), the four-state reset simulation, BIST of all nine
 SRAMs, and each bad case failing. The layout picture drawn from eco-e's GDS
 is byte for byte the one drawn from eco-d's; the drop pictures were drawn
 again from eco-e's own map.
+
+Release run (release-1.2)
+-------------------------
+
+``signoff run signoff/typhoon_acq.toml --release -j 8`` on eco-e, in the
+same folder at commit e05d2c4 (which adds only records to 212ff97), ended
+SIGNOFF FAIL with 26 checks passing, record among them (the figures equal
+runs/signoff.csv). power and ir failed with the same refusal, since a
+release run accepts no open item; lock was not applicable in the clone.
+Release 1.2 carries the views of eco-e and goes out not signed off.
+
+``.ci/run`` on a fresh clone of e05d2c4, with an empty ``HOME`` and
+``CI_JOBS=4``, passed 7 of 7 steps in 24 minutes.

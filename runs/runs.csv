@@ -37,3 +37,4 @@ release-1.1,56fedf6,release,2,97113,5.1,0.0,4.5,0,0,15284,59.3,signoff run --rel
 signoff-f,2f6cb94,signoff,2,97113,5.1,0.0,4.5,0,0,15284,59.3,make signoff from an empty build folder in a fresh clone with a bare environment (3 h 13 min; detailed route 64.5 min at 8 threads): every stage reproduced cts-h grt-e route-c and eco-d; signoff 1.6d SIGNOFF OPEN with 25 checks passing and the figures of signoff-e (lock not applicable in the clone; it passes in the checkout); open: power and ir (tool rows); all 15 own steps pass
 eco-e,212ff97,eco,2,97122,15.1,0.0,5.6,not run,not run,not recorded,not recorded,swaps on the route of signoff-f with the ECO aiming for 15 ps of setup and 8 ps of hold: one leaf clock buffer to SLVT (57.3 ps at TT) then 400 cells to SLVT in three rounds and 2 cells one flavour slower for hold; no cell moved and no wire changed
 signoff-g,212ff97,signoff,2,97113,15.1,0.0,5.6,0,0,15284,59.3,whole signoff run on eco-e (make signoff; stages through route from signoff-f whose inputs are unchanged) recorded in runs/signoff.csv: SIGNOFF OPEN; 25 checks pass (lock passes in the checkout); open: power and ir (tool rows); all 15 own steps pass; own drop map 2.03% VDD and 1.65% VSS at 1.25 times; SLVT 4.8%
+release-1.2,e05d2c4,release,2,97113,15.1,0.0,5.6,0,0,15284,59.3,signoff run --release on eco-e at 8 jobs in the clone of signoff-g: SIGNOFF FAIL; 26 checks pass (lock not applicable in the clone) and record matches runs/signoff.csv; failed only power and ir (errors: the limits' 0 mW SRAM entries are refused); release 1.2 goes out not signed off

@@ -29,11 +29,11 @@ a reason that starts with "tool:", and the project's own drop map stands in
 (2.03% on VDD at 1.25 times the power, limit 3%). The same design, built
 from an empty build folder in a fresh clone with `make signoff` (signoff-f,
 commit 2f6cb94), reproduced every stage's figures and signoff-e's sign-off
-figures exactly. Release 1.1 carries the
-views of eco-d, the layout before the ECO's wider margins, and goes out not signed off: its release run (release-1.1,
-commit 56fedf6), which accepts no open item, ends SIGNOFF FAIL with 27
-checks passing and only power and ir failing, on the same refusal. Release
-1.0 (eco-c) went out not signed off too.
+figures exactly. Release 1.2 carries the views of eco-e and goes out not
+signed off: its release run (release-1.2, commit e05d2c4), which accepts no
+open item, ends SIGNOFF FAIL with 26 checks passing (lock again not
+applicable in the clone) and only power and ir failing, on the same refusal.
+Releases 1.1 (eco-d) and 1.0 (eco-c) went out not signed off too.
 
 ## Targets and results
 
@@ -143,10 +143,11 @@ tool that the project needs and is not part of this repository.
 
 ## Hand-off views
 
-The views of the final layout are those of run eco-d: the stages through
-global routing ran on commit ae5edfb, detailed routing on bc13bc3, and the
-ECO, fill, GDS and views on commit 0933a41, none of which changes a stage
-before it. They are release 1.1; release 1.0 carried the views of eco-c. Run `make views` to
+The views of the final layout are those of run eco-e: the stages through
+detailed routing were rebuilt from an empty build folder on commit 2f6cb94
+(signoff-f), and the ECO, fill, GDS and views ran on commit 212ff97, which
+changes no input of an earlier stage. They are release 1.2; releases 1.1 and
+1.0 carried the views of eco-d and eco-c. Run `make views` to
 rebuild them from the committed files.
 
 `make views` writes the views from the final database into
@@ -157,13 +158,13 @@ SPEF in that session. doc/flow.rst describes how each file is made.
 
 | File | Content | Run |
 | --- | --- | --- |
-| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-d |
-| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-d |
-| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-d |
-| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-d |
-| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-d |
-| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-d |
-| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-d |
+| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-e |
+| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-e |
+| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-e |
+| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-e |
+| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-e |
+| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-e |
+| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-e |
 
 ## Documents
 
