@@ -36,8 +36,8 @@ eco        one clock buffer and 133 cells to      eco-d, the same
 Sign-off (signoff 1.6d) ended SIGNOFF OPEN with 25 checks passing and the
 same figures as signoff-e: setup +5.076 ps, hold +4.451 ps, 55,378 timed
 endpoints, 97,113 synthesized cells; runs/signoff.csv was rewritten with
-equal values. lock was not applicable there, since the clone had no
-specification lock folder beside it; ``signoff lock`` in the project's own
+equal values. lock was not applicable in the clone, where sign-off found
+no locked limits to compare against; ``signoff lock`` in the project's own
 checkout passes. power and ir were tried again and stop as before on
 ``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power
 above zero``.
