@@ -23,6 +23,9 @@ MUTANTS = {
     # survivor 30: flush_window inverted in the loop's gate enable
     "flush_track": ("typhoon_acq.sv", 272, ".en      (rst_core | trk_run | trk_start | flush_window),",
                     ".en      (rst_core | trk_run | trk_start | ~flush_window),"),
+    # not equivalent under a gate: every edge that is no start or reset moves the phase by 12 F
+    "track_idle_phase": ("acq_track.sv", 601, "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};",
+                         "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00}; theta <= theta + f12;"),
 }
 
 

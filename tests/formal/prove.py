@@ -11,13 +11,16 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tests" / "formal"
 
-# proof: (sby file, mutant copies it reads, verdict that passes the check)
+# proof: (sby file, mutant copies it reads, verdict that passes the check,
+# and optionally the macros that the harness is read with)
 PROOFS = {
     "norm_bound": ("norm_bound/norm_bound.sby", [], "PASS"),
     "norm_equiv": ("norm_equiv/norm_equiv.sby", [("norm_bit24", "acq_seed_norm.sv")], "PASS"),
     "norm_equiv_case": ("norm_equiv/norm_equiv.sby", [("norm_bit16", "acq_seed_norm.sv")], "FAIL"),
     "track_gate": ("track_gate/track_gate.sby", [("flush_track", "typhoon_acq.sv")], "PASS"),
     "loop_reads": ("track_gate/loop_reads.sby", [], "PASS"),
+    "track_pair": ("track_gate/track_pair.sby", [], "PASS"),
+    "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
 }
 
 MEMORY_KB = 4000000
@@ -37,7 +40,8 @@ def sources(folder, harness, mutants):
 
 
 def prove(name, out, seconds):
-    sby, mutants, wanted = PROOFS[name]
+    sby, mutants, wanted, *rest = PROOFS[name]
+    macros = rest[0] if rest else []
     sby = FORMAL / sby
     folder = out / name
     if folder.exists():
@@ -50,6 +54,7 @@ def prove(name, out, seconds):
     # SymbiYosys stops at its own time limit and reports TIMEOUT. The outer
     # limit only catches a run that hangs outside the solver.
     text = sby.read_text().replace("[options]\n", f"[options]\ntimeout {seconds}\n", 1)
+    text = text.replace("read_slang ", "read_slang " + "".join(f"-D {macro} " for macro in macros))
     (folder / sby.name).write_text(text)
 
     # limit the memory of yosys and the solver
