@@ -418,18 +418,21 @@ bench:
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS.
 PROOF_SECONDS ?= 600
-MUTANT_PROOFS := norm_bound norm_equiv track_pair
+MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
 
-# the normalizer's proof on a mutant that changes the count, and the loop's
-# pair on a loop whose idle edges move the phase, which must both fail
+# each proof on a mutant that breaks it, which must fail: the normalizer's
+# count at bit 16, a loop that moves its phase on idle edges, and an output
+# sequencer that marks the loop as running at every tstart
 prove-mutants-case:
 	@echo "make: proving the normalizer against a mutant at bit 16, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) norm_equiv_case
 	@echo "make: proving the loop's pair on a loop that moves its phase on idle edges, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_pair_case
+	@echo "make: proving the loop's reads on a sequencer that sets looping at every tstart, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_reads_case
 
 # the grid's stack count on a grid that has lost stacks, which must fail
 pdn-stacks-case: $(RESULTS)/2_floorplan.odb

@@ -20,6 +20,8 @@ PROOFS = {
     "track_gate": ("track_gate/track_gate.sby", [("flush_track", "typhoon_acq.sv")], "PASS"),
     "loop_reads": ("track_gate/loop_reads.sby", [], "PASS"),
     "track_pair": ("track_gate/track_pair.sby", [], "PASS"),
+    "track_reads": ("track_gate/track_reads.sby", [], "PASS"),
+    "track_reads_case": ("track_gate/track_reads.sby", [("burst_loop_tstart", "acq_burst_out.sv", "in place")], "FAIL"),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
 }
 
@@ -27,13 +29,19 @@ MEMORY_KB = 4000000
 
 
 def sources(folder, harness, mutants):
-    """The file list of one proof: package, RTL, cell models, mutant copies, harness."""
+    """The file list of one proof: package, RTL, cell models, mutant copies, harness.
+
+    A mutant copy sits beside the original under a renamed module, or with
+    "in place" it keeps the name and replaces the original file.
+    """
     rtl = ROOT / "rtl"
-    files = [rtl / "acq_pkg.sv"] + sorted(path for path in rtl.glob("*.sv") if path.name != "acq_pkg.sv")
+    replaced = {name for _, name, *how in mutants if how == ["in place"]}
+    files = [rtl / "acq_pkg.sv"] + sorted(path for path in rtl.glob("*.sv") if path.name not in replaced | {"acq_pkg.sv"})
     files += [ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"] + sorted((ROOT / "tb" / "models").glob("fakeram*.sv"))
-    for mutant, name in mutants:
+    for mutant, name, *how in mutants:
         copy = folder / f"{mutant}_{name}"
-        subprocess.run([sys.executable, str(FORMAL / "mutate.py"), mutant, str(rtl), str(copy), "--rename", "_mutant"], check=True)
+        rename = [] if how == ["in place"] else ["--rename", "_mutant"]
+        subprocess.run([sys.executable, str(FORMAL / "mutate.py"), mutant, str(rtl), str(copy)] + rename, check=True)
         files.append(copy)
     files.append(harness)
     (folder / "sources.f").write_text("".join(f"{path}\n" for path in files))
