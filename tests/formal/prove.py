@@ -40,7 +40,9 @@ def sources(folder, harness, mutants):
     files = [rtl / "acq_pkg.sv"] + sorted(path for path in rtl.glob("*.sv") if path.name not in replaced | {"acq_pkg.sv"})
     files += [ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"] + sorted((ROOT / "tb" / "models").glob("fakeram*.sv"))
     for mutant, name, *how in mutants:
-        copy = folder / f"{mutant}_{name}"
+        # Keep the copy under a folder named rtl, so that the harnesses drop its
+        # own checks with those of the original RTL.
+        copy = folder / "rtl" / f"{mutant}_{name}"
         rename = [] if how == ["in place"] else ["--rename", "_mutant"]
         subprocess.run([sys.executable, str(FORMAL / "mutate.py"), mutant, str(rtl), str(copy)] + rename, check=True)
         files.append(copy)
