@@ -423,9 +423,9 @@ MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
 
-# each proof on a mutant that breaks it, which must fail: the normalizer's
-# count at bit 16, a loop that moves its phase on idle edges, and an output
-# sequencer that marks the loop as running at every tstart
+# the normalizer's miter, the loop's pair and the loop's reads on mutants
+# that break them, which must fail: the count at bit 16, a loop that moves
+# its phase on idle edges, and a sequencer that sets looping at every tstart
 prove-mutants-case:
 	@echo "make: proving the normalizer against a mutant at bit 16, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) norm_equiv_case

@@ -544,9 +544,10 @@ the check itself. The new cases catch three former survivors:
   high through a core reset while the host holds its request and is caught
   in ``reset_core``.
 
-Three survive the sign-off check. The first is proved equivalent by
-``make prove-mutants`` (section `Mutant proofs`_). The other two are argued
-equivalent below but not proved, so they stay survivors.
+Three survive the sign-off check. ``make prove-mutants`` proves the first
+equivalent (section `Mutant proofs`_). For the third it proves every step of
+the argument below but the last, which stays argued, and the second is
+argued only. Both therefore stay survivors.
 
 - ``acq_seed_norm.sv:46``, bit 3 of the count constant inverted in the arm
   for a leading bit at position 24. That bit of the normalizer's input is
@@ -554,25 +555,32 @@ equivalent below but not proved, so they stay survivors.
   the largest Stokes sum of a half is 62 x 65,536 = 4,063,232 (below 2^22),
   and the largest differential sum is 124 x 65,536 = 8,126,464 (below
   2^23).
-- ``typhoon_acq.sv:149``, ``flush_window`` stuck at 1, and
-  ``typhoon_acq.sv:272``, ``flush_window`` inverted in the loop's gate
-  enable. ``flush_window`` is 1 whenever ``run`` was 1 in one of the last
-  two cycles, so both mutants change only which idle cycles a gate passes.
-  Stuck at 1 keeps every gate but BIST's open while the engine is disabled. The
-  units with a clear load the same zeros that the two flush edges load, and
-  the estimators, the solver and the loop hold state that nothing reads
-  before ``est_first``, ``sol_start`` or ``trk_start`` loads it again.
-  Inverted, the loop is clocked while the engine is disabled and stopped
-  between bursts. An idle edge of the loop changes only F (to the base
-  frequency plus the integrator), 12 F and the pipeline registers, and
-  ``trk_start`` loads M, F, the phase and the integrator while ``advance``
-  is 0, which clears every pipeline flag. The loop's outputs are read only
-  for a seed, an update or a write-back. A seed or an update reads them
-  only while ``looping`` is 1, that is in a cycle after a cycle with
-  ``trk_run`` at 1. A write-back reads them at the end of every burst, and
-  it follows a cycle with ``trk_run`` at 1 only because the seed is never
-  late (see `Coverage`_) and two bursts are at least a training field
-  apart.
+- ``typhoon_acq.sv:149``, ``flush_window`` stuck at 1. ``flush_window`` is 1
+  whenever ``run`` was 1 in one of the last two cycles, so the mutant changes
+  only which idle cycles a gate passes. It keeps every gate but BIST's open
+  while the engine is disabled. The units with a clear load the same zeros
+  that the two flush edges load, and the estimators, the solver and the loop
+  hold state that nothing reads before ``est_first``, ``sol_start`` or
+  ``trk_start`` loads it again.
+- ``typhoon_acq.sv:272``, ``flush_window`` inverted in the enable of
+  ``u_cg_track``. The loop is then clocked while the engine is disabled and
+  stopped between bursts, and every edge with ``rst_core``, ``trk_run`` or
+  ``trk_start`` still reaches it. An idle edge sets F to the base frequency
+  plus the integrator and 12 F to twelve times the old F, and it clears
+  every pipeline flag. M, the phase, the integrator and the base frequency
+  hold. ``trk_start`` loads all of them and clears every flag but that of
+  the word it takes, and a run of the loop always begins with a start.
+  M, the phase and the integrator are therefore the same in both designs in
+  every cycle, and F is the same in every cycle after a cycle with
+  ``trk_run`` at 1. Between bursts F can differ by the last step of the
+  integrator, when the last loop edge of a burst moved it. The loop's
+  outputs are read only by the output sequencer, for a seed, an update or a
+  write-back. A seed or an update reads them only while ``looping`` is 1,
+  that is in a cycle after a cycle with ``trk_run`` at 1. A write-back reads
+  F at the end of every burst. It follows a cycle with ``trk_run`` at 1 when
+  ``looping`` is 1 as the burst ends, and ``looping`` is 1 then because the
+  seed is never late (see `Coverage`_) and two bursts are at least a
+  training field apart.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -582,7 +590,7 @@ The proofs run in SymbiYosys with the Yices solver:
 .. code-block:: sh
 
    make prove-mutants         # every proof must report PASS
-   make prove-mutants-case    # the normalizer's miter on a mutant at bit 16 must fail
+   make prove-mutants-case    # three of them on mutants that break them must fail
 
 tests/formal/prove.py writes each proof's file list under build/formal/,
 runs SymbiYosys there with its memory limited to 4 GB and a time limit of
@@ -590,19 +598,36 @@ runs SymbiYosys there with its memory limited to 4 GB and a time limit of
 undecided induction or a model without assertions fails the target.
 tests/formal/mutate.py writes the mutated RTL copy at build time. It makes
 the same change as the mutation check at the same line, and it stops when
-that line no longer holds the expected text. Both targets together take
-about 30 s, and CI runs them.
+that line no longer holds the expected text. A copy either sits beside the
+original under a renamed module or takes its place. ``track_pair``,
+``track_reads`` and ``track_writeback`` drive the core clock from a model
+that toggles at every solver step, so a depth of n steps covers n / 2
+cycles. ``make prove-mutants``
+took 87 s and ``make prove-mutants-case`` 38 s, and CI runs both. The times
+below are from those two runs, and that of ``track_writeback`` from
+``python3 tests/formal/prove.py track_writeback``.
 
-==============  ===================================  ====================  ==========  ======
-Proof           Scope                                Method                Result      Time
-==============  ===================================  ====================  ==========  ======
-``norm_bound``  ``typhoon_acq`` with the units       k-induction, depth    PASS        30 s
-                outside the estimator path cut       4, every clock gate
-``norm_equiv``  ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
-                                                     depth 2
-bad case        ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
-                bit 16 (count 8 read as 0)           depth 2               step 1
-==============  ===================================  ====================  ==========  ======
+====================  ===================================  ====================  ==========  ======
+Proof                 Scope                                Method                Result      Time
+====================  ===================================  ====================  ==========  ======
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        28 s
+                      outside the estimator path cut       4, every clock gate
+``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
+                                                           depth 2
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        48 s
+                      behind its own clock gate            k-induction, depth 6
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        10 s
+                      sequencer's inputs cut
+bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     <1 s
+                      bit 16 (count 8 read as 0)           depth 2               step 1
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     26 s
+                      edges move the phase by 12 F         k-induction, depth 6  step 5
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     12 s
+                      sets ``looping`` at every tstart                           step 5
+``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
+(not in the make      cut                                                        (induction
+target)                                                                          fails)
+====================  ===================================  ====================  ==========  ======
 
 Together the two proofs show that the mutant at ``acq_seed_norm.sv:46``
 changes no output. ``norm_bound`` proves that bit 24 of the normalizer's
@@ -646,28 +671,85 @@ the solver never counts. Both runs ended undecided, as they must.
 ``flush_window`` stuck at 1 changes the clock of every unit but BIST, so a
 miter must hold the whole design. No harness was written for it.
 
-For ``flush_window`` inverted in the loop's gate, tests/formal/track_gate/
-holds two harnesses, which ``make prove-mutants`` does not run:
+For ``flush_window`` inverted in the loop's gate, ``track_pair`` and
+``track_reads`` prove every step of the argument in section `Mutants`_ but
+the last. Only the loop's clock differs between the two designs, so as long
+as the loop's outputs agree wherever the rest of the design reads them, the
+loop sees the same inputs in both and the same edges with a reset, a run or
+a start.
+
+``track_pair`` clocks two copies of ``acq_track`` with the same inputs
+through two ICG models. Each gate passes every edge with ``rst``,
+``trk_run`` or ``trk_start``, and any other edge that a free input of its
+own selects, which covers ``flush_window``, its inverse and ``test_mode``.
+The proof shows that ``trk_m``, ``trk_phase`` and ``trk_integ`` are the same
+in both copies in every cycle, and ``trk_f`` in every cycle after a cycle
+with ``trk_run`` at 1. It assumes that the first edge is a reset and that
+``trk_run`` at 1 without ``trk_start`` follows a cycle with ``trk_run`` or
+``rst`` at 1. The power-up reset reaches the loop's first edge, because
+its gate passes every edge with ``rst_core``. A flag in the harness marks
+the cycles in which every loop edge since the last start or reset had
+``trk_run`` at 1, and the invariants state what agrees then: F, 12 F,
+every valid flag, count and sum, and the data of each pipeline stage while
+its flag is set.
+
+The solver cannot compare two copies of a multiplier or of the word terms'
+adder tree in time, so ``track_pair`` cuts the outputs of every product sum
+(``acq_track_mac``) and of ``acq_track_terms`` in both copies. A cut output
+takes any value, and an assumption makes it the same in both copies
+whenever its inputs are the same. Two copies of one circuit always behave
+that way, so the cut only adds behaviour. The sine tables are mapped to
+logic before the proof, because a ROM left as a memory holds any contents
+in the induction step and gives false counterexamples there.
+
+``track_reads`` reads the whole top level and cuts the nets that feed the
+output sequencer (``run``, the settings, the burst records, the line and the
+state load). It proves the second assumption of ``track_pair``, and it
+proves that every seed or update that reads the loop and every write-back
+while ``looping`` is 1 follows a cycle with ``trk_run`` at 1. Its only
+assumption is that the first edge is a reset.
+
+Each bad case runs the same harness on a mutant that mutate.py writes at
+build time. In the loop's, an idle edge adds 12 F to the phase, and the
+two copies part in step 5. In the output sequencer's, a tstart sets ``looping``
+even without a solution, so that the loop counts as running in a cycle that
+follows one with ``trk_run`` at 0.
+
+What is not proved is that ``looping`` is 1 at every write-back. A burst
+that ends before its loop starts writes back the F of an earlier burst,
+which can differ between the two designs. Excluding that needs the seed's
+timing through the delay line. ``track_writeback`` states the property at
+the top level with only the data paths cut, together with the invariants of
+the output sequencer that hold without any timing. Its base case passes,
+and its induction fails on a state in which a burst waits in training for
+its solution and the next tstart reaches the line in the following cycle.
+To exclude that state, the invariants must tie every tstart and valid bit
+in the delay line's 503-stage flag line to the input sequencer and the
+solver. They must show that two tstarts are at least a training field
+apart, and that a burst's solution is ready 108 cycles after its word
+w0 + 63 is sampled, while that word reaches the line output at least 190
+cycles after it. No harness states them, so ``make prove-mutants`` does not
+run ``track_writeback`` and the mutant stays a survivor.
+
+tests/formal/track_gate/ also holds two earlier harnesses, which ``make
+prove-mutants`` does not run:
 
 - ``track_gate`` is a miter of the original and the mutated top level. Every
   unit but the output sequencer, the loop, the run history and the clock
   gates is cut in both copies, and its outputs are assumed equal in both.
-  That holds while the outputs of the output sequencer agree, since only
-  the loop's clock differs. Every flop starts at 0. The assertions are the outputs of the output
+  Every flop starts at 0. The assertions are the outputs of the output
   sequencer, with the seed bus and the write-back compared only when they
   are valid. Bounded model checking (``python3 tests/formal/prove.py
-  track_gate``, one clock
-  edge every second step) found no counterexample in steps 0 to 14 and had
-  not finished step 15 when its 600 s ran out. A difference at this scope
-  needs a loop that runs for a block of four words and moves its
-  integrator, which takes about 20 cycles (40 steps), and each step costs
-  more because both copies hold the loop's products.
+  track_gate``) found no counterexample in steps 0 to 14 and had not
+  finished step 15 when its 600 s ran out. A difference at this scope needs
+  a loop that runs for a block of four words and moves its integrator,
+  which takes about 20 cycles (40 steps).
 - ``loop_reads`` covers a write-back after a cycle with ``trk_run`` at 0 in
   the original design at the same scope, and ``python3
-  tests/formal/prove.py loop_reads`` reaches it in 9 steps. The output sequencer alone therefore does not keep
-  the loop's outputs from being read after an idle cycle. A proof has to
-  include what keeps the seed in time, which is the delay line, the input
-  sequencer and the solver, and none was attempted at that scope.
+  tests/formal/prove.py loop_reads`` reaches it in 9 steps. The output
+  sequencer alone therefore does not keep the loop's outputs from being
+  read after an idle cycle, which is why ``track_writeback`` must include
+  the delay line, the input sequencer and the solver.
 
 Open items
 ----------

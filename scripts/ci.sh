@@ -53,7 +53,7 @@ step "signoff lock,design,bench,mutants,coverage" signoff_only function lock,des
 
 # formal proofs of the surviving mutants
 step "mutant proofs" make prove-mutants
-step "mutant proof fails its bad case" make prove-mutants-case
+step "mutant proofs fail their bad cases" make prove-mutants-case
 
 # flow through global placement
 step "flow through global placement" make ci-flow

@@ -25,7 +25,7 @@ MUTANTS = {
                     ".en      (rst_core | trk_run | trk_start | ~flush_window),"),
     # a burst that finds no solution at its tstart still marks the loop as running
     "burst_loop_tstart": ("acq_burst_out.sv", 170, "looping <= start_aided;", "looping <= 1'b1;"),
-    # not equivalent under a gate: every edge that is no start or reset moves the phase by 12 F
+    # not equivalent under a gate: an idle edge moves the phase by 12 F
     "track_idle_phase": ("acq_track.sv", 601, "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};",
                          "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00}; theta <= theta + f12;"),
 }

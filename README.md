@@ -112,8 +112,10 @@ Open:
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
   survive sign-off's check. `make prove-mutants` proves the one in the
-  normalizer equivalent, and the two on `flush_window` stay argued but not
-  proved (verification document, section Mutant proofs).
+  normalizer equivalent. For `flush_window` inverted in the loop's clock
+  gate it proves every step but one, that no burst ends before its loop
+  starts, which rests on the seed's timing and stays argued. `flush_window`
+  stuck at 1 is argued only (verification document, section Mutant proofs).
 
 ## Running it
 
@@ -125,9 +127,9 @@ tool that the project needs and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad case, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
+| `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad cases, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
-| `make prove-mutants`, `make prove-mutants-case` | the formal proofs that a surviving mutant changes no output, and the same miter on a mutant that must fail (tests/formal/, about 30 s) |
+| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and three of them on mutants that must fail (tests/formal/, about 90 s and 40 s) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
