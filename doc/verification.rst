@@ -603,30 +603,34 @@ original under a renamed module or takes its place. ``track_pair``,
 ``track_reads`` and ``track_writeback`` drive the core clock from a model
 that toggles at every solver step, so a depth of n steps covers n / 2
 cycles. ``make prove-mutants``
-took 87 s and ``make prove-mutants-case`` 38 s, and CI runs both. The times
-below are from those two runs, and that of ``track_writeback`` from
-``python3 tests/formal/prove.py track_writeback``.
+took 72 s and ``make prove-mutants-case`` 25 s, and CI runs both. The times
+below are from those two runs, and those of ``track_writeback`` and
+``line_spacing`` from ``python3 tests/formal/prove.py`` with the proof's
+name.
 
 ====================  ===================================  ====================  ==========  ======
 Proof                 Scope                                Method                Result      Time
 ====================  ===================================  ====================  ==========  ======
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        28 s
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        27 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
-``track_pair``        two copies of ``acq_track``, each    relational,           PASS        48 s
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        38 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        10 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        7 s
                       sequencer's inputs cut
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     <1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     26 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     17 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     12 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     8 s
                       sets ``looping`` at every tstart                           step 5
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
 (not in the make      cut                                                        (induction
 target)                                                                          fails)
+``line_spacing``      ``typhoon_acq`` with the data paths  k-induction, depth 4  TIMEOUT     600 s
+(not in the make      and the solver cut, a label on
+target)               every line stage
 ====================  ===================================  ====================  ==========  ======
 
 Together the two proofs show that the mutant at ``acq_seed_norm.sv:46``
@@ -728,8 +732,25 @@ in the delay line's 503-stage flag line to the input sequencer and the
 solver. They must show that two tstarts are at least a training field
 apart, and that a burst's solution is ready 108 cycles after its word
 w0 + 63 is sampled, while that word reaches the line output at least 190
-cycles after it. No harness states them, so ``make prove-mutants`` does not
-run ``track_writeback`` and the mutant stays a survivor.
+cycles after it.
+
+``line_spacing`` is a first step towards the first of these. It labels
+every stage of the flag line with the training index of its word, in ghost
+registers that shift with the line, and it states that a tstart never
+reaches the output sequencer while a burst is in training. It cuts the data
+paths, the solver and the BIST and host controls, which only adds
+behaviour, since the spacing does not depend on them. The induction
+does not finish, and ``python3 tests/formal/prove.py line_spacing`` ran out
+of its 600 s at depth 4. Copies were also run by hand. With only the
+invariants of the input sequencer and the correlator, the induction passes
+at once. Without the output sequencer's invariants it ran out of 150 s at
+depth 4 and at depth 2, and of 120 s at depth 2 with the latency held at
+256 cycles. The label chain alone, without the input side and the tstart
+spacing, also ran out of 150 s at depth 2, while a chain cut off at stage
+20 gave its expected counterexample in 14 s. Whether the step over 503
+labelled stages is too large for the solver or the invariants still miss a
+case was not found out. Neither harness closes, so ``make prove-mutants``
+runs neither, and the mutant stays a survivor.
 
 tests/formal/track_gate/ also holds two earlier harnesses, which ``make
 prove-mutants`` does not run:

@@ -23,6 +23,7 @@ PROOFS = {
     "track_reads": ("track_gate/track_reads.sby", [], "PASS"),
     "track_reads_case": ("track_gate/track_reads.sby", [("burst_loop_tstart", "acq_burst_out.sv", "in place")], "FAIL"),
     "track_writeback": ("track_gate/track_writeback.sby", [], "PASS"),
+    "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
 }
 
