@@ -746,8 +746,9 @@ invariants of the input sequencer and the correlator, the induction passes
 at once. Without the output sequencer's invariants it ran out of 150 s at
 depth 4 and at depth 2, and of 120 s at depth 2 with the latency held at
 256 cycles. The label chain alone, without the input side and the tstart
-spacing, also ran out of 150 s at depth 2, while a chain cut off at stage
-20 gave its expected counterexample in 14 s. Whether the step over 503
+spacing, also ran out of 150 s at depth 2, and of 120 s with the latency
+held and the engine kept enabled, while a chain cut off at stage 20 gave
+its expected counterexample in 14 s. Whether the step over 503
 labelled stages is too large for the solver or the invariants still miss a
 case was not found out. Neither harness closes, so ``make prove-mutants``
 runs neither, and the mutant stays a survivor.
