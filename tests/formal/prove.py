@@ -11,33 +11,49 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tests" / "formal"
 
-# proof: (sby file, mutant copies it reads, verdict that passes the check)
+# proof: (sby file, mutant copies it reads, verdict that passes the check,
+# and optionally the macros that the harness is read with)
 PROOFS = {
     "norm_bound": ("norm_bound/norm_bound.sby", [], "PASS"),
     "norm_equiv": ("norm_equiv/norm_equiv.sby", [("norm_bit24", "acq_seed_norm.sv")], "PASS"),
     "norm_equiv_case": ("norm_equiv/norm_equiv.sby", [("norm_bit16", "acq_seed_norm.sv")], "FAIL"),
     "track_gate": ("track_gate/track_gate.sby", [("flush_track", "typhoon_acq.sv")], "PASS"),
     "loop_reads": ("track_gate/loop_reads.sby", [], "PASS"),
+    "track_pair": ("track_gate/track_pair.sby", [], "PASS"),
+    "track_reads": ("track_gate/track_reads.sby", [], "PASS"),
+    "track_reads_case": ("track_gate/track_reads.sby", [("burst_loop_tstart", "acq_burst_out.sv", "in place")], "FAIL"),
+    "track_writeback": ("track_gate/track_writeback.sby", [], "PASS"),
+    "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
+    "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
 }
 
 MEMORY_KB = 4000000
 
 
 def sources(folder, harness, mutants):
-    """The file list of one proof: package, RTL, cell models, mutant copies, harness."""
+    """The file list of one proof: package, RTL, cell models, mutant copies, harness.
+
+    A mutant copy sits beside the original under a renamed module, or with
+    "in place" it keeps the name and replaces the original file.
+    """
     rtl = ROOT / "rtl"
-    files = [rtl / "acq_pkg.sv"] + sorted(path for path in rtl.glob("*.sv") if path.name != "acq_pkg.sv")
+    replaced = {name for _, name, *how in mutants if how == ["in place"]}
+    files = [rtl / "acq_pkg.sv"] + sorted(path for path in rtl.glob("*.sv") if path.name not in replaced | {"acq_pkg.sv"})
     files += [ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"] + sorted((ROOT / "tb" / "models").glob("fakeram*.sv"))
-    for mutant, name in mutants:
-        copy = folder / f"{mutant}_{name}"
-        subprocess.run([sys.executable, str(FORMAL / "mutate.py"), mutant, str(rtl), str(copy), "--rename", "_mutant"], check=True)
+    for mutant, name, *how in mutants:
+        # Keep the copy under a folder named rtl, so that the harnesses drop its
+        # own checks with those of the original RTL.
+        copy = folder / "rtl" / f"{mutant}_{name}"
+        rename = [] if how == ["in place"] else ["--rename", "_mutant"]
+        subprocess.run([sys.executable, str(FORMAL / "mutate.py"), mutant, str(rtl), str(copy)] + rename, check=True)
         files.append(copy)
     files.append(harness)
     (folder / "sources.f").write_text("".join(f"{path}\n" for path in files))
 
 
 def prove(name, out, seconds):
-    sby, mutants, wanted = PROOFS[name]
+    sby, mutants, wanted, *rest = PROOFS[name]
+    macros = rest[0] if rest else []
     sby = FORMAL / sby
     folder = out / name
     if folder.exists():
@@ -50,6 +66,7 @@ def prove(name, out, seconds):
     # SymbiYosys stops at its own time limit and reports TIMEOUT. The outer
     # limit only catches a run that hangs outside the solver.
     text = sby.read_text().replace("[options]\n", f"[options]\ntimeout {seconds}\n", 1)
+    text = text.replace("read_slang ", "read_slang " + "".join(f"-D {macro} " for macro in macros))
     (folder / sby.name).write_text(text)
 
     # limit the memory of yosys and the solver
