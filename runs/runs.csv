@@ -43,3 +43,5 @@ eco-g,821f3c9,eco,2,97122,15.5,0.0,6.0,not run,not run,not recorded,not recorded
 eco-h,54f0267,eco,2,97122,15.3,0.0,8.0,not run,not run,not recorded,not recorded,swaps on route-c with each cell found from its timing instance (the earlier swaps had skipped every cell with an indexed name): one leaf clock buffer to SLVT (57.3 ps at TT) then 438 cells to SLVT in one round and 44 one flavour slower for hold; no endpoint left under 8 ps; no cell moved and no wire changed
 signoff-h,54f0267,signoff,2,97113,15.3,0.0,8.0,0,0,15284,59.3,whole signoff run on eco-h (make signoff; stages through route from signoff-f whose inputs are unchanged) recorded in runs/signoff.csv: SIGNOFF OPEN; 26 checks pass with lock; open: power and ir (tool rows); hold +8.0 ps at FF and +16.9 ps at SS; all 15 own steps pass; own drop map 2.03% VDD and 1.65% VSS at 1.25 times; SLVT 4.8%
 release-1.3,54f0267,release,2,97113,15.3,0.0,8.0,0,0,15284,59.3,signoff run --release on eco-h at 8 jobs in the checkout of signoff-h: SIGNOFF FAIL; 27 checks pass (lock and record among them; the record matches runs/signoff.csv); failed only power and ir (errors: the limits' 0 mW SRAM entries are refused); release 1.3 goes out not signed off
+eco-i,9036270,eco,2,97122,15.3,0.0,8.9,not run,not run,not recorded,not recorded,probe of ECO_HOLD_MARGIN=12 on route-c in a copy of the build folder: 437 cells to SLVT then 636 one flavour slower in two rounds: hold +8.9 ps against +8.0 ps; 7 endpoints stay under 12 ps and each is a scan hop from QN straight to SI whose launching flop keeps only 28.6 to 50.2 ps of setup slack on QN (the swaps' bar is 60 ps); not kept and the aim stays 8 ps
+signoff-i,9036270,signoff,2,97113,15.3,0.0,8.0,0,0,15284,59.3,make signoff from an empty build folder in a fresh clone with a bare environment (2 h 58 min; detailed route 61 min at 8 threads): every stage reproduced cts-h grt-e route-c and eco-h (483 swaps; netlist and DEF equal byte for byte); signoff 1.6d SIGNOFF OPEN with 25 checks passing and the figures of signoff-h (lock not applicable in the clone); open: power and ir (tool rows); all 15 own steps pass

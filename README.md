@@ -25,10 +25,11 @@ among them lock, setup, hold, clock slew, DRC, LVS and routing, and the two
 open items are power and ir. Both stop on the specification's SRAM power entries
 of 0 mW, which the command refuses; they are listed in signoff/pending with
 a reason that starts with "tool:", and the project's own drop map stands in
-(2.03% on VDD at 1.25 times the power, limit 3%). The stages through
-detailed routing are those of signoff-f, a rebuild of commit 2f6cb94 in a
-fresh clone from an empty build folder with `make signoff`, which reproduced
-every stage's figures exactly; no later commit changes their inputs. Release
+(2.03% on VDD at 1.25 times the power, limit 3%). A rebuild of commit
+9036270 in a fresh clone from an empty build folder with `make signoff`
+(signoff-i, runs/12_final_rebuild.rst) reproduced every stage, the ECO's 483
+swaps, the netlist and DEF byte for byte, and every sign-off and own
+figure of signoff-h; no later commit changes the inputs of any stage. Release
 1.3 carries the views of eco-h and goes out not signed off, since its release
 run accepts no open item: release-1.3 (commit 54f0267) ends SIGNOFF FAIL
 with 27 checks passing, lock and record among them, and only power and ir
@@ -70,9 +71,11 @@ Every figure names the run that made it. runs/runs.csv lists each run, and
 runs/*.rst records the runs that decided something (runs/09_grid_and_second_closure.rst
 for the route, runs/10_clean_rebuild_and_margins.rst for the clean rebuild and
 the ECO of this layout, runs/11_routed_eco.rst for the ECO's delay cells and
-the fault that had kept the swaps off every indexed flop). runs/signoff.csv
-keeps the main figures of signoff-h. The ECO and every stage after it ran on
-commit 54f0267.
+the fault that had kept the swaps off every indexed flop, runs/12_final_rebuild.rst
+for the rebuild of the final design from an empty build folder and a probe of
+a wider hold aim). runs/signoff.csv keeps the main figures of signoff-h, which
+signoff-i wrote again with equal values. The ECO and every stage after it ran
+on commit 54f0267.
 
 ## What is closed and what is open
 
@@ -98,7 +101,10 @@ Open:
   available for the final database.
 - Hold at FF is +8.0 ps, at the ECO's aim, with no margin beyond it. Flat
   timing at a top can read a block's internal hold some picoseconds worse
-  than the block's own timing.
+  than the block's own timing. An aim of 12 ps gives only +8.9 ps (run
+  eco-i), because the worst endpoints are scan hops from one flop's QN
+  straight to the next SI, whose launching flops keep too little setup slack
+  to be slowed; only a delay cell on the SI net would widen it.
 - The ECO that adds delay cells (`ECO_DELAY_CELLS=1`) converges, but it routes
   the whole design again, and on route-c the new wires cost more than its 22
   cells gained: hold +6.0 ps, and the worst clock pin at 60.6 ps at TT, over
@@ -149,10 +155,10 @@ tool that the project needs and is not part of this repository.
 
 ## Hand-off views
 
-The views of the final layout are those of run eco-h: the stages through
-detailed routing were rebuilt from an empty build folder on commit 2f6cb94
-(signoff-f), and the ECO, fill, GDS and views ran on commit 54f0267, which
-changes no input of an earlier stage. They are release 1.3; releases 1.2,
+The views of the final layout are those of run eco-h, whose ECO, fill, GDS
+and views ran on commit 54f0267. The whole flow was rebuilt from an empty
+build folder on commit 9036270 (signoff-i) with the same netlist and DEF.
+They are release 1.3; releases 1.2,
 1.1 and 1.0 carried the views of eco-e, eco-d and eco-c. Run `make views`
 to rebuild them from the committed files.
 
