@@ -54,6 +54,10 @@ registers within -14.0 to +18.4 ps of their mean at SS, SLVT 4.8% (5,339 of
 SRAMs, and each bad case failing as it must. The sixteenth step, the
 sign-off run, counts as failed, because only SIGNOFF PASS passes it.
 
+``.ci/run`` on a fresh clone of 81e4671, which adds the loop-gate proofs to
+``make prove-mutants``, passed 9 of 9 steps in 24 minutes with an empty
+``HOME`` and ``CI_JOBS=4``.
+
 Wider hold aim (eco-i)
 ----------------------
 
