@@ -418,14 +418,15 @@ bench:
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS.
 PROOF_SECONDS ?= 600
-MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads
+MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads io_pair
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
 
-# the normalizer's miter, the loop's pair and the loop's reads on mutants
-# that break them, which must fail: the count at bit 16, a loop that moves
-# its phase on idle edges, and a sequencer that sets looping at every tstart
+# the normalizer's miter, the loop's pair, the loop's reads and the unit
+# pairs on mutants that break them, which must fail: the count at bit 16, a
+# loop that moves its phase on idle edges, a sequencer that sets looping at
+# every tstart, and units that change state on idle edges
 prove-mutants-case:
 	@echo "make: proving the normalizer against a mutant at bit 16, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) norm_equiv_case
@@ -433,6 +434,8 @@ prove-mutants-case:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_pair_case
 	@echo "make: proving the loop's reads on a sequencer that sets looping at every tstart, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_reads_case
+	@echo "make: proving the ingress and egress pair on an ingress that takes the port's valid bit on idle edges, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) io_pair_case
 
 # the grid's stack count on a grid that has lost stacks, which must fail
 pdn-stacks-case: $(RESULTS)/2_floorplan.odb

@@ -25,6 +25,8 @@ PROOFS = {
     "track_writeback": ("track_gate/track_writeback.sby", [], "PASS"),
     "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
+    "io_pair": ("stuck_gate/io_pair.sby", [], "PASS"),
+    "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
 MEMORY_KB = 4000000
