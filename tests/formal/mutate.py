@@ -30,6 +30,8 @@ MUTANTS = {
                          "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00}; theta <= theta + f12;"),
     # not equivalent under a gate: an idle edge takes the port's valid bit
     "ingress_idle_valid": ("acq_ingress.sv", 17, "if (rst || !run) begin", "if (rst) begin"),
+    # not equivalent under a gate: the correlator no longer clears while disabled
+    "corr_idle_clear": ("acq_corr.sv", 40, "assign clear = rst | ~run;", "assign clear = rst;"),
 }
 
 

@@ -26,6 +26,8 @@ PROOFS = {
     "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
     "io_pair": ("stuck_gate/io_pair.sby", [], "PASS"),
+    "corr_pair": ("stuck_gate/corr_pair.sby", [], "PASS"),
+    "corr_pair_case": ("stuck_gate/corr_pair.sby", [("corr_idle_clear", "acq_corr.sv")], "FAIL", ["CORR_MUTANT"]),
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
