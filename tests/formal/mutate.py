@@ -32,6 +32,8 @@ MUTANTS = {
     "ingress_idle_valid": ("acq_ingress.sv", 17, "if (rst || !run) begin", "if (rst) begin"),
     # not equivalent under a gate: the correlator no longer clears while disabled
     "corr_idle_clear": ("acq_corr.sv", 40, "assign clear = rst | ~run;", "assign clear = rst;"),
+    # not equivalent under a gate: the cycle timer runs on while disabled
+    "burst_idle_timer": ("acq_burst_in.sv", 87, "if (clear) begin", "if (rst) begin"),
 }
 
 

@@ -28,6 +28,8 @@ PROOFS = {
     "io_pair": ("stuck_gate/io_pair.sby", [], "PASS"),
     "corr_pair": ("stuck_gate/corr_pair.sby", [], "PASS"),
     "corr_pair_case": ("stuck_gate/corr_pair.sby", [("corr_idle_clear", "acq_corr.sv")], "FAIL", ["CORR_MUTANT"]),
+    "ctl_pair": ("stuck_gate/ctl_pair.sby", [], "PASS"),
+    "ctl_pair_case": ("stuck_gate/ctl_pair.sby", [("burst_idle_timer", "acq_burst_in.sv", "in place")], "FAIL"),
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
