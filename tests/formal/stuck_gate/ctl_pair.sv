@@ -488,6 +488,9 @@ module ctl_pair
       if (a.est_valid) begin
         assert (`SAME(est_lanes));
       end
+      if (a.est_half || a.est_first || a.est_last) begin
+        assert (a.est_valid);
+      end
       if (a.u_in.want_solve) begin
         assert (in_burst);
       end
