@@ -491,6 +491,9 @@ module ctl_pair
       if (a.est_half || a.est_first || a.est_last) begin
         assert (a.est_valid);
       end
+      if (a.est_first) begin
+        assert (!a.est_half);
+      end
       if (a.u_in.want_solve) begin
         assert (in_burst);
       end
