@@ -418,7 +418,7 @@ bench:
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS.
 PROOF_SECONDS ?= 600
-MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads io_pair corr_pair ctl_pair
+MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads io_pair corr_pair ctl_pair est_pair
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
@@ -440,6 +440,8 @@ prove-mutants-case:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) corr_pair_case
 	@echo "make: proving the sequencers' pair on an input sequencer whose timer runs while disabled, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) ctl_pair_case
+	@echo "make: proving the estimators' pair on estimators whose last flag sets the sums' valid bit without its word, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) est_pair_case
 
 # the grid's stack count on a grid that has lost stacks, which must fail
 pdn-stacks-case: $(RESULTS)/2_floorplan.odb

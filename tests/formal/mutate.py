@@ -34,6 +34,9 @@ MUTANTS = {
     "corr_idle_clear": ("acq_corr.sv", 40, "assign clear = rst | ~run;", "assign clear = rst;"),
     # not equivalent under a gate: the cycle timer runs on while disabled
     "burst_idle_timer": ("acq_burst_in.sv", 87, "if (clear) begin", "if (rst) begin"),
+    # not equivalent under a gate: a last flag sets the sums' valid bit without its word
+    "stokes_last_flag": ("acq_stokes.sv", 290, "end else if (valid_pipe[5] && last_pipe[5]) begin",
+                         "end else if (last_pipe[5]) begin"),
 }
 
 

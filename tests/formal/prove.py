@@ -30,6 +30,8 @@ PROOFS = {
     "corr_pair_case": ("stuck_gate/corr_pair.sby", [("corr_idle_clear", "acq_corr.sv")], "FAIL", ["CORR_MUTANT"]),
     "ctl_pair": ("stuck_gate/ctl_pair.sby", [], "PASS"),
     "ctl_pair_case": ("stuck_gate/ctl_pair.sby", [("burst_idle_timer", "acq_burst_in.sv", "in place")], "FAIL"),
+    "est_pair": ("stuck_gate/est_pair.sby", [], "PASS"),
+    "est_pair_case": ("stuck_gate/est_pair.sby", [("stokes_last_flag", "acq_stokes.sv")], "FAIL", ["EST_MUTANT"]),
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
