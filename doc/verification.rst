@@ -546,8 +546,10 @@ the check itself. The new cases catch three former survivors:
 
 Three survive the sign-off check. ``make prove-mutants`` proves the first
 equivalent (section `Mutant proofs`_). For the third it proves every step of
-the argument below but the last, which stays argued, and the second is
-argued only. Both therefore stay survivors.
+the argument below but the last, which stays argued. For the second it
+proves the step of the units behind four of the nine clock gates that the
+mutant changes, and the other steps stay argued. Both therefore stay
+survivors.
 
 - ``acq_seed_norm.sv:46``, bit 3 of the count constant inverted in the arm
   for a leading bit at position 24. That bit of the normalizer's input is
@@ -559,9 +561,15 @@ argued only. Both therefore stay survivors.
   whenever ``run`` was 1 in one of the last two cycles, so the mutant changes
   only which idle cycles a gate passes. It keeps every gate but BIST's open
   while the engine is disabled. The units with a clear load the same zeros
-  that the two flush edges load, and the estimators, the solver and the loop
-  hold state that nothing reads before ``est_first``, ``sol_start`` or
-  ``trk_start`` loads it again.
+  at an idle edge that the two flush edges load. Their data flops without
+  an enable (the port words of the ingress and the descriptor queue, the
+  correlator's pipeline, ``est_lanes``) follow their inputs at idle edges
+  and differ, but each is read only together with a valid bit that is 0
+  then. The estimators can keep the words of an interrupted training field
+  in their pipeline, which the original design drains only when the engine
+  is enabled again. These words reach the sums before the next first word,
+  which loads the sums again. The solver and the loop hold state that
+  nothing reads before ``sol_start`` or ``trk_start`` loads it again.
 - ``typhoon_acq.sv:272``, ``flush_window`` inverted in the enable of
   ``u_cg_track``. The loop is then clocked while the engine is disabled and
   stopped between bursts, and every edge with ``rst_core``, ``trk_run`` or
@@ -590,7 +598,7 @@ The proofs run in SymbiYosys with the Yices solver:
 .. code-block:: sh
 
    make prove-mutants         # every proof must report PASS
-   make prove-mutants-case    # three of them on mutants that break them must fail
+   make prove-mutants-case    # seven of them on mutants that break them must fail
 
 tests/formal/prove.py writes each proof's file list under build/formal/,
 runs SymbiYosys there with its memory limited to 4 GB and a time limit of
@@ -600,10 +608,10 @@ tests/formal/mutate.py writes the mutated RTL copy at build time. It makes
 the same change as the mutation check at the same line, and it stops when
 that line no longer holds the expected text. A copy either sits beside the
 original under a renamed module or takes its place. ``track_pair``,
-``track_reads`` and ``track_writeback`` drive the core clock from a model
-that toggles at every solver step, so a depth of n steps covers n / 2
-cycles. ``make prove-mutants``
-took 72 s and ``make prove-mutants-case`` 25 s, and CI runs both. The times
+``track_reads``, ``track_writeback`` and the pairs in tests/formal/stuck_gate/
+drive the core clock from a model that toggles at every solver step, so a
+depth of n steps covers n / 2 cycles. ``make prove-mutants``
+took 357 s and ``make prove-mutants-case`` 66 s, and CI runs both. The times
 below are from those two runs, and those of ``track_writeback`` and
 ``line_spacing`` from ``python3 tests/formal/prove.py`` with the proof's
 name.
@@ -611,20 +619,39 @@ name.
 ====================  ===================================  ====================  ==========  ======
 Proof                 Scope                                Method                Result      Time
 ====================  ===================================  ====================  ==========  ======
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        27 s
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        35 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
-``track_pair``        two copies of ``acq_track``, each    relational,           PASS        38 s
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        49 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        7 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        13 s
                       sequencer's inputs cut
-bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     <1 s
+``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        6 s
+                      ``acq_egress``, each behind its own  k-induction, depth 4
+                      clock gate
+``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        90 s
+                      and metrics cut                      k-induction, depth 4
+``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        49 s
+                      ``acq_burst_out``                    k-induction, depth 4
+``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        113 s
+                      ``acq_diff``, product steps cut      k-induction, depth 4
+bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     17 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     26 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     8 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     11 s
                       sets ``looping`` at every tstart                           step 5
+bad case              ``io_pair`` on an ingress that       relational,           FAIL in     1 s
+                      takes the port's valid bit while     k-induction, depth 4  step 3
+                      disabled
+bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     17 s
+                      does not clear while disabled        k-induction, depth 4  step 3
+bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     2 s
+                      whose timer runs while disabled      k-induction, depth 4  step 3
+bad case              ``est_pair`` on estimators whose     relational,           FAIL in     5 s
+                      last flag sets ``stk_valid``         k-induction, depth 4  step 3
+                      without its word
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
 (not in the make      cut                                                        (induction
 target)                                                                          fails)
@@ -673,7 +700,113 @@ goal at bit 22, which the differential sum can reach, and with the goal that
 the solver never counts. Both runs ended undecided, as they must.
 
 ``flush_window`` stuck at 1 changes the clock of every unit but BIST, so a
-miter must hold the whole design. No harness was written for it.
+miter must hold the whole design. The proofs in tests/formal/stuck_gate/
+instead split the design at its clock gates. The original gate of a unit
+passes every edge with ``rst_core``, the unit's own activity term or
+``flush_window``, and the mutant's gate passes every edge. Each pair harness
+clocks two copies of the units behind one gate through two ICG models. Both
+gates pass every edge that the original gate passes, and any other edge
+that a free input of the gate's own selects, so that one copy can be the
+original design and the other the mutant. The harness keeps the run
+history on the ungated clock, because the control clock passes every edge
+at which the history can change. The proof shows which outputs of the
+copies agree and when, given inputs that agree where the unit reads them.
+The first edge is assumed to be a reset. Every other assumption is a
+guarantee of another pair, so the pairs join into an argument for the whole
+design. That join is argued, not proved by a tool. It is sound cycle by
+cycle because the design has no combinational loop.
+
+==============  ===================  ===========================================  ==========================================
+Gate            Proof                What agrees in the two copies                Assumed
+==============  ===================  ===========================================  ==========================================
+``u_cg_io``     ``io_pair``          ``ing_valid`` and every port output in       the line and the seed bus data wherever
+                                     every cycle, ``ing_data`` while              the egress takes them (``run`` at 1, no
+                                     ``ing_valid`` is 1                           reset, valid at 1)
+``u_cg_corr``   ``corr_pair``        ``cor_valid`` and ``cor_hit`` in every       ``ing_data`` while ``ing_valid`` is 1
+                                     cycle, ``cor_lanes`` and ``cor_phase``
+                                     while ``cor_valid`` is 1
+``u_cg_ctl``    ``ctl_pair``         every flag and control output of both        the correlator's data while ``cor_valid``
+                                     sequencers in every cycle, each data         is 1, ``stk_valid`` and ``dif_valid``
+                                     output while it is read (``est_lanes``       during a field, the solution            
+                                     while ``est_valid``, ``trk_lanes`` while     while ``sol_done`` is 1, ``line_data``
+                                     ``trk_valid``, ``trk_m0`` and ``trk_f0``     while ``line_valid`` is 1, the loop's
+                                     at ``trk_start``), and the seed bus and      outputs as ``track_pair`` gives them, the
+                                     the write-back statistics once a state       state load while ``ld_valid`` is 1, and
+                                     load has arrived since the reset             no ``ld_valid`` while the engine is
+                                                                                  disabled and flushed
+``u_cg_est``    ``est_pair``         ``stk_valid`` and ``dif_valid`` in every     ``est_lanes`` while ``est_valid`` is 1,
+                                     cycle, every sum from the seventh edge       the flags as ``ctl_pair`` gives them
+                                     after the first word of a field, with
+                                     ``run`` at 1 since
+``u_cg_track``  ``track_pair``       as for the loop-gate mutant                  every input equal in every cycle
+==============  ===================  ===========================================  ==========================================
+
+All four pair harnesses use k-induction at depth 4 (two cycles). Their
+invariants say, unit by unit, which flops agree in every cycle and which
+only while a valid bit, a state or a ghost flag of the harness marks them
+as read. ``corr_pair`` cuts the outputs of every quarter count and every
+metric in both copies, with the functional-consistency assumption of
+``track_pair``. Without the cut, ``python3 tests/formal/prove.py
+corr_pair`` passed in 586 s, which is too slow for CI. ``est_pair`` cuts
+every carry-save product step in the same way.
+
+``ctl_pair`` also proves some facts of one design that other pairs assume:
+``want_solve`` is set only while the engine has stayed enabled since the
+estimators took a first word, ``est_half``, ``est_first`` and ``est_last``
+come only with ``est_valid``, a first word is never in half B, and every
+flag that the estimators read is 0 after an edge with ``run`` at 0. It
+marks the queue entries written since the reset with ghost flags, and a
+ghost flag that a state load has arrived since the reset. The seed bus and
+the write-back statistics are compared only once that flag is set, and the
+jump flag only when the seed that set it came after a load. That the first
+seed and the first write-back after a reset come after the first state load
+rests on the latency of the state memory, which no proof states.
+
+``est_pair`` keeps the drain count of the top level in its harness, on the
+control clock, so that the original gate passes exactly the edges with
+``rst_core``, ``est_active`` or ``flush_window``. The count stops with the
+control clock, so when the engine is disabled within eight cycles of a last
+word, it stays above 0 and keeps ``u_cg_est`` open until the next enable or
+reset. A last word is therefore in flight only while both gates pass every
+edge, and ``stk_valid`` and ``dif_valid`` agree in every cycle. A ghost
+count gives the edges since the first word of the field in flight. The
+words taken since then agree stage by stage, and the sums agree from the
+seventh edge, when the first word has loaded both accumulators. The words of
+an interrupted field can stay in the pipeline of the original design while
+the engine is disabled, and they reach the sums before that first word.
+``ctl_pair`` proves that ``want_solve`` implies a field in flight but not
+that its first word is seven edges old, which follows from the 63 words of
+a field and stays argued. A form of the harness without the stage
+invariants ran out of its 600 s at depth 16 (``python3
+tests/formal/prove.py est_pair``).
+
+Each pair has a bad case on a unit mutant that mutate.py writes at build
+time and that changes state at idle edges: an ingress that takes the
+port's valid bit while disabled, a correlator that does not clear while
+disabled, an input sequencer whose cycle timer runs while disabled (this
+copy takes the original file's place), and estimators whose last flag sets
+``stk_valid`` without its word. Each fails in step 3, at the first edge
+after the reset.
+
+The proofs leave these steps argued:
+
+- ``u_cg_seed``, ``u_cg_dly``, ``u_cg_state`` and ``u_cg_regs`` have no pair.
+  The solver, the delay line with its six macros, the state memory with
+  three macros, and the register file with the core side of the register
+  bridge are not covered, nor are the assumptions that ``ctl_pair`` takes
+  from them (the solution while ``sol_done`` is 1, ``line_data`` while
+  ``line_valid`` is 1, no state load while the engine is disabled and
+  flushed).
+- The free idle edges of ``track_pair`` cover the loop's gate under this
+  mutant as well: a free input held at 1 gives the mutant's gate and one
+  that follows ``flush_window`` gives the original's. Its inputs, however,
+  are the same in both copies in every cycle, while ``ctl_pair`` gives
+  ``trk_lanes`` only while ``trk_valid`` is 1 and ``trk_m0`` and ``trk_f0``
+  only at ``trk_start``. The loop's step therefore needs ``track_pair`` with
+  inputs that differ when they are not read.
+- The last step of the loop-gate argument, a write-back after a burst that
+  ends before its loop starts, applies here too, since the write-back reads
+  F.
 
 For ``flush_window`` inverted in the loop's gate, ``track_pair`` and
 ``track_reads`` prove every step of the argument in section `Mutants`_ but

@@ -120,8 +120,14 @@ Open:
   survive sign-off's check. `make prove-mutants` proves the one in the
   normalizer equivalent. For `flush_window` inverted in the loop's clock
   gate it proves every step but one, that no burst ends before its loop
-  starts, which rests on the seed's timing and stays argued. `flush_window`
-  stuck at 1 is argued only (verification document, section Mutant proofs).
+  starts, which rests on the seed's timing and stays argued. For
+  `flush_window` stuck at 1 it proves the step of the ingress and egress,
+  the correlator, the sequencers and the estimators, each as two copies
+  behind clock gates that pass the original edges and any idle edges. The
+  solver, the delay line, the state memory and the register file have no
+  such proof, and the loop's proof assumes inputs that agree in every cycle,
+  so that mutant stays argued too (verification document, section Mutant
+  proofs).
 
 ## Running it
 
@@ -135,7 +141,7 @@ tool that the project needs and is not part of this repository.
 | --- | --- |
 | `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad cases, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
-| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and three of them on mutants that must fail (tests/formal/, about 70 s and 25 s) |
+| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and seven of them on mutants that must fail (tests/formal/, about 6 min and 66 s) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
