@@ -28,6 +28,15 @@ MUTANTS = {
     # not equivalent under a gate: an idle edge moves the phase by 12 F
     "track_idle_phase": ("acq_track.sv", 601, "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};",
                          "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00}; theta <= theta + f12;"),
+    # not equivalent under a gate: an idle edge takes the port's valid bit
+    "ingress_idle_valid": ("acq_ingress.sv", 17, "if (rst || !run) begin", "if (rst) begin"),
+    # not equivalent under a gate: the correlator no longer clears while disabled
+    "corr_idle_clear": ("acq_corr.sv", 40, "assign clear = rst | ~run;", "assign clear = rst;"),
+    # not equivalent under a gate: the cycle timer runs on while disabled
+    "burst_idle_timer": ("acq_burst_in.sv", 87, "if (clear) begin", "if (rst) begin"),
+    # not equivalent under a gate: a last flag sets the sums' valid bit without its word
+    "stokes_last_flag": ("acq_stokes.sv", 290, "end else if (valid_pipe[5] && last_pipe[5]) begin",
+                         "end else if (last_pipe[5]) begin"),
 }
 
 

@@ -25,6 +25,14 @@ PROOFS = {
     "track_writeback": ("track_gate/track_writeback.sby", [], "PASS"),
     "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
+    "io_pair": ("stuck_gate/io_pair.sby", [], "PASS"),
+    "corr_pair": ("stuck_gate/corr_pair.sby", [], "PASS"),
+    "corr_pair_case": ("stuck_gate/corr_pair.sby", [("corr_idle_clear", "acq_corr.sv")], "FAIL", ["CORR_MUTANT"]),
+    "ctl_pair": ("stuck_gate/ctl_pair.sby", [], "PASS"),
+    "ctl_pair_case": ("stuck_gate/ctl_pair.sby", [("burst_idle_timer", "acq_burst_in.sv", "in place")], "FAIL"),
+    "est_pair": ("stuck_gate/est_pair.sby", [], "PASS"),
+    "est_pair_case": ("stuck_gate/est_pair.sby", [("stokes_last_flag", "acq_stokes.sv")], "FAIL", ["EST_MUTANT"]),
+    "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
 MEMORY_KB = 4000000
