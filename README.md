@@ -112,6 +112,11 @@ Open:
   resumes from the routed wires stopped on DRT-1231 after 30 minutes (run
   eco-f). The default ECO therefore changes cell flavours only, and no ECO
   that adds or resizes cells on the routed database is available.
+- When the engine is disabled within eight cycles of an estimator's last
+  word, the drain count stops with the control clock above 0 and keeps the
+  estimators' clock gate open until the next enable or reset. That costs
+  clock power while disabled, not function (verification document, section
+  Mutant proofs).
 - The deck runs on a fifth of the die's windows, as sign-off draws them;
   the other windows were not checked.
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
