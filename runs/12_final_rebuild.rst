@@ -57,8 +57,8 @@ sign-off run, counts as failed, because only SIGNOFF PASS passes it.
 ``.ci/run`` on a fresh clone of 81e4671, which adds the loop-gate proofs to
 ``make prove-mutants``, passed 9 of 9 steps in 24 minutes with an empty
 ``HOME`` and ``CI_JOBS=4``. On c31cd7c, which adds the unit pairs for
-``flush_window`` stuck at 1, it passed 9 of 9 steps in 31 minutes, 6 min
-13 s of them in the mutant proofs.
+``flush_window`` stuck at 1, it passed 9 of 9 steps in 31 minutes, 7 min
+20 s of them in the mutant proofs and their bad cases.
 
 Wider hold aim (eco-i)
 ----------------------
