@@ -418,15 +418,19 @@ bench:
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS.
 PROOF_SECONDS ?= 600
-MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads io_pair corr_pair ctl_pair est_pair
+DLY_SPACING := $(foreach part,0 1 2 3 4 5 6 7,dly_spacing_$(part))
+MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads input_spacing $(DLY_SPACING) out_writeback \
+                 io_pair corr_pair ctl_pair est_pair
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
 
-# the normalizer's miter, the loop's pair, the loop's reads and the unit
-# pairs on mutants that break them, which must fail: the count at bit 16, a
-# loop that moves its phase on idle edges, a sequencer that sets looping at
-# every tstart, and units that change state on idle edges
+# the normalizer's miter, the loop's pair, the loop's reads, the write-back
+# chain and the unit pairs on mutants or assumptions that break them, which
+# must fail: the count at bit 16, a loop that moves its phase on idle edges,
+# a sequencer that sets looping at every tstart, a training field of one
+# word, a flag line that a clear does not empty, free tstarts and late seeds
+# at the output sequencer, and units that change state on idle edges
 prove-mutants-case:
 	@echo "make: proving the normalizer against a mutant at bit 16, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) norm_equiv_case
@@ -434,6 +438,14 @@ prove-mutants-case:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_pair_case
 	@echo "make: proving the loop's reads on a sequencer that sets looping at every tstart, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) track_reads_case
+	@echo "make: proving the input side's spacing on an input sequencer whose training field ends after one word, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) input_spacing_case
+	@echo "make: proving the delay line's spacing on a flag line that a clear does not empty, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) dly_spacing_case
+	@echo "make: proving the write-back at the output sequencer with tstarts at any spacing, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) out_writeback_case
+	@echo "make: proving the write-back at the output sequencer with late seeds allowed, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) out_writeback_late
 	@echo "make: proving the ingress and egress pair on an ingress that takes the port's valid bit on idle edges, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) io_pair_case
 	@echo "make: proving the correlator pair on a correlator that does not clear while disabled, which must fail"

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -12,7 +13,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tests" / "formal"
 
 # proof: (sby file, mutant copies it reads, verdict that passes the check,
-# and optionally the macros that the harness is read with)
+# and optionally the macros that the harness is read with and a depth that
+# replaces the file's own)
 PROOFS = {
     "norm_bound": ("norm_bound/norm_bound.sby", [], "PASS"),
     "norm_equiv": ("norm_equiv/norm_equiv.sby", [("norm_bit24", "acq_seed_norm.sv")], "PASS"),
@@ -24,6 +26,11 @@ PROOFS = {
     "track_reads_case": ("track_gate/track_reads.sby", [("burst_loop_tstart", "acq_burst_out.sv", "in place")], "FAIL"),
     "track_writeback": ("track_gate/track_writeback.sby", [], "PASS"),
     "line_spacing": ("track_gate/line_spacing.sby", [], "PASS"),
+    "input_spacing": ("track_gate/input_spacing.sby", [], "PASS"),
+    "out_writeback": ("track_gate/out_writeback.sby", [], "PASS"),
+    "out_writeback_case": ("track_gate/out_writeback.sby", [], "FAIL", ["TSTART_FREE", "GOAL_ONLY"], 8),
+    "out_writeback_late": ("track_gate/out_writeback.sby", [], "FAIL", ["LATE_SEED", "GOAL_ONLY"], 140),
+    "input_spacing_case": ("track_gate/input_spacing.sby", [("burst_short_field", "acq_burst_in.sv", "in place")], "FAIL", ["GOAL_ONLY"], 60),
     "track_pair_case": ("track_gate/track_pair.sby", [("track_idle_phase", "acq_track.sv")], "FAIL", ["TRACK_MUTANT"]),
     "io_pair": ("stuck_gate/io_pair.sby", [], "PASS"),
     "corr_pair": ("stuck_gate/corr_pair.sby", [], "PASS"),
@@ -34,6 +41,19 @@ PROOFS = {
     "est_pair_case": ("stuck_gate/est_pair.sby", [("stokes_last_flag", "acq_stokes.sv")], "FAIL", ["EST_MUTANT"]),
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
+
+# The delay line's proof runs in parts of 64 stages of its 503, each of which
+# assumes the stage above it. The harness stops when the line has another
+# length.
+DLY_PART = 64
+DLY_STAGES = 503
+for part in range((DLY_STAGES + DLY_PART - 1) // DLY_PART):
+    first = part * DLY_PART
+    last = min(first + DLY_PART, DLY_STAGES) - 1
+    PROOFS[f"dly_spacing_{part}"] = ("track_gate/dly_spacing.sby", [], "PASS",
+                                        [f"FIRST={first}", f"LAST={last}", f"LINE_STAGES={DLY_STAGES}"])
+PROOFS["dly_spacing_case"] = ("track_gate/dly_spacing.sby", [("dly_keep_clear", "acq_dly.sv")], "FAIL",
+                              ["DLY_MUTANT", "GOAL_ONLY", "FIRST=0", "LAST=63", f"LINE_STAGES={DLY_STAGES}"])
 
 MEMORY_KB = 4000000
 
@@ -62,6 +82,7 @@ def sources(folder, harness, mutants):
 def prove(name, out, seconds):
     sby, mutants, wanted, *rest = PROOFS[name]
     macros = rest[0] if rest else []
+    depth = rest[1] if len(rest) > 1 else None
     sby = FORMAL / sby
     folder = out / name
     if folder.exists():
@@ -75,6 +96,8 @@ def prove(name, out, seconds):
     # limit only catches a run that hangs outside the solver.
     text = sby.read_text().replace("[options]\n", f"[options]\ntimeout {seconds}\n", 1)
     text = text.replace("read_slang ", "read_slang " + "".join(f"-D {macro} " for macro in macros))
+    if depth:
+        text = re.sub(r"^depth \d+$", f"depth {depth}", text, count=1, flags=re.M)
     (folder / sby.name).write_text(text)
 
     # limit the memory of yosys and the solver

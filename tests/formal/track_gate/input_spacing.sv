@@ -1,0 +1,190 @@
+// Marker spacing at the line input
+module input_spacing
+  import acq_pkg::*;
+(
+  input  logic         clk_reg,
+  input  logic         rst_core_n,
+  input  logic         rst_reg_n,
+  input  logic         smp_in_valid,
+  input  logic [383:0] smp_in_data,
+  input  logic         dsc_valid,
+  input  logic [31:0]  dsc_data,
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in
+);
+
+  logic clk_core;
+
+  clock_phase u_phase (
+    .clk (clk_core)
+  );
+
+  typhoon_acq original (
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .smp_in_valid  (smp_in_valid),
+    .smp_in_data   (smp_in_data),
+    .smp_out_valid (),
+    .smp_out_data  (),
+    .smp_out_first (),
+    .smp_out_lane  (),
+    .seed_valid    (),
+    .seed_data     (),
+    .dsc_valid     (dsc_valid),
+    .dsc_data      (dsc_data),
+    .dsc_ready     (),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (),
+    .reg_rdata     (),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      ()
+  );
+
+
+  // power-up reset
+  logic started;
+
+  initial started = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (original.rst_core);
+    end
+  end
+
+  localparam logic [5:0] FAR = 6'd63;
+  localparam logic [2:0] S_IDLE = 3'd0;
+  localparam logic [2:0] S_TRAIN = 3'd5;
+
+  // valid words since the last tstart, saturating at FAR
+  function automatic logic [5:0] next_gap(input logic valid, input logic tstart, input logic [5:0] gap);
+    if (tstart) begin
+      return 6'd0;
+    end else if (valid && gap != FAR) begin
+      return gap + 6'd1;
+    end else begin
+      return gap;
+    end
+  endfunction
+
+  // the line's own edges and the edge before
+  logic       clear;
+  logic       started_line;
+  logic       clear_before;
+  logic [9:0] lat_before;
+
+  assign clear = original.u_dly.clear;
+
+  initial begin
+    started_line = 1'b0;
+    clear_before = 1'b1;
+  end
+
+  always_ff @(posedge original.clk_dly) begin
+    started_line <= 1'b1;
+    clear_before <= clear;
+    lat_before <= original.line_lat;
+  end
+
+  // markers that enter the line
+  logic       put_valid;
+  logic       put_tstart;
+  logic [5:0] gap_in;
+  logic [5:0] newest;
+
+  assign put_valid = original.u_dly.put_valid;
+  assign put_tstart = original.u_dly.put_tstart;
+  assign newest = next_gap(put_valid, put_tstart, gap_in);
+
+  initial gap_in = FAR;
+
+  always_ff @(posedge original.clk_dly) begin
+    gap_in <= clear ? FAR : newest;
+  end
+
+  // The latency is in range, and it changes only at an edge that clears the line.
+  always_comb begin
+    if (started) begin
+      assert (original.line_lat >= 10'(D_MIN - IO_LAT) && original.line_lat <= 10'(D_MAX - IO_LAT));
+    end
+    if (started_line && !clear_before) begin
+      assert (original.line_lat == lat_before);
+    end
+  end
+
+  // A tstart enters the line with its word, 63 or more words after the last one.
+  always_comb begin
+    if (put_tstart) begin
+      assert (put_valid && gap_in == FAR);
+    end
+  end
+
+  // Leave the invariants out with GOAL_ONLY, so that a mutant fails on the
+  // goals themselves.
+`ifndef GOAL_ONLY
+  logic       training;
+  logic [6:0] index;
+
+  assign training = original.u_burst_in.state == S_TRAIN;
+  assign index = original.u_burst_in.index;
+
+  // engine disabled: every unit on the way is clear
+  always_comb begin
+    if (started && !original.run_history[0]) begin
+      assert (gap_in == FAR && original.u_dly.g_lag.valid_pipe == '0);
+      assert (original.u_corr.valid_pipe == '0 && !original.cor_valid);
+      assert (!original.est_first && original.u_burst_in.state == S_IDLE);
+    end
+  end
+
+  // the line's edges are those of the core while the engine runs
+  always_comb begin
+    if (started) begin
+      assert (started_line && (!clear_before || gap_in == FAR));
+      assert (clear_before || original.run_history[0]);
+    end
+  end
+
+  // valid bits of the correlator and of the line's marker stages agree
+  always_comb begin
+    if (started) begin
+      assert (original.u_dly.g_lag.valid_pipe[3:0] == original.u_corr.valid_pipe);
+      assert (original.u_dly.g_lag.valid_pipe[4] == original.cor_valid);
+    end
+  end
+
+  // the training index gives the gap after the newest word
+  always_comb begin
+    if (started) begin
+      if (original.est_first) begin
+        assert (original.u_dly.mark_valid && training && index == 7'd2 && gap_in == FAR);
+      end
+      if (training) begin
+        assert (index >= 7'd1 && index <= (original.rec_phase == 4'd11 ? 7'd65 : 7'd64));
+      end
+      if (!clear && training && index >= 7'd2) begin
+        assert (newest == 6'(index - 7'd2));
+      end else if (!clear) begin
+        assert (newest == FAR);
+      end
+    end
+  end
+`endif
+
+endmodule
