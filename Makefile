@@ -418,7 +418,7 @@ bench:
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS.
 PROOF_SECONDS ?= 600
-DLY_SPACING := $(foreach part,0 1 2 3 4 5 6 7,dly_spacing_$(part))
+DLY_SPACING := $(foreach part,$(shell seq 0 31),dly_spacing_$(part))
 MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads input_spacing $(DLY_SPACING) out_writeback \
                  io_pair corr_pair ctl_pair est_pair
 

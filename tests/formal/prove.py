@@ -42,10 +42,10 @@ PROOFS = {
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
 }
 
-# The delay line's proof runs in parts of 64 stages of its 503, each of which
+# The delay line's proof runs in parts of 16 stages of its 503, each of which
 # assumes the stage above it. The harness stops when the line has another
 # length.
-DLY_PART = 64
+DLY_PART = 16
 DLY_STAGES = 503
 for part in range((DLY_STAGES + DLY_PART - 1) // DLY_PART):
     first = part * DLY_PART
@@ -53,7 +53,7 @@ for part in range((DLY_STAGES + DLY_PART - 1) // DLY_PART):
     PROOFS[f"dly_spacing_{part}"] = ("track_gate/dly_spacing.sby", [], "PASS",
                                         [f"FIRST={first}", f"LAST={last}", f"LINE_STAGES={DLY_STAGES}"])
 PROOFS["dly_spacing_case"] = ("track_gate/dly_spacing.sby", [("dly_keep_clear", "acq_dly.sv")], "FAIL",
-                              ["DLY_MUTANT", "GOAL_ONLY", "FIRST=0", "LAST=63", f"LINE_STAGES={DLY_STAGES}"])
+                              ["DLY_MUTANT", "GOAL_ONLY", "FIRST=0", f"LAST={DLY_PART - 1}", f"LINE_STAGES={DLY_STAGES}"])
 
 MEMORY_KB = 4000000
 

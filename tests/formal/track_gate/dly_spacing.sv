@@ -1,4 +1,4 @@
-// Marker spacing through the delay line
+// Markers through the delay line
 module dly_spacing
   import acq_pkg::*;
 (
@@ -14,7 +14,9 @@ module dly_spacing
   input  logic         bist_ce,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
-  input  logic         bist_wbit
+  input  logic         bist_wbit,
+  input  logic         rec_push,
+  input  logic         rec_fill
 );
 
   logic line_valid;
@@ -133,6 +135,58 @@ module dly_spacing
     end
   end
 
+  // Records and solutions as input_spacing gives them. A record is pushed
+  // while none waits for its tstart to enter and the last one has its
+  // solution, and every tstart that enters has its record. The solution
+  // comes at most FILL_AGE edges after the last training word of its burst
+  // entered, and before the next last training word enters.
+  localparam logic [8:0] FILL_AGE = 9'd100;
+
+  logic       unfilled;
+  logic [9:0] behind_in;
+  logic [9:0] behind;
+  logic [9:0] order_in;
+  logic [9:0] order_out;
+  logic       field_end;
+  logic       waiting;
+  logic [8:0] age;
+
+  assign field_end = put_valid && !put_tstart && gap_in == FAR - 6'd2;
+
+  initial begin
+    unfilled = 1'b0;
+    behind_in = 10'd0;
+    behind = 10'd0;
+    order_in = 10'd0;
+    order_out = 10'd0;
+    waiting = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    unfilled <= !clear && (rec_push || (unfilled && !rec_fill));
+    behind_in <= clear ? 10'd0 : behind_in + 10'(rec_push) - 10'(put_tstart);
+    behind <= clear ? 10'd0 : behind + 10'(rec_push) - 10'(line_tstart);
+    order_in <= clear ? 10'd0 : order_in + 10'(put_tstart);
+    order_out <= clear ? 10'd0 : order_out + 10'(line_tstart);
+    waiting <= !clear && !rec_fill && (waiting || (field_end && unfilled));
+    age <= waiting ? age + 9'd1 : 9'd0;
+  end
+
+  always_comb begin
+    if (started && rec_push) begin
+      assume (behind_in == 10'd0 && !unfilled);
+    end
+    if (started && put_tstart) begin
+      assume (behind_in == 10'd1);
+    end
+    if (started && field_end) begin
+      assume (!waiting);
+    end
+    if (started && waiting) begin
+      assume (age <= FILL_AGE);
+    end
+  end
+
   // Leave the invariants out with GOAL_ONLY, so that a mutant fails on the
   // goal itself.
 `ifndef GOAL_ONLY
@@ -144,6 +198,8 @@ module dly_spacing
   logic [STAGES-1:0]      entry;
   logic [STAGES-1:0]      in_line;
   logic [STAGES-1:0][5:0] label;
+  logic [STAGES-1:0][9:0] order;
+  logic [STAGES-1:0]      due;
   logic [5:0]             fresh;
   logic [8:0]             entry_index;
 
@@ -160,9 +216,13 @@ module dly_spacing
     end
   end
 
+  // Give every stage the count of tstarts up to its word, and mark the last
+  // training word of a burst whose solution had not come when it entered.
   initial begin
     for (int s = 0; s < STAGES; s++) begin
       label[s] = FAR;
+      order[s] = 10'd0;
+      due[s] = 1'b0;
     end
   end
 
@@ -170,29 +230,51 @@ module dly_spacing
     for (int s = 0; s < STAGES; s++) begin
       if (clear) begin
         label[s] <= FAR;
+        order[s] <= 10'd0;
+        due[s] <= 1'b0;
       end else if (s + 1 < STAGES && in_line[s + 1]) begin
         label[s] <= label[s + 1];
+        order[s] <= order[s + 1];
+        due[s] <= due[s + 1] && !rec_fill;
       end else begin
         label[s] <= fresh;
+        order[s] <= order_in + 10'(put_tstart);
+        due[s] <= entry[s] && field_end && unfilled && !rec_fill;
       end
     end
   end
 
-  // invariant of each stage against the stage below it
+  // Invariant of each stage against the stage below it. Each stage holds
+  // one word, so the tstarts above a stage are fewer than the stages above
+  // it and their count never wraps.
   logic [STAGES-1:0] holds;
   logic [5:0]        below [STAGES];
+  logic [9:0]        order_below [STAGES];
+  logic [9:0]        above [STAGES];
+  logic [9:0]        ahead_all;
+
+  assign ahead_all = order_in - order_out;
 
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
       below[s] = s == 0 ? gap_out : label[s == 0 ? 0 : s - 1];
+      order_below[s] = s == 0 ? order_out : order[s == 0 ? 0 : s - 1];
+      above[s] = order_in - order[s];
       holds[s] = label[s] == next_gap(pipe_valid[s], pipe_tstart[s], below[s]);
+      holds[s] &= order[s] == order_below[s] + 10'(pipe_tstart[s]) && above[s] <= 10'(STAGES - s);
       if (pipe_tstart[s]) begin
         holds[s] &= pipe_valid[s] && below[s] == FAR;
       end
+      if (pipe_valid[s] && !pipe_tstart[s] && below[s] == FAR - 6'd2 && above[s] == 10'd0 && behind_in == 10'd0 && unfilled) begin
+        holds[s] &= due[s];
+      end
+      if (due[s]) begin
+        holds[s] &= waiting && age == entry_index - 9'(s);
+      end
       if (clear_before) begin
-        holds[s] &= !pipe_valid[s] && !pipe_tstart[s] && label[s] == FAR;
+        holds[s] &= !pipe_valid[s] && !pipe_tstart[s] && label[s] == FAR && order[s] == 10'd0 && !due[s];
       end else if (!in_line[s]) begin
-        holds[s] &= !pipe_valid[s] && !pipe_tstart[s] && label[s] == gap_in;
+        holds[s] &= !pipe_valid[s] && !pipe_tstart[s] && label[s] == gap_in && order[s] == order_in && !due[s];
       end
     end
   end
@@ -200,9 +282,11 @@ module dly_spacing
   // the whole line
   always_comb begin
     if (started) begin
-      assert (gap_in == label[STAGES-1]);
+      assert (gap_in == label[STAGES-1] && order_in == order[STAGES-1]);
+      assert (behind == behind_in + ahead_all && behind_in <= 10'd1);
       if (clear_before) begin
         assert (gap_in == FAR && gap_out == FAR && dut.g_lag.valid_pipe == '0);
+        assert (order_in == 10'd0 && order_out == 10'd0 && behind_in == 10'd0 && !unfilled && !waiting);
       end else begin
         assert (dut.entry_low == 8'd1 << entry_index[2:0]);
         assert (dut.entry_mid == 8'd1 << entry_index[5:3]);
@@ -237,7 +321,10 @@ module dly_spacing
     if (`FIRST == 0) begin : g_out
       always_comb begin
         if (started && !clear && line_tstart) begin
-          assert (line_valid && gap_out == FAR);
+          assert (line_valid && gap_out == FAR && behind != 10'd0);
+        end
+        if (started && !clear && line_valid && !line_tstart && gap_out == FAR - 6'd2) begin
+          assert (behind != 10'd0 || !unfilled);
         end
       end
     end

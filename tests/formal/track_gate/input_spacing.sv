@@ -1,4 +1,4 @@
-// Marker spacing at the line input
+// Markers and solutions at the line input
 module input_spacing
   import acq_pkg::*;
 (
@@ -135,6 +135,64 @@ module input_spacing
     end
   end
 
+  // Records and solutions, as dly_spacing and out_writeback assume them.
+  // Keep each count on the clock of the unit that assumes it.
+  localparam logic [8:0] FILL_AGE = 9'd100;
+
+  logic       rec_push;
+  logic       rec_fill;
+  logic       unfilled;
+  logic [9:0] behind_in;
+  logic       field_end;
+  logic       waiting;
+  logic [8:0] age;
+  logic       push_before;
+  logic       full_before;
+
+  assign rec_push = original.rec_push;
+  assign rec_fill = original.rec_fill;
+  assign field_end = put_valid && !put_tstart && gap_in == FAR - 6'd2;
+
+  initial begin
+    unfilled = 1'b0;
+    behind_in = 10'd0;
+    waiting = 1'b0;
+  end
+
+  always_ff @(posedge original.clk_dly) begin
+    unfilled <= !clear && (rec_push || (unfilled && !rec_fill));
+    behind_in <= clear ? 10'd0 : behind_in + 10'(rec_push) - 10'(put_tstart);
+    waiting <= !clear && !rec_fill && (waiting || (field_end && unfilled));
+    age <= waiting ? age + 9'd1 : 9'd0;
+  end
+
+  always_ff @(posedge original.clk_ctl) begin
+    push_before <= rec_push;
+    full_before <= original.rec_full;
+  end
+
+  // A record is pushed while none waits for its tstart and the last one has
+  // its solution, never at two edges in a row and never after an edge with
+  // the queue full. A solution comes at most FILL_AGE edges after the last
+  // training word of its burst entered the line.
+  always_comb begin
+    if (started && rec_push) begin
+      assert (behind_in == 10'd0 && !unfilled && !push_before && !full_before);
+    end
+    if (started && put_tstart) begin
+      assert (behind_in == 10'd1);
+    end
+    if (started && rec_fill) begin
+      assert (unfilled);
+    end
+    if (started && field_end) begin
+      assert (!waiting);
+    end
+    if (started && waiting) begin
+      assert (age <= FILL_AGE);
+    end
+  end
+
   // Leave the invariants out with GOAL_ONLY, so that a mutant fails on the
   // goals themselves.
 `ifndef GOAL_ONLY
@@ -182,6 +240,106 @@ module input_spacing
         assert (newest == 6'(index - 7'd2));
       end else if (!clear) begin
         assert (newest == FAR);
+      end
+    end
+  end
+
+  // engine run time, to bound the words that an earlier run left in the estimators
+  logic [3:0] since_run;
+
+  initial since_run = 4'd0;
+
+  always_ff @(posedge original.clk_ctl) begin
+    since_run <= clear ? 4'd0 : since_run + 4'(since_run != 4'd15);
+  end
+
+  // records against the input sequencer
+  logic want_solve;
+  logic solving;
+
+  assign want_solve = original.u_burst_in.want_solve;
+  assign solving = original.u_burst_in.solving;
+
+  always_comb begin
+    if (started && !original.run_history[0]) begin
+      assert (!unfilled && !waiting && behind_in == 10'd0 && since_run == 4'd0);
+      assert (!original.est_valid && !original.est_last && !want_solve && !solving);
+    end
+    if (started) begin
+      assert (!rec_push || (training && index == 7'd1));
+      assert (behind_in == 10'(training && ((index == 7'd1 && !rec_push) || original.est_first)));
+      if (training && index < 7'd64) begin
+        assert (unfilled || rec_push);
+      end else begin
+        assert (unfilled == (want_solve || solving));
+      end
+      assert (!(want_solve && solving));
+      if (want_solve || solving) begin
+        assert (!training || index >= 7'd64);
+      end
+    end
+  end
+
+  // A word reaches the input sequencer seven edges after the enable.
+  always_comb begin
+    if (started) begin
+      assert (!original.u_ingress.port_valid || since_run >= 4'd1);
+      assert (!original.ing_valid || since_run >= 4'd2);
+      for (int j = 0; j < L_CORR - 1; j++) begin
+        assert (!original.u_corr.valid_pipe[j] || since_run >= 4'(3 + j));
+      end
+      assert (!original.cor_valid || since_run >= 4'd7);
+      assert (!(training || unfilled || want_solve || solving) || since_run >= 4'd8);
+    end
+  end
+
+  // Time the solution from the last training word: six edges of the
+  // estimators' pipeline, then the solver's 93.
+  logic [5:0] stokes_valid;
+  logic [5:0] stokes_last;
+  logic [5:0] diff_valid;
+  logic [5:0] diff_last;
+  logic [2:0] pass;
+  logic [3:0] step;
+
+  assign stokes_valid = original.u_stokes.valid_pipe;
+  assign stokes_last = original.u_stokes.last_pipe;
+  assign diff_valid = original.u_diff.valid_pipe;
+  assign diff_last = original.u_diff.last_pipe;
+  assign pass = original.u_seed.u_seq.pass;
+  assign step = original.u_seed.u_seq.step;
+
+  always_comb begin
+    if (started) begin
+      assert (stokes_valid == diff_valid && (stokes_last & stokes_valid) == (diff_last & diff_valid));
+      assert (original.stk_valid == original.dif_valid);
+      assert (!waiting || unfilled);
+      assert (waiting == (want_solve && !original.est_last || solving));
+      if (original.est_last) begin
+        assert ((field_end || clear) && want_solve && !waiting);
+      end
+      for (int j = 0; j < 6; j++) begin
+        if (since_run > 4'(j + 1) && stokes_valid[j] && stokes_last[j]) begin
+          assert (waiting && age == 9'(j));
+        end
+      end
+      assert (!(want_solve && waiting) || age <= 9'd6);
+      if (training && index >= 7'd2 && index <= 7'd63 && !original.est_first) begin
+        assert (!original.stk_valid);
+      end
+      if (want_solve && (!waiting || age < 9'd6)) begin
+        assert (!original.stk_valid && !original.dif_valid);
+      end
+      if (waiting && age < 9'd6) begin
+        assert (want_solve && stokes_valid[age] && stokes_last[age] && diff_valid[age] && diff_last[age]);
+      end
+      if (waiting && age == 9'd6) begin
+        assert (want_solve && original.stk_valid && original.dif_valid);
+      end
+      if (solving) begin
+        assert (waiting && age >= 9'd7 && age <= 9'd99);
+        assert (original.sol_busy == (age <= 9'd98) && original.sol_done == (age == 9'd99));
+        assert (age == 9'd99 || 9'(pass) * 9'd15 + 9'(step) == age + 9'd6);
       end
     end
   end

@@ -130,6 +130,48 @@ module out_writeback
   end
 `endif
 
+  // Records and solutions as the input side gives them. A record is pushed
+  // only when the last one has its solution, and never in two edges in a row
+  // or after an edge with the queue full.
+  logic       unfilled;
+  logic [9:0] behind;
+  logic       push_before;
+  logic       full_before;
+
+  initial begin
+    unfilled = 1'b0;
+    behind = 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    unfilled <= !clear && (rec_push || (unfilled && !rec_fill));
+    behind <= clear ? 10'd0 : behind + 10'(rec_push) - 10'(line_tstart);
+    push_before <= rec_push;
+    full_before <= dut.rec_full;
+  end
+
+  always_comb begin
+    if (started && rec_push) begin
+      assume (!unfilled && !push_before && !full_before);
+    end
+    if (started && rec_fill) begin
+      assume (unfilled);
+    end
+  end
+
+  // Every tstart at the line finds its record, and the last training word
+  // of a burst whose record is the newest finds the solution.
+  always_comb begin
+    if (started && !clear && line_tstart) begin
+      assume (behind != 10'd0);
+    end
+`ifndef LATE_SEED
+    if (started && !clear && line_valid && !line_tstart && gap_line == 6'd61) begin
+      assume (behind != 10'd0 || !unfilled);
+    end
+`endif
+  end
+
   // burst state
   logic       active;
   logic       owns;
@@ -149,20 +191,17 @@ module out_writeback
   assign start_next = dut.start_next;
   assign index = dut.index;
 
-  // A burst that still holds its record at its last training word finds the
-  // solution there. This is the seed's timing, which no proof covers.
-`ifndef LATE_SEED
-  always_comb begin
-    if (dut.last_train && owns) begin
-      assume (dut.head_ready);
-    end
-  end
-`endif
-
   // a burst ends only while the loop runs it
   always_comb begin
     if (started && wb_req) begin
       assert (looping);
+    end
+  end
+
+  // a burst that holds its record at its last training word finds the solution there
+  always_comb begin
+    if (started && dut.last_train && owns) begin
+      assert (dut.head_ready);
     end
   end
 
@@ -183,8 +222,35 @@ module out_writeback
   always_comb begin
     if (started) begin
       assert (!wait_late && !start_next);
+      assert (!owns || (training && !looping));
       if (active && training) begin
-        assert (index >= 6'd2 && index <= 6'd63 && gap_line <= index - 6'd2);
+        assert (index >= 6'd2 && index <= 6'd63 && gap_line == index - 6'd2);
+      end
+    end
+  end
+
+  // The queue holds the records of the bursts behind the line output and
+  // that of a burst which still owns it. Every record but the newest has
+  // its solution.
+  logic [2:0] count;
+  logic [1:0] read;
+  logic [1:0] write;
+  logic [3:0] ready;
+
+  assign count = dut.u_rec.count;
+  assign read = dut.u_rec.rd_ptr;
+  assign write = dut.u_rec.wr_ptr;
+  assign ready = dut.u_rec.ready;
+
+  always_comb begin
+    if (started) begin
+      assert (10'(count) == behind + 10'(owns) && behind <= 10'd4 && count <= 3'd4);
+      assert (2'(write - read) == count[1:0] && dut.rec_full == (count == 3'd4));
+      assert (!unfilled || count != 3'd0);
+      for (int i = 0; i < 4; i++) begin
+        if (2'(2'(i) - read) < count[1:0] || count == 3'd4) begin
+          assert (ready[i] == (2'(i) != write - 2'd1 || !unfilled));
+        end
       end
     end
   end
