@@ -440,7 +440,8 @@ the line within 4 cycles of that cycle, so the exact estimator drain cannot
 change a result. A late seed needs the solution later than word w0 + 63 on
 the line, which is D - 2 cycles after c. That is 190 cycles or more against
 108, and a hit waits while the solver is busy, so no stream reaches it and
-the model leaves it out. A loop start on word w0 + 63 itself is also left
+the model leaves it out. ``out_writeback`` proves that no seed is late
+(section `Mutant proofs`_). A loop start on word w0 + 63 itself is also left
 out.
 
 The interface document gives the outcome of an access in flight at a core
@@ -507,7 +508,8 @@ Module              Code and why no input reaches it
                     solution is ready 108 cycles (2 + ``L_CORR`` + ``L_EST`` +
                     ``L_SOLVE`` + 1) after word w0 + 63 is sampled, that word
                     reaches the line output D - 2 >= 190 cycles after it, and
-                    a hit waits while the solver is busy
+                    a hit waits while the solver is busy; ``out_writeback``
+                    proves that no seed is late (`Mutant proofs`_)
 ``acq_state``       ``ld_wait``: ``ld_req`` is ``tstart`` one cycle later, and
                     ``tstart`` clears ``tracking``, so no write-back falls in
                     the cycle of a load
@@ -545,10 +547,11 @@ the check itself. The new cases catch three former survivors:
   in ``reset_core``.
 
 Three survive the sign-off check. ``make prove-mutants`` proves the first
-equivalent (section `Mutant proofs`_). For the third it proves every step of
-the argument below but the last, which stays argued. For the second it
-proves the step of the units behind four of the nine clock gates that the
-mutant changes, and the other steps stay argued. Both therefore stay
+and the third equivalent (section `Mutant proofs`_), and for the third the
+join of its proofs is argued. For the second it proves the step of the
+units behind four of the nine clock gates that the mutant changes, and the
+other steps stay argued, so the second stays a survivor. The sign-off
+check does not read these proofs, so its figures still count all three as
 survivors.
 
 - ``acq_seed_norm.sv:46``, bit 3 of the count constant inverted in the arm
@@ -588,7 +591,7 @@ survivors.
   F at the end of every burst. It follows a cycle with ``trk_run`` at 1 when
   ``looping`` is 1 as the burst ends, and ``looping`` is 1 then because the
   seed is never late (see `Coverage`_) and two bursts are at least a
-  training field apart.
+  training field apart. Both facts are proved in section `Mutant proofs`_.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -598,7 +601,7 @@ The proofs run in SymbiYosys with the Yices solver:
 .. code-block:: sh
 
    make prove-mutants         # every proof must report PASS
-   make prove-mutants-case    # seven of them on mutants that break them must fail
+   make prove-mutants-case    # eleven cases that break them must fail
 
 tests/formal/prove.py writes each proof's file list under build/formal/,
 runs SymbiYosys there with its memory limited to 4 GB and a time limit of
@@ -607,49 +610,74 @@ undecided induction or a model without assertions fails the target.
 tests/formal/mutate.py writes the mutated RTL copy at build time. It makes
 the same change as the mutation check at the same line, and it stops when
 that line no longer holds the expected text. A copy either sits beside the
-original under a renamed module or takes its place. ``track_pair``,
-``track_reads``, ``track_writeback`` and the pairs in tests/formal/stuck_gate/
-drive the core clock from a model that toggles at every solver step, so a
-depth of n steps covers n / 2 cycles. ``make prove-mutants``
-took 357 s and ``make prove-mutants-case`` 66 s, and CI runs both. The times
+original under a renamed module or takes its place. A case can also read
+the harness with its invariants left out (``GOAL_ONLY``) and set its own
+depth, so that a bounded run reaches the goal that fails. ``track_pair``,
+``track_reads``, ``input_spacing``, ``track_writeback`` and the pairs in
+tests/formal/stuck_gate/ drive the core clock from a model that toggles at
+every solver step, so a depth of n steps covers n / 2 cycles.
+``dly_spacing`` and ``out_writeback`` read one unit on its own clock, one
+edge a step. ``make prove-mutants`` took 1,348 s, of which the 32 parts of
+``dly_spacing`` took 1,020 s, and ``make prove-mutants-case`` took 98 s.
+The two ran side by side on the same machine, and CI runs both. The times
 below are from those two runs, and those of ``track_writeback`` and
-``line_spacing`` from ``python3 tests/formal/prove.py`` with the proof's
-name.
+``line_spacing`` from earlier runs of ``python3 tests/formal/prove.py``
+with the proof's name.
 
-====================  ===================================  ====================  ==========  ======
+====================  ===================================  ====================  ==========  ========
 Proof                 Scope                                Method                Result      Time
-====================  ===================================  ====================  ==========  ======
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        35 s
+====================  ===================================  ====================  ==========  ========
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        31 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
 ``track_pair``        two copies of ``acq_track``, each    relational,           PASS        49 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        13 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        9 s
                       sequencer's inputs cut
-``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        6 s
+``input_spacing``     ``typhoon_acq`` with the data        k-induction, depth 4  PASS        12 s
+                      paths, the solver's results
+                      and the queue's full flag cut
+``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,020 s
+                      32 parts of 16 stages                2, each part assumes  of 32
+                                                           the stage above it
+``out_writeback``     ``acq_burst_out`` and                k-induction, depth 2  PASS        1 s
+                      ``acq_burst_rec``
+``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        5 s
                       ``acq_egress``, each behind its own  k-induction, depth 4
                       clock gate
-``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        90 s
+``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        72 s
                       and metrics cut                      k-induction, depth 4
-``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        49 s
+``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        38 s
                       ``acq_burst_out``                    k-induction, depth 4
 ``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        113 s
                       ``acq_diff``, product steps cut      k-induction, depth 4
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     26 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     24 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     11 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     10 s
                       sets ``looping`` at every tstart                           step 5
+bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     17 s
+                      sequencer whose training field       60, invariants left   step 35
+                      ends after its first word            out
+bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth    FAIL in     1 s
+                      line that a clear does not empty     2, invariants left    step 1
+                                                           out
+bad case              ``out_writeback`` with tstarts at    k-induction, depth    FAIL in     0 s
+                      any spacing                          8, invariants left    step 4
+                                                           out
+bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     17 s
+                      solution's timing                    140, invariants left  step 64
+                                                           out
 bad case              ``io_pair`` on an ingress that       relational,           FAIL in     1 s
                       takes the port's valid bit while     k-induction, depth 4  step 3
                       disabled
 bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     17 s
                       does not clear while disabled        k-induction, depth 4  step 3
-bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     2 s
+bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     3 s
                       whose timer runs while disabled      k-induction, depth 4  step 3
-bad case              ``est_pair`` on estimators whose     relational,           FAIL in     5 s
+bad case              ``est_pair`` on estimators whose     relational,           FAIL in     6 s
                       last flag sets ``stk_valid``         k-induction, depth 4  step 3
                       without its word
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
@@ -658,7 +686,7 @@ target)                                                                         
 ``line_spacing``      ``typhoon_acq`` with the data paths  k-induction, depth 4  TIMEOUT     600 s
 (not in the make      and the solver cut, a label on
 target)               every line stage
-====================  ===================================  ====================  ==========  ======
+====================  ===================================  ====================  ==========  ========
 
 Together the two proofs show that the mutant at ``acq_seed_norm.sv:46``
 changes no output. ``norm_bound`` proves that bit 24 of the normalizer's
@@ -804,16 +832,18 @@ The proofs leave these steps argued:
   ``trk_lanes`` only while ``trk_valid`` is 1 and ``trk_m0`` and ``trk_f0``
   only at ``trk_start``. The loop's step therefore needs ``track_pair`` with
   inputs that differ when they are not read.
-- The last step of the loop-gate argument, a write-back after a burst that
-  ends before its loop starts, applies here too, since the write-back reads
-  F.
+- The last step of the loop-gate argument, that no burst ends before its
+  loop starts, applies here too, since the write-back reads F.
+  ``out_writeback`` and the proofs that it rests on show it for the
+  original design only, and their join to this mutant's clocks is not
+  argued.
 
-For ``flush_window`` inverted in the loop's gate, ``track_pair`` and
-``track_reads`` prove every step of the argument in section `Mutants`_ but
-the last. Only the loop's clock differs between the two designs, so as long
-as the loop's outputs agree wherever the rest of the design reads them, the
-loop sees the same inputs in both and the same edges with a reset, a run or
-a start.
+For ``flush_window`` inverted in the loop's gate, ``track_pair``,
+``track_reads``, ``input_spacing``, ``dly_spacing`` and ``out_writeback``
+prove every step of the argument in section `Mutants`_. Only the loop's
+clock differs between the two designs, so as long as the loop's outputs
+agree wherever the rest of the design reads them, the loop sees the same
+inputs in both and the same edges with a reset, a run or a start.
 
 ``track_pair`` clocks two copies of ``acq_track`` with the same inputs
 through two ICG models. Each gate passes every edge with ``rst``,
@@ -852,42 +882,161 @@ two copies part in step 5. In the output sequencer's, a tstart sets ``looping``
 even without a solution, so that the loop counts as running in a cycle that
 follows one with ``trk_run`` at 0.
 
-What is not proved is that ``looping`` is 1 at every write-back. A burst
-that ends before its loop starts writes back the F of an earlier burst,
-which can differ between the two designs. Excluding that needs the seed's
-timing through the delay line. ``track_writeback`` states the property at
-the top level with only the data paths cut, together with the invariants of
-the output sequencer that hold without any timing. Its base case passes,
-and its induction fails on a state in which a burst waits in training for
-its solution and the next tstart reaches the line in the following cycle.
-To exclude that state, the invariants must tie every tstart and valid bit
-in the delay line's 503-stage flag line to the input sequencer and the
-solver. They must show that two tstarts are at least a training field
-apart, and that a burst's solution is ready 108 cycles after its word
-w0 + 63 is sampled, while that word reaches the line output at least 190
-cycles after it.
+The last step is that ``looping`` is 1 at every write-back. A burst that
+ended before its loop started would write back the F of an earlier burst,
+which can differ between the two designs. Two facts exclude that: two
+tstarts reach the output sequencer at least a training field apart, and a
+burst's solution is in its record before its last training word (w0 + 63)
+reaches the line output. Both cross the delay line, whose flag line has 503
+stages, so the step is proved in three parts. Each part runs on its own
+harness, and every assumption of a part is proved by another part.
 
-``line_spacing`` is a first step towards the first of these. It labels
-every stage of the flag line with the training index of its word, in ghost
-registers that shift with the line, and it states that a tstart never
-reaches the output sequencer while a burst is in training. It cuts the data
-paths, the solver and the BIST and host controls, which only adds
-behaviour, since the spacing does not depend on them. The induction
-does not finish, and ``python3 tests/formal/prove.py line_spacing`` ran out
-of its 600 s at depth 4. Copies were also run by hand. With only the
-invariants of the input sequencer and the correlator, the induction passes
-at once. Without the output sequencer's invariants it ran out of 150 s at
-depth 4 and at depth 2, and of 120 s at depth 2 with the latency held at
-256 cycles. The label chain alone, without the input side and the tstart
-spacing, also ran out of 150 s at depth 2, and of 120 s with the latency
-held and the engine kept enabled, while a chain cut off at stage 20 gave
-its expected counterexample in 14 s. Whether the step over 503
-labelled stages is too large for the solver or the invariants still miss a
-case was not found out. Neither harness closes, so ``make prove-mutants``
-runs neither, and the mutant stays a survivor.
+``input_spacing`` reads the whole top level. It cuts the data paths, the
+correlator's hit and phase, the solver's results, the record queue's full
+flag, the state load, the settings, the register accesses of the bridge
+and the BIST and host controls, which only adds behaviour. Its
+only assumption is that the first edge is a reset. At the line input it
+proves that:
 
-tests/formal/track_gate/ also holds two earlier harnesses, which ``make
-prove-mutants`` does not run:
+- a tstart enters the line only with its word, and only when 63 or more
+  valid words entered since the last tstart or since the line was cleared;
+- ``line_lat`` is in range, and it changes only at an edge that clears the
+  line, so the entry stage holds while words are in the line;
+- a record is pushed only when every earlier tstart has entered the line
+  and the last record has its solution, never at two edges in a row and
+  never after an edge with the queue full, and every tstart that enters has
+  its record;
+- a solution comes only while its record waits for it, at most 100 edges
+  after the burst's last training word entered the line, and before the
+  next last training word enters.
+
+A ghost counter gives the valid words since the last tstart, saturating at
+63, and a clear sets it to 63. Other ghost registers count the records
+pushed and the tstarts entered, and the edges since a last training word
+entered while its solution is outstanding. The invariants tie these to the
+correlator's valid bits, the input sequencer's training index and solver
+hand-off, the estimators' control pipeline and the solver's pass and step.
+The solution comes 99 edges after the last training word enters: six edges
+of the estimators' pipeline, then the solver's 93. A solver run that a
+disable interrupts can go on while the engine runs again, but the next
+start restarts it, so the invariants bound only the run of the burst that
+waits.
+
+``dly_spacing`` reads ``acq_dly`` alone, on its own clock with one edge a
+solver step, and takes the facts of ``input_spacing`` as assumptions. It proves at the line
+output that:
+
+- a tstart leaves only with its word, and only when 63 or more valid words
+  left since the last tstart or since the line was cleared;
+- every tstart that leaves finds a record that no earlier tstart took;
+- when the last training word of a burst leaves while no later record has
+  been pushed, that burst's solution has come.
+
+Ghost registers give each stage of the flag line the gap count after its
+word, the count of tstarts up to its word, and a flag on a last training
+word that entered while its solution was outstanding. They shift with the
+line, and the invariants tie each stage to the stage below it. The
+flagged word's age is the number of stages it has travelled, and every
+word travels at least 182 stages, so the flag never reaches the output
+within the 100 edges of the solution. The tstarts above a stage are fewer
+than the stages of the line, so their count never wraps.
+
+With the gap labels alone, the induction over the whole line ran out of
+its 600 s, as that of ``line_spacing`` did, while 64 stages at a time
+finished in 18 s to 63 s. With the record counts and the flag, a part of
+64 stages took
+324 s at the top of the line and did not finish in 6 minutes at the
+entry stages, and a part of 32 stages took 124 s. The proof therefore runs
+in 32 parts of 16 stages (``dly_spacing_0`` to ``dly_spacing_31``), which
+took 10 s to 72 s each in the run of the proof table. Each
+part asserts the invariants of its own stages and assumes that those of
+the stage above its last stage held at the edge before. The parts together
+cover the line by induction over time: at the first edge at which an
+invariant fails, every invariant held at the edge before, so the part that
+owns the failing stage has its assumption met and catches the failure.
+Only part 0 states the goals at the line output. prove.py passes the stage
+count to every part, and the harness stops at elaboration when the line
+has another length.
+
+``out_writeback`` reads ``acq_burst_out`` with ``acq_burst_rec`` alone, on
+its own clock with one edge a solver step. It proves that a burst which still holds its
+record at its last training word finds the solution there, so no seed is
+late, and that every write-back comes while ``looping`` is 1. Its
+invariants relate the records in the queue to the bursts whose tstarts
+have not yet left the line, every record but the newest to its solution,
+and the training index to the gap since the burst's tstart.
+
+=================  ==================================================  =================
+Proof              Assumption                                          Proved by
+=================  ==================================================  =================
+``input_spacing``  the first edge is a reset                           power-up reset
+``dly_spacing``    the first edge is a reset                           power-up reset
+``dly_spacing``    ``line_lat`` in range and held while the line       ``input_spacing``
+                   runs; tstarts that enter 63 or more words apart;
+                   records, tstarts and solutions at the line input
+``dly_spacing``    the stage above the part held at the edge before    the next part
+``out_writeback``  the first edge is a reset                           power-up reset
+``out_writeback``  tstarts at the line output 63 or more words         ``dly_spacing``,
+                   apart; every tstart finds its record; the solution  part 0
+                   of the newest record in by its last training word
+``out_writeback``  pushes and solutions as ``input_spacing`` gives     ``input_spacing``
+                   them
+``track_pair``     ``trk_run`` at 1 without ``trk_start`` follows a    ``track_reads``
+                   cycle with ``trk_run`` or ``rst`` at 1
+=================  ==================================================  =================
+
+Each unit harness takes one solver step for each edge of the unit's own
+clock, and ``input_spacing`` proves its facts at every step of the top
+level, with each ghost register on the clock of the unit that assumes it
+(``clk_dly`` or ``clk_ctl``). Every gate passes the edges with
+``rst_core``, so the first edge of every unit is a reset. The delay line's
+clock passes every edge of the control clock. An edge that only the delay
+line's clock passes comes while BIST runs with the engine disabled, so it
+clears the line. The control clock's last edge before it had ``run`` at 0
+as well, since the control gate closes only after two such edges. A ghost
+register that a clear resets therefore holds the same value on either
+clock in every cycle, and ``out_writeback`` can take on its own clock what
+the other two proofs show on the delay line's.
+
+Together with ``track_reads``, every read of the loop's outputs then
+follows a cycle with ``trk_run`` at 1, where ``track_pair`` shows that they
+agree. The join of
+these proofs, in which each assumption is a guarantee of another proof on
+the same signals, is argued and not proved by a tool, as for the pairs
+above. No proof rests on itself through the others, since the parts of
+``dly_spacing`` assume each other only in the direction of the top stage,
+and no assumption reads a later edge. No step of the argument is left
+without a proof.
+
+Each bad case leaves the invariants out, so that it fails on a goal itself:
+
+- ``input_spacing_case`` runs on an input sequencer whose training field
+  ends after its first word (this copy takes the original file's place).
+  Bounded model checking to 60 steps finds a record pushed while the last
+  one still waits for its solution, in step 35.
+- ``dly_spacing_case`` runs part 0 on a flag line that a clear does not
+  empty, and a tstart that the reset left in the line leaves without its
+  word, in step 1.
+- ``out_writeback_case`` takes tstarts at any spacing, and a second tstart
+  in training ends the burst before its loop starts, in step 4.
+- ``out_writeback_late`` drops the solution's timing, and to 140 steps it
+  finds a burst whose last training word comes before its solution, in
+  step 64.
+
+``track_writeback`` and ``line_spacing`` were the first attempts at this
+step. ``track_writeback`` states the property at the top level with only
+the data paths cut, together with the invariants of the output sequencer
+that hold without any timing. Its base case passes, and its induction fails
+on a state in which a burst waits in training for its solution and the
+next tstart reaches the line in the following cycle. ``line_spacing``
+labels every stage of the flag line with the training index of its word
+on the top level, and its induction ran out of its 600 s at depth 4. With
+only the invariants of the input sequencer and the correlator, that
+induction passes at once, which is where ``input_spacing`` started.
+
+tests/formal/track_gate/ also holds four earlier harnesses, which ``make
+prove-mutants`` does not run: ``track_writeback``, ``line_spacing`` and
+these two.
 
 - ``track_gate`` is a miter of the original and the mutated top level. Every
   unit but the output sequencer, the loop, the run history and the clock
@@ -903,7 +1052,7 @@ prove-mutants`` does not run:
   the original design at the same scope, and ``python3
   tests/formal/prove.py loop_reads`` reaches it in 9 steps. The output
   sequencer alone therefore does not keep the loop's outputs from being
-  read after an idle cycle, which is why ``track_writeback`` must include
+  read after an idle cycle, which is why the write-back step must include
   the delay line, the input sequencer and the solver.
 
 Open items

@@ -47,7 +47,9 @@ PROOFS = {
 # length.
 DLY_PART = 16
 DLY_STAGES = 503
+GROUPS = {"dly_spacing": []}
 for part in range((DLY_STAGES + DLY_PART - 1) // DLY_PART):
+    GROUPS["dly_spacing"].append(f"dly_spacing_{part}")
     first = part * DLY_PART
     last = min(first + DLY_PART, DLY_STAGES) - 1
     PROOFS[f"dly_spacing_{part}"] = ("track_gate/dly_spacing.sby", [], "PASS",
@@ -131,7 +133,8 @@ def prove(name, out, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("proofs", nargs="+", choices=sorted(PROOFS))
+    parser.add_argument("proofs", nargs="+", choices=sorted(PROOFS) + sorted(GROUPS),
+                        help="proofs, or a group that stands for all its parts")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "formal")
     parser.add_argument("--seconds", type=int, default=600, help="time limit of each proof")
     args = parser.parse_args()
@@ -139,7 +142,8 @@ def main():
     if not shutil.which("sby"):
         print("prove: sby is not installed")
         return 1
-    results = [(name, *prove(name, args.out.resolve(), args.seconds)) for name in args.proofs]
+    names = [part for name in args.proofs for part in GROUPS.get(name, [name])]
+    results = [(name, *prove(name, args.out.resolve(), args.seconds)) for name in names]
     failed = [name for name, ok, _ in results if not ok]
     total = sum(elapsed for _, _, elapsed in results)
     print(f"prove: {len(results) - len(failed)} of {len(results)} as expected in {total:.0f} s" + (f", failed: {' '.join(failed)}" if failed else ""))

@@ -130,7 +130,7 @@ module out_writeback
   end
 `endif
 
-  // Records and solutions as the input side gives them. A record is pushed
+  // Records and solutions as input_spacing gives them. A record is pushed
   // only when the last one has its solution, and never in two edges in a row
   // or after an edge with the queue full.
   logic       unfilled;
@@ -160,7 +160,8 @@ module out_writeback
   end
 
   // Every tstart at the line finds its record, and the last training word
-  // of a burst whose record is the newest finds the solution.
+  // of a burst whose record is the newest finds the solution, as
+  // dly_spacing proves it.
   always_comb begin
     if (started && !clear && line_tstart) begin
       assume (behind != 10'd0);

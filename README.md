@@ -123,16 +123,21 @@ Open:
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
   survive sign-off's check. `make prove-mutants` proves the one in the
-  normalizer equivalent. For `flush_window` inverted in the loop's clock
-  gate it proves every step but one, that no burst ends before its loop
-  starts, which rests on the seed's timing and stays argued. For
+  normalizer equivalent, and `flush_window` inverted in the loop's clock
+  gate as well. For that mutant the last step, that no burst ends before
+  its loop starts, is proved in three parts (the input side, the delay
+  line's flag line in 32 parts of 16 stages, and the output sequencer),
+  which together show that tstarts stay a training field apart and that no
+  seed is late. Only the join of the proofs is argued, and sign-off's
+  figures still count both as survivors, since its check does not read the
+  proofs. For
   `flush_window` stuck at 1 it proves the step of the ingress and egress,
   the correlator, the sequencers and the estimators, each as two copies
   behind clock gates that pass the original edges and any idle edges. The
   solver, the delay line, the state memory and the register file have no
   such proof, and the loop's proof assumes inputs that agree in every cycle,
-  so that mutant stays argued too (verification document, section Mutant
-  proofs).
+  so that mutant stays argued and a survivor (verification document,
+  section Mutant proofs).
 
 ## Running it
 
@@ -146,7 +151,7 @@ tool that the project needs and is not part of this repository.
 | --- | --- |
 | `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad cases, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
-| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and seven of them on mutants that must fail (tests/formal/, about 6 min and 66 s) |
+| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and eleven cases that break them and must fail (tests/formal/, about 23 min and 98 s) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
