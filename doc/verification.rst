@@ -617,28 +617,29 @@ depth, so that a bounded run reaches the goal that fails. ``track_pair``,
 tests/formal/stuck_gate/ drive the core clock from a model that toggles at
 every solver step, so a depth of n steps covers n / 2 cycles.
 ``dly_spacing`` and ``out_writeback`` read one unit on its own clock, one
-edge a step. ``make prove-mutants`` took 1,348 s, of which the 32 parts of
-``dly_spacing`` took 1,020 s, and ``make prove-mutants-case`` took 98 s.
-The two ran side by side on the same machine, and CI runs both. The times
-below are from those two runs, and those of ``track_writeback`` and
+edge a step. ``make prove-mutants`` took 1,477 s, of which the 32 parts of
+``dly_spacing`` took 1,106 s, and ``make prove-mutants-case`` took 177 s.
+The two ran side by side on a shared machine, and CI runs both. An earlier
+run of both, side by side on the same proofs, took 1,348 s and 98 s. The
+times below are from the later two runs, and those of ``track_writeback`` and
 ``line_spacing`` from earlier runs of ``python3 tests/formal/prove.py``
 with the proof's name.
 
 ====================  ===================================  ====================  ==========  ========
 Proof                 Scope                                Method                Result      Time
 ====================  ===================================  ====================  ==========  ========
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        31 s
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        52 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
-``track_pair``        two copies of ``acq_track``, each    relational,           PASS        49 s
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        81 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        9 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        17 s
                       sequencer's inputs cut
-``input_spacing``     ``typhoon_acq`` with the data        k-induction, depth 4  PASS        12 s
+``input_spacing``     ``typhoon_acq`` with the data        k-induction, depth 4  PASS        18 s
                       paths, the solver's results
                       and the queue's full flag cut
-``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,020 s
+``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,106 s
                       32 parts of 16 stages                2, each part assumes  of 32
                                                            the stage above it
 ``out_writeback``     ``acq_burst_out`` and                k-induction, depth 2  PASS        1 s
@@ -646,38 +647,38 @@ Proof                 Scope                                Method               
 ``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        5 s
                       ``acq_egress``, each behind its own  k-induction, depth 4
                       clock gate
-``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        72 s
+``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        65 s
                       and metrics cut                      k-induction, depth 4
-``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        38 s
+``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        31 s
                       ``acq_burst_out``                    k-induction, depth 4
-``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        113 s
+``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        99 s
                       ``acq_diff``, product steps cut      k-induction, depth 4
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     24 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     41 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     10 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     21 s
                       sets ``looping`` at every tstart                           step 5
-bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     17 s
+bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     32 s
                       sequencer whose training field       60, invariants left   step 35
                       ends after its first word            out
 bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth    FAIL in     1 s
                       line that a clear does not empty     2, invariants left    step 1
                                                            out
-bad case              ``out_writeback`` with tstarts at    k-induction, depth    FAIL in     0 s
+bad case              ``out_writeback`` with tstarts at    k-induction, depth    FAIL in     1 s
                       any spacing                          8, invariants left    step 4
                                                            out
-bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     17 s
+bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     33 s
                       solution's timing                    140, invariants left  step 64
                                                            out
-bad case              ``io_pair`` on an ingress that       relational,           FAIL in     1 s
+bad case              ``io_pair`` on an ingress that       relational,           FAIL in     2 s
                       takes the port's valid bit while     k-induction, depth 4  step 3
                       disabled
-bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     17 s
+bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     28 s
                       does not clear while disabled        k-induction, depth 4  step 3
-bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     3 s
+bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     4 s
                       whose timer runs while disabled      k-induction, depth 4  step 3
-bad case              ``est_pair`` on estimators whose     relational,           FAIL in     6 s
+bad case              ``est_pair`` on estimators whose     relational,           FAIL in     11 s
                       last flag sets ``stk_valid``         k-induction, depth 4  step 3
                       without its word
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
@@ -835,8 +836,8 @@ The proofs leave these steps argued:
 - The last step of the loop-gate argument, that no burst ends before its
   loop starts, applies here too, since the write-back reads F.
   ``out_writeback`` and the proofs that it rests on show it for the
-  original design only, and their join to this mutant's clocks is not
-  argued.
+  original design. They were not repeated for this mutant, whose gates
+  pass every edge.
 
 For ``flush_window`` inverted in the loop's gate, ``track_pair``,
 ``track_reads``, ``input_spacing``, ``dly_spacing`` and ``out_writeback``
@@ -948,7 +949,7 @@ finished in 18 s to 63 s. With the record counts and the flag, a part of
 324 s at the top of the line and did not finish in 6 minutes at the
 entry stages, and a part of 32 stages took 124 s. The proof therefore runs
 in 32 parts of 16 stages (``dly_spacing_0`` to ``dly_spacing_31``), which
-took 10 s to 72 s each in the run of the proof table. Each
+took 12 s to 62 s each in the run of the proof table. Each
 part asserts the invariants of its own stages and assumes that those of
 the stage above its last stage held at the edge before. The parts together
 cover the line by induction over time: at the first edge at which an
@@ -1022,6 +1023,15 @@ Each bad case leaves the invariants out, so that it fails on a goal itself:
 - ``out_writeback_late`` drops the solution's timing, and to 140 steps it
   finds a burst whose last training word comes before its solution, in
   step 64.
+
+The solution's timing at the line input and through the line has no bad
+case of its own. A bounded run that finds a solution later than its limit
+needs a whole training field and the solver's 93 edges, some 360 steps of
+the top level, and one that carries a late solution to the line output
+needs some 250 steps of the line. Both were tried, with the limit at 98
+edges in ``input_spacing`` and at 200 edges in ``dly_spacing``, and both
+were stopped after 5 minutes, at steps 113 and 222, where each step had
+grown to more than 10 s.
 
 ``track_writeback`` and ``line_spacing`` were the first attempts at this
 step. ``track_writeback`` states the property at the top level with only
