@@ -37,7 +37,7 @@ export ECO_DELAY_CELLS ?= 0
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
 .PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-map ir-map-case ir-picture ir-picture-case grid-table pin-map
 .PHONY: prove-mutants prove-mutants-case
-.PHONY: signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
+.PHONY: held-wires held-wires-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
 
 all: place
 
@@ -144,27 +144,27 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_route.odb
 
 # ECO on the routed database: clock-pin slew swaps at TT and timing swaps,
-# which keep every wire. With ECO_DELAY_CELLS=1 a first pass also puts a
-# delay cell ahead of each hold endpoint that the swaps leave under the
-# margin and routes the design again, and a second pass chooses the swaps
-# afresh on the new wires.
+# which keep every wire. With ECO_DELAY_CELLS=1 it also puts a delay cell
+# ahead of each hold endpoint under the delay margin and routes only the nets
+# that the cells split, with every other wire held, and the held-wire check
+# compares the route before and after.
 $(STAMPS)/eco: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl $(FUNC_SDC),$(ECO_DELAY_CELLS))
+	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl scripts/compare_wires.py $(FUNC_SDC),$(ECO_DELAY_CELLS))
 
-ifeq ($(ECO_DELAY_CELLS),1)
 $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
-	$(call openroad_stage,eco_clock,5_2_0_eco_clock)
-	$(call openroad_stage,eco,5_2_0_eco)
-	ECO_TARGET=5_2_1_eco_route $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/5_2_1_eco_route.log
-	ECO_SOURCE=5_2_1_eco_route $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(LOGS)/5_2_eco_clock.log
-	ECO_SOURCE=5_2_1_eco_route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
-	ECO_SOURCE=5_2_1_eco_route ECO_DELAY_CELLS=0 $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/5_2_eco_apply.log
-else
-$(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
+	rm -f $@
 	$(call openroad_stage,eco_clock,5_2_eco_clock)
 	$(call openroad_stage,eco,5_2_eco)
 	$(call openroad_stage,eco_apply,5_2_eco_apply)
-endif
+	@for round in 1 2 3; do \
+	  if [ -f $(RESULTS)/5_2_eco_markers.txt ] && [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" = 0 ]; then break; fi; \
+	  echo "make: running eco_route, round $$round"; \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_2_eco_route_$$round.log || exit 1; \
+	done
+	@if [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" != 0 ]; then \
+	  echo "make: the held route still has markers after three rounds"; exit 1; fi
+	python3 scripts/compare_wires.py $(RESULTS)/5_2_eco_before.def $(RESULTS)/5_2_eco_after.def \
+	  --changed $(RESULTS)/5_2_eco_changed_nets.txt | tee $(LOGS)/5_2_eco_wires.log
 
 eco: $(RESULTS)/5_2_eco.odb
 
@@ -299,6 +299,20 @@ bist-final-case: $(RESULTS)/6_final.odb
 MEASURE := build/measure
 CORNER ?= ss
 MEASURE_ODB ?= $(RESULTS)/6_final.odb
+
+# held-wire check of the ECO: every net that it did not route again keeps
+# its wires, and no placed cell moves
+HELD_CASES := tests/cases/held_wires
+held-wires: $(RESULTS)/5_2_eco.odb
+	python3 scripts/compare_wires.py $(RESULTS)/5_2_eco_before.def $(RESULTS)/5_2_eco_after.def \
+	  --changed $(RESULTS)/5_2_eco_changed_nets.txt
+
+held-wires-case:
+	python3 scripts/compare_wires.py $(HELD_CASES)/before.def $(HELD_CASES)/after_good.def --changed $(HELD_CASES)/changed.txt
+	@echo "make: comparing a route with one untouched net moved, which must fail"
+	@if python3 scripts/compare_wires.py $(HELD_CASES)/before.def $(HELD_CASES)/after_bad.def --changed $(HELD_CASES)/changed.txt; then \
+	  echo "make: the held-wire check passed the bad case"; exit 1; \
+	else echo "make: the held-wire check failed the bad case, as it must"; fi
 
 measure-layout: $(RESULTS)/2_1_floorplan.odb $(RESULTS)/6_final.odb
 	@mkdir -p $(MEASURE)

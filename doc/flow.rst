@@ -230,9 +230,8 @@ instance and reads its lists as text. On route-c 438 cells then go to SLVT
 in one round (setup +15.3 ps) and 44 one flavour slower (hold +4.2 to
 +8.0 ps), the launching flops of the worst scan hops among them (run
 eco-h). Sign-off read the same setup and hold in signoff-h.
-``ECO_SETUP_MARGIN`` and
-``ECO_HOLD_MARGIN`` in the environment override the two margins for a
-trial; they are not part of the stage's stamp, so a trial must remove
+``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN`` and ``ECO_DELAY_MARGIN`` (below)
+in the environment override the margins for a trial; they are not part of the stage's stamp, so a trial must remove
 ``build/flow/stamps/eco`` to rerun the stage.
 
 The stage writes the swaps to ``5_2_eco_swaps.txt`` rather than saving its
@@ -244,32 +243,51 @@ markers in it (run signoff-b).
 
 A short path whose cells, the launching flop included, have no slower
 flavour or no setup slack to spare cannot gain hold by swaps. The stage
-lists each endpoint that the swaps leave under the hold margin and
-that has at least 75 ps of setup slack (the setup margin and 60 ps for a
-delay cell at SS) in ``5_route_hold_cells.txt``. By default nothing more is
-done with the list. With ``ECO_DELAY_CELLS=1`` the stage runs in two passes.
-The first puts an ``HB1xp67`` delay cell of its own ahead of each listed
-pin, beside its endpoint and with every other cell locked, destroys every
-signal wire, keeps the global routes (only the new cells' nets get new ones)
-and routes the design again as the route stage does
-(``5_2_1_eco_route``). The second pass runs the clock and timing swaps
-afresh on the new wires and saves ``5_2_eco``.
+lists each endpoint that the swaps leave under the delay margin of 12 ps
+(``ECO_DELAY_MARGIN``) and that has at least 75 ps of setup slack (the
+setup margin and 60 ps for a delay cell at SS) in ``5_route_hold_cells.txt``.
+The 12 ps keep 4 ps beyond the swaps' aim for the scan hops that no swap can
+slow. With ``ECO_DELAY_CELLS=1``, ``flow/eco_apply.tcl`` puts an
+``HB1xp67`` delay cell ahead of each listed pin, beside its endpoint and
+with every other cell locked, destroys the wires of the nets that the new
+cells split and saves ``5_2_eco_cells``. ``flow/eco_route.tcl`` then routes
+only those nets. Every other net is held while they are routed: its wire is
+set aside unchanged, a copy of its shapes is made into special wiring, which
+the detailed router treats as fixed, and its guides are set aside too,
+because the router reads the guides of a special net and stops on them. The
+stored pin access of every cell is cleared first, since the swaps leave
+their cells without pin access beside the access points that the route
+stored, and the router crashed on that mix as it wrote its own results (run
+eco-j). Where a marker remains after ten router iterations, the held nets
+that it names are released and routed again with the new nets in the next
+round, up to three. Each round runs in a session of its own, because the
+router keeps its copy of the design between calls in a session and does not
+see a net turn from special to regular (DRT-0218, run eco-k). At the end
+of each round the held nets get their own wires and guides back. The stage
+stops on a marker between new nets alone, on markers after the third round
+and on any antenna fault. The pins of held nets keep no stored access
+points, which only a later detailed route would read.
 
-The two-pass ECO converges, but it is not the default, because the new
-wires cost more than the delay cells gain (run eco-g, made while the swaps
-still skipped the indexed flops). On route-c its 22 delay cells and the reroute (62 minutes, 0 violations) took setup from
-+15.1 to +5.3 ps and hold from +5.6 to +6.0 ps, on a different path. The
-second pass brought setup back to +15.5 ps with 44 swaps, but the worst
-clock pin rose from 57.3 to 60.6 ps at TT, over the 60 ps limit, on a leaf
-buffer that is already SLVT, and five new hold endpoints fell under the
-margin. A detailed route that resumes from the routed wires would keep the
-clock nets as they are, but it failed (run eco-f, ``scripts/eco_resume_probe.tcl``
-with one delay cell): its first pass found 67 violations on wires that
-nothing had touched, every pass took 13 minutes over the whole die, and the
-third stopped 30 minutes in on a scan-enable pin without an access point
-(DRT-1231). Earlier repairs with resized and buffered cells (runs eco-a and
+``scripts/compare_wires.py`` then compares the DEF of the swapped route with
+that of the ECO. Every net that the stage did not route again must keep its
+wiring exactly, the supply nets must be unchanged and no placed cell may
+move. ``make held-wires`` repeats the check, and ``make held-wires-case``
+shows that it fails on a route in which one untouched wire changed
+(tests/cases/held_wires/).
+
+The first ECO with delay cells ran in two passes and routed the whole design
+again (run eco-g, made while the swaps still skipped the indexed flops). On
+route-c its 22 delay cells and the reroute (62 minutes, 0 violations) took
+setup from +15.1 to +5.3 ps and hold from +5.6 to +6.0 ps, on a different
+path, and the worst clock pin rose from 57.3 to 60.6 ps at TT, over the 60 ps
+limit. A detailed route that resumes from the routed wires found 67
+violations on wires that nothing had touched in its first pass and stopped
+30 minutes in on a scan-enable pin without an access point (run eco-f,
+DRT-1231). Earlier repairs with resized and buffered cells (runs eco-a and
 eco-b) had reported 1.3 million violations in the same kind of resumed
-route, on a database that had been extracted.
+route, on a database that had been extracted. The held route keeps every
+wire that it does not need, so none of these effects can reach the rest of
+the design.
 
 ``flow/finish.tcl`` fills the rows of ``5_2_eco`` with fillers of all three
 flavours, because the filler placer takes each gap's flavour from its
@@ -385,8 +403,9 @@ Setting                    Default  Meaning
 ``SCAN_CHAINS``            16       chains, the last on ``clk_reg``
 ``PLACE_REPAIR_TIMING``    1        setup repair in the placement stage
 ``RTL_DIR``                rtl      folder of the RTL that synthesis reads
-``ECO_DELAY_CELLS``        0        1 adds delay cells on hold endpoints and
-                                    routes the design again in the ECO
+``ECO_DELAY_CELLS``        1        1 adds delay cells on hold endpoints in the
+                                    ECO and routes their nets with every other
+                                    wire held, 0 makes flavour swaps only
 =========================  =======  ===========================================
 
 GDS and hand-off views

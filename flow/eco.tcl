@@ -20,6 +20,9 @@ set eco_source [setting ECO_SOURCE 5_route]
 # reach what one flavour step on the path's own cells can give.
 set eco_hold_margin [setting ECO_HOLD_MARGIN 8]
 set eco_setup_margin [setting ECO_SETUP_MARGIN 15]
+# Delay cells: 12 ps, so that the scan hops that no swap can slow keep 4 ps
+# more than the swaps' aim.
+set eco_delay_margin [setting ECO_DELAY_MARGIN 12]
 
 load_stage $eco_source
 read_constraints constraints/func.sdc
@@ -78,7 +81,7 @@ proc write_swaps {} {
   puts "flow: [expr {[llength $swaps] / 2}] swaps written to $results/5_2_eco_swaps.txt"
 }
 
-if {$setup_wns >= $eco_setup_margin && $hold_wns >= $eco_hold_margin && $slew_misses == 0} {
+if {$setup_wns >= $eco_setup_margin && $hold_wns >= max($eco_hold_margin, $eco_delay_margin) && $slew_misses == 0} {
   puts "flow: nothing to repair, the ECO makes no edit"
   write_swaps
   close [open $results/${eco_source}_hold_cells.txt w]
@@ -219,15 +222,18 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
-# Choose a delay cell ahead of each endpoint that is still under the hold
+# Choose a delay cell ahead of each endpoint that is still under the delay
 # margin. A scan hop from one flop's QN to the next SI has no cell of its own
 # to slow, so only a new cell and a rerouted net mend it. The endpoint must
-# keep the setup margin plus what the cell costs at SS.
+# keep the setup margin plus what the cell costs at SS. The endpoints are
+# collected before any slack query, which frees the paths being read.
 set hold_cell_cost 60
 set hold_cells {}
-set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_hold_margin]
-foreach path_end $paths {
-  set pin [$path_end pin]
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_delay_margin] {
+  lappend endpoints [$path_end pin]
+}
+foreach pin $endpoints {
   set name [get_full_name $pin]
   if {[$pin is_top_level_port]} {
     puts "flow: hold endpoint $name is a port, left to the swaps"

@@ -36,6 +36,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "flow: $count swaps applied to $eco_source"
+write_def $results/${eco_target}_before.def
 
 # read the hold endpoints that get a delay cell
 set handle [open $results/${eco_source}_hold_cells.txt]
@@ -49,26 +50,21 @@ close $handle
 if {!$delay_cells || [llength $hold_pins] == 0} {
   puts "flow: [llength $hold_pins] hold endpoints listed, no delay cells inserted, the wires stay as routed"
   save_stage $eco_target
+  close [open $results/${eco_target}_changed_nets.txt w]
+  write_def $results/${eco_target}_after.def
+  set handle [open $results/${eco_target}_markers.txt w]
+  puts $handle 0
+  close $handle
   exit
 }
 
-# The flavour swaps keep every wire, so without delay cells the stage ends
-# above. With them, the new cells are placed beside their endpoints with
-# every other cell locked, and the design is routed again along its global
-# routes. A detailed route that resumed from the routed wires (run eco-f)
-# found 67 violations on untouched wires in its first pass, took 13 minutes
-# a pass, and stopped 30 minutes in on a scan-enable pin without access point
-# (DRT-1231). Work on this fresh copy of the route: the analysis session's
-# extraction dropped the router's patches from its database.
+# Place one delay cell ahead of each listed endpoint, with every other cell
+# locked, so that only the new cells move. A cell goes beside the pin, not the
+# instance's origin, since an SRAM's pins lie up to 60 um from its corner and
+# a delay cell there took 209 ps at SS into a long wire (run eco-k).
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
-global_route -start_incremental -allow_congestion
-
-# insert one delay cell ahead of each chosen endpoint
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
 set locked {}
 foreach inst [$block getInsts] {
@@ -82,9 +78,11 @@ set index 0
 foreach name $hold_pins {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net $net -load_pins $pin \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -location [list $x $y] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -98,32 +96,33 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_connect
 puts "flow: [llength $new_cells] delay cells placed"
 
-# Destroy every signal wire and keep the global routes, so that the detailed
-# route runs as in the route stage
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Route again only the nets that the delay cells split.
+set changed [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
   }
 }
-puts "flow: wires of $rerouted nets destroyed"
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "flow: [dict size $changed] nets to route"
 
-set start [clock seconds]
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -save_guide_updates -verbose 1
-puts "flow: detailed route of the ECO took [expr {[clock seconds] - $start}] s"
-repair_antenna_rounds $reports/5_2_eco_drc.rpt
-save_stage $eco_target
+# Hand the edits to the held route of flow/eco_route.tcl.
+save_stage ${eco_target}_cells
+set handle [open $results/${eco_target}_changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $handle $name
+}
+close $handle
+close [open $results/${eco_target}_released_nets.txt w]
+file delete -force $results/${eco_target}_markers.txt
 
-# time the new route on its own extraction
-extract_routed $results/$eco_target.spef
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "flow: after the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-  > $reports/${eco_target}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-  > $reports/${eco_target}_hold.rpt

@@ -39,6 +39,7 @@ record=""
 step "signoff run" bash -c "signoff run signoff/typhoon_acq.toml -j $jobs $record 2>&1 | tee $log; grep -q '^SIGNOFF PASS' $log"
 
 # own measurements of what the command doesn't judge
+step "held wires of the ECO" make held-wires
 step "utilization and free M7 tracks" make measure-layout
 step "clock arrivals at SS" make measure-clocks CORNER=ss
 step "clock arrivals at FF" make measure-clocks CORNER=ff
@@ -49,6 +50,7 @@ step "four-state reset simulation" make reset-sim
 step "memory BIST on the final netlist" make bist-final
 
 # each own check fails its kept bad case
+step "held-wire check bad case" make held-wires-case
 step "layout measurement bad case" make measure-layout-case
 step "clock measurement bad case" make measure-clocks-case
 step "SLVT count fails on a 1% limit" bash -c '! COUNT_STAGE=6_final SLVT_LIMIT=0.01 make counts'
