@@ -31,7 +31,7 @@ export ASPECT ?= 1.2
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 16
 export PLACE_REPAIR_TIMING ?= 1
-export ECO_DELAY_CELLS ?= 1
+export ECO_DELAY_CELLS ?= 0
 
 .PHONY: all synth floorplan pdn scan place cts grt route finish eco
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
