@@ -43,8 +43,9 @@ Target         Database                Work
 ``cts``        ``4_cts.odb``           clock tree, setup and hold repair
 ``grt``        ``5_1_grt.odb``         global routing on M2 to M7, repair
 ``route``      ``5_route.odb``         detailed routing, antenna repair
-``eco``        ``5_2_eco.odb``         repair of what the route still
-                                       misses, on extracted parasitics
+``eco``        ``5_2_eco.odb``         swaps and delay cells for what the
+                                       route still misses, on extracted
+                                       parasitics, with untouched wires held
 ``finish``     ``6_final.odb``         fill, final netlist, DEF and SDC
 =============  ======================  =========================================
 
@@ -237,7 +238,8 @@ in the environment override the margins for a trial; they are not part of the st
 The stage writes the swaps to ``5_2_eco_swaps.txt`` rather than saving its
 own database, because ``extract_parasitics`` drops the router's patches from
 the database that it reads. ``flow/eco_apply.tcl`` then makes the swaps on a
-fresh copy of ``5_route`` and saves ``5_2_eco``. The first ECO database of
+fresh copy of ``5_route``, and saves ``5_2_eco`` itself when it adds no
+delay cell (below). The first ECO database of
 eco-c was saved after extraction, and sign-off found about 8,800 routing
 markers in it (run signoff-b).
 
@@ -267,6 +269,24 @@ of each round the held nets get their own wires and guides back. The stage
 stops on a marker between new nets alone, on markers after the third round
 and on any antenna fault. The pins of held nets keep no stored access
 points, which only a later detailed route would read.
+
+On route-c the swaps of eco-h leave 309 endpoints under 12 ps, and none
+lacks the setup slack for a cell. Their 618 nets routed in one round (0
+markers after six passes, 12 minutes at eight threads) with 111,799 nets
+held, and hold went from +8.0 to +11.7 ps with setup unchanged at +15.3 ps
+on the stage's own extraction (run eco-l, runs/13_held_wire_eco.rst).
+
+On that layout sign-off's routing check found 17 Corner_Spacing markers on
+M2, 20 on M3 and 4 end-of-line markers on M5, and its deck 5 M2.S.6 and
+8 M3.S.6 markers (corner-to-corner spacing of 20 nm) in the 96 windows that
+it sampled. Every routing marker names a net that the ECO routed, every
+deck marker lies within 5.3 um of a new cell, and the route of eco-h has
+none (run signoff-j, runs/13_held_wire_eco.rst). The detailed router had
+reported no marker, so it apparently does not apply those rules between its
+own wires and the held shapes, which it takes as fixed special wiring. The
+held route is therefore not the default. A further round that runs the
+router's check on the finished route and releases every held net that a
+marker names was not tried.
 
 ``scripts/compare_wires.py`` then compares the DEF of the swapped route with
 that of the ECO. Every net that the stage did not route again must keep its
@@ -403,9 +423,10 @@ Setting                    Default  Meaning
 ``SCAN_CHAINS``            16       chains, the last on ``clk_reg``
 ``PLACE_REPAIR_TIMING``    1        setup repair in the placement stage
 ``RTL_DIR``                rtl      folder of the RTL that synthesis reads
-``ECO_DELAY_CELLS``        1        1 adds delay cells on hold endpoints in the
+``ECO_DELAY_CELLS``        0        1 adds delay cells on hold endpoints in the
                                     ECO and routes their nets with every other
-                                    wire held, 0 makes flavour swaps only
+                                    wire held (not sign-off clean, run
+                                    signoff-j)
 =========================  =======  ===========================================
 
 GDS and hand-off views

@@ -29,7 +29,9 @@ a reason that starts with "tool:", and the project's own drop map stands in
 9036270 in a fresh clone from an empty build folder with `make signoff`
 (signoff-i, runs/12_final_rebuild.rst) reproduced every stage, the ECO's 483
 swaps, the netlist and DEF byte for byte, and every sign-off and own
-figure of signoff-h; no later commit changes the inputs of any stage. Release
+figure of signoff-h. Later commits change the ECO's scripts, and with the
+default `ECO_DELAY_CELLS=0` they give the ECO database of eco-h again (its
+DEF equal apart from the header, runs/13_held_wire_eco.rst). Release
 1.3 carries the views of eco-h and goes out not signed off, since its release
 run accepts no open item: release-1.3 (commit 54f0267) ends SIGNOFF FAIL
 with 27 checks passing, lock and record among them, and only power and ir
@@ -73,8 +75,9 @@ for the route, runs/10_clean_rebuild_and_margins.rst for the clean rebuild and
 the ECO of this layout, runs/11_routed_eco.rst for the ECO's delay cells and
 the fault that had kept the swaps off every indexed flop, runs/12_final_rebuild.rst
 for the rebuild of the final design from an empty build folder and a probe of
-a wider hold aim). runs/signoff.csv keeps the main figures of signoff-h, which
-signoff-i wrote again with equal values. The ECO and every stage after it ran
+a wider hold aim, runs/13_held_wire_eco.rst for the ECO that routes delay
+cells with every other wire held and its sign-off). runs/signoff.csv keeps the
+main figures of signoff-h, which signoff-i wrote again with equal values. The ECO and every stage after it ran
 on commit 54f0267.
 
 ## What is closed and what is open
@@ -105,13 +108,17 @@ Open:
   eco-i), because the worst endpoints are scan hops from one flop's QN
   straight to the next SI, whose launching flops keep too little setup slack
   to be slowed; only a delay cell on the SI net would widen it.
-- The ECO that adds delay cells (`ECO_DELAY_CELLS=1`) converges, but it routes
-  the whole design again, and on route-c the new wires cost more than its 22
-  cells gained: hold +6.0 ps, and the worst clock pin at 60.6 ps at TT, over
-  the 60 ps limit (run eco-g, runs/11_routed_eco.rst). A detailed route that
-  resumes from the routed wires stopped on DRT-1231 after 30 minutes (run
-  eco-f). The default ECO therefore changes cell flavours only, and no ECO
-  that adds or resizes cells on the routed database is available.
+- The ECO can now put such delay cells ahead of every hold endpoint under
+  12 ps and route only their nets, with every other wire held as it was
+  (`ECO_DELAY_CELLS=1`, runs/13_held_wire_eco.rst). On route-c its 309 cells
+  give hold +11.7 ps at FF with setup unchanged at +15.3 ps and every
+  untouched wire kept (run eco-l), but sign-off fails that layout: its
+  routing check finds 41 corner-spacing and end-of-line markers and its deck
+  13 corner-to-corner markers, each at a new net against a held one, which
+  the detailed router does not check against the held shapes (signoff-j).
+  The default ECO therefore changes cell flavours only. Routing the whole
+  design again (run eco-g) and resuming the route from its wires (run eco-f)
+  had failed earlier (runs/11_routed_eco.rst).
 - When the engine is disabled within eight cycles of an estimator's last
   word, the drain count stops with the control clock above 0 and keeps the
   estimators' clock gate open until the next enable or reset. That costs
@@ -155,7 +162,8 @@ tool that the project needs and is not part of this repository.
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
-| `make eco` | the ECO on the routed database, part of the default chain: clock-buffer swaps for the clock-pin slew at TT, then Vt swaps on setup and hold paths; no cell moves and no wire changes (`ECO_DELAY_CELLS=1` also adds delay cells on the hold endpoints that are left under 8 ps and routes the design again) |
+| `make eco` | the ECO on the routed database, part of the default chain: clock-buffer swaps for the clock-pin slew at TT, then Vt swaps on setup and hold paths; no cell moves and no wire changes (`ECO_DELAY_CELLS=1` also puts a delay cell ahead of each hold endpoint left under 12 ps and routes only their nets, with every other wire held; sign-off's deck fails that layout, run signoff-j) |
+| `make held-wires`, `make held-wires-case` | the ECO's held-wire check: every net that it did not route again keeps its wires and no placed cell moves, and a bad case that must fail |
 | `make measure-layout` | utilization and the free M7 tracks of the final layout |
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
