@@ -149,20 +149,24 @@ route: $(RESULTS)/5_route.odb
 # that the cells split, with every other wire held, and the held-wire check
 # compares the route before and after.
 $(STAMPS)/eco: FORCE | $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl scripts/compare_wires.py $(FUNC_SDC),$(ECO_DELAY_CELLS))
+	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_check.tcl scripts/compare_wires.py $(FUNC_SDC),$(ECO_DELAY_CELLS))
 
 $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
 	rm -f $@
 	$(call openroad_stage,eco_clock,5_2_eco_clock)
 	$(call openroad_stage,eco,5_2_eco)
 	$(call openroad_stage,eco_apply,5_2_eco_apply)
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4 5 6 7 8; do \
 	  if [ -f $(RESULTS)/5_2_eco_markers.txt ] && [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" = 0 ]; then break; fi; \
 	  echo "make: running eco_route, round $$round"; \
 	  ECO_ROUND=$$round $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_2_eco_route_$$round.log || exit 1; \
+	  if [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" = check ]; then \
+	    echo "make: running eco_check, round $$round"; \
+	    ECO_ROUND=$$round $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(LOGS)/5_2_eco_check_$$round.log || exit 1; \
+	  fi; \
 	done
 	@if [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" != 0 ]; then \
-	  echo "make: the held route still has markers after three rounds"; exit 1; fi
+	  echo "make: the held route still has markers after eight rounds"; exit 1; fi
 	python3 scripts/compare_wires.py $(RESULTS)/5_2_eco_before.def $(RESULTS)/5_2_eco_after.def \
 	  --changed $(RESULTS)/5_2_eco_changed_nets.txt | tee $(LOGS)/5_2_eco_wires.log
 

@@ -123,6 +123,6 @@ foreach name [lsort [dict keys $changed]] {
   puts $handle $name
 }
 close $handle
-close [open $results/${eco_target}_released_nets.txt w]
-file delete -force $results/${eco_target}_markers.txt
+close [open $results/${eco_target}_reroute_nets.txt w]
+file delete -force $results/${eco_target}_markers.txt $results/${eco_target}_blockages.txt $results/${eco_target}_round_nets.txt
 

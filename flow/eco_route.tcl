@@ -38,8 +38,12 @@ proc read_names {file} {
   return $names
 }
 
-# Route the nets that the edits changed and those that the last round
-# released.
+# The first round routes the nets that the edits changed. A later round
+# routes the nets that the last round or its check named: held nets that a
+# marker names, and the new nets beside them, which it routes afresh. Every
+# other net, the new nets of earlier rounds that no marker names included,
+# keeps its wire and is held. The changed list gathers every net that any
+# round routed, for the held-wire check.
 set changed [dict create]
 foreach name [read_names $results/${eco_target}_changed_nets.txt] {
   set net [$block findNet $name]
@@ -48,15 +52,27 @@ foreach name [read_names $results/${eco_target}_changed_nets.txt] {
   }
   dict set changed $name $net
 }
-foreach name [read_names $results/${eco_target}_released_nets.txt] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {$round == 1} {
+  set route $changed
+} else {
+  set route [dict create]
+  foreach name [read_names $results/${eco_target}_reroute_nets.txt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 65 "no net $name to route again"
+    }
+    dict set route $name $net
+    dict set changed $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
   }
-  $net clearGuides
-  dict set changed $name $net
+  if {[dict size $route] == 0} {
+    utl::error FLW 67 "round $round of the held route has no net to route"
+  }
 }
-puts "flow: round $round of the held route, [dict size $changed] nets to route"
+puts "flow: round $round of the held route, [dict size $route] nets to route"
 
 # The detailed router rips up any regular net near a new wire (run eco-f), so
 # every other net is held as a special net for the route. Its wire is set
@@ -122,11 +138,37 @@ proc release_net {name} {
 set start [clock seconds]
 set held [dict create]
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+  if {![$net isSpecial] && ![dict exists $route [$net getName]]} {
     hold_net $net
   }
 }
 puts "flow: [dict size $held] nets held in [expr {[clock seconds] - $start}] s"
+set handle [open $results/${eco_target}_round_nets.txt w]
+foreach name [lsort [dict keys $route]] {
+  puts $handle $name
+}
+close $handle
+
+# Keep the nets of this round off the places where the checker found a marker
+# in an earlier round: a blockage on the marker's layer over its box, grown by
+# 10 nm on each side, for this round's route only.
+set blockages {}
+set block_file $results/${eco_target}_blockages.txt
+if {$round > 1 && [file exists $block_file]} {
+  set tech [ord::get_db_tech]
+  set margin [ord::microns_to_dbu 0.010]
+  foreach line [read_names $block_file] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 68 "no layer $layer_name for a blockage"
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+      [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  }
+  puts "flow: [llength $blockages] blockages at earlier markers"
+}
 
 # Clear the stored pin access of every cell. The swaps leave their cells
 # without pin access beside the access points that the route stored, and the
@@ -165,8 +207,9 @@ set markers [regexp -all -line {^violation type} $text]
 set released {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
+    # The report names a net as the database does, escapes included.
     foreach source [regexp -all -inline {net:\S+} $line] {
-      set name [string map {\\ {}} [string range $source 4 end]]
+      set name [string range $source 4 end]
       if {[dict exists $held $name] && $name ni $released} {
         lappend released $name
       }
@@ -174,6 +217,9 @@ foreach line [split $text "\n"] {
   }
 }
 puts "flow: round $round of the held route took [expr {[clock seconds] - $start}] s, $markers markers"
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Give every held net its wire back.
 set start [clock seconds]
@@ -190,41 +236,31 @@ foreach name [lsort [dict keys $changed]] {
   puts $handle $name
 }
 close $handle
-set handle [open $results/${eco_target}_released_nets.txt w]
-foreach name $released {
-  puts $handle $name
+# With markers, the next round routes this round's nets again with the held
+# nets that the markers name.
+set handle [open $results/${eco_target}_reroute_nets.txt w]
+if {$markers > 0} {
+  foreach name [lsort [concat [dict keys $route] $released]] {
+    puts $handle $name
+  }
 }
 close $handle
 set handle [open $results/${eco_target}_markers.txt w]
 puts $handle $markers
 close $handle
 
-# Hand a route with markers to the next round.
+# Hand a route with markers to the next round. A route without them goes to
+# the router's checker in a session of its own (flow/eco_check.tcl), which
+# sees the held nets as regular wires again.
+save_stage ${eco_target}_route
 if {$markers > 0} {
   if {[llength $released] == 0} {
     utl::error FLW 62 "the held route ends with $markers markers between new nets in $drc_report"
   }
-  save_stage ${eco_target}_route
   puts "flow: [llength $released] held nets released to the next round: [join $released { }]"
-  exit
+} else {
+  set handle [open $results/${eco_target}_markers.txt w]
+  puts $handle check
+  close $handle
+  puts "flow: round $round of the held route has no marker of its own, the checker follows"
 }
-set faults [check_antennas]
-if {$faults > 0} {
-  utl::error FLW 63 "$faults antenna faults after the held route"
-}
-save_stage $eco_target
-write_def $results/${eco_target}_after.def
-puts "flow: [dict size $changed] nets routed again, listed in $results/${eco_target}_changed_nets.txt"
-
-# time the new route on its own extraction
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-extract_routed $results/$eco_target.spef
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "flow: after the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-  > $reports/${eco_target}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-  > $reports/${eco_target}_hold.rpt

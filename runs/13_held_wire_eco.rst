@@ -144,12 +144,16 @@ hold at FF                     +8.0 ps         +11.7 ps
 hold at TT                     +14.1 ps        +16.1 ps
 hold at SS                     +16.9 ps        +18.7 ps
 clock-pin slew at TT           57.3 ps         57.3 ps
-port skew                      33.7 ps         45.6 ps
+port skew, func SS             33.7 ps         33.7 ps
+port skew, shift SS            45.6 ps         45.6 ps
 utilization                    59.3%           59.35%
 =============================  ==============  ==============
 
-The port skew rose to within 1.4 ps of its 47 ps limit, and its cause was
-not looked into.
+The port skew is unchanged. Sign-off's port_skew_ns figure is the largest over
+both modes, and in both runs it is the shift mode's 45.6 ps at SS
+(u_state.host_rdata[37], limit 500 ps in that mode); the func mode's figure
+at SS is 33.7 ps in both (limit 47 ps). An earlier version of this record
+set the first against the second and read it as a rise.
 
 The swaps-only ECO therefore stays the default (``ECO_DELAY_CELLS=0``) and
 eco-h stays the final design. With that default, ``make eco`` on the
