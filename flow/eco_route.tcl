@@ -203,10 +203,19 @@ detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 set handle [open $drc_report]
 set text [read $handle]
 close $handle
-set markers [regexp -all -line {^violation type} $text]
+# A marker against a blockage is left to the checker, since the blockage goes
+# before the route is saved (run eco-m: end-of-line keep-outs of M2 line ends
+# at their blockage).
+set markers 0
+set at_blockage 0
 set released {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
+    if {[string first "obstruction:" $line] >= 0} {
+      incr at_blockage
+      continue
+    }
+    incr markers
     # The report names a net as the database does, escapes included.
     foreach source [regexp -all -inline {net:\S+} $line] {
       set name [string range $source 4 end]
@@ -216,7 +225,12 @@ foreach line [split $text "\n"] {
     }
   }
 }
-puts "flow: round $round of the held route took [expr {[clock seconds] - $start}] s, $markers markers"
+set all_markers [regexp -all -line {^violation type} $text]
+if {$all_markers != $markers + $at_blockage} {
+  utl::error FLW 69 "$drc_report has $all_markers markers, of which $markers + $at_blockage were read"
+}
+puts "flow: round $round of the held route took [expr {[clock seconds] - $start}] s, $markers markers,\
+  $at_blockage more at a blockage"
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
