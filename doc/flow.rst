@@ -261,14 +261,31 @@ stored pin access of every cell is cleared first, since the swaps leave
 their cells without pin access beside the access points that the route
 stored, and the router crashed on that mix as it wrote its own results (run
 eco-j). Where a marker remains after ten router iterations, the held nets
-that it names are released and routed again with the new nets in the next
-round, up to three. Each round runs in a session of its own, because the
-router keeps its copy of the design between calls in a session and does not
-see a net turn from special to regular (DRT-0218, run eco-k). At the end
-of each round the held nets get their own wires and guides back. The stage
-stops on a marker between new nets alone, on markers after the third round
-and on any antenna fault. The pins of held nets keep no stored access
-points, which only a later detailed route would read.
+that it names are released and routed again with that round's nets in the
+next round. A marker against one of the round's own blockages (below) is
+left to the checker, since the blockage is gone before the route is saved.
+Each round runs in a session of its own, because the router keeps its copy
+of the design between calls in a session and does not see a net turn from
+special to regular (DRT-0218, run eco-k). At the end of each round the held
+nets get their own wires and guides back.
+
+The router does not apply the corner-spacing and end-of-line rules between
+its own wires and the held shapes, so a round without markers of its own is
+followed by ``flow/eco_check.tcl``, which reads the route in a fresh session,
+with every net regular again, and runs the router's checker
+(``drt::check_drc``) over the whole die (about 4.5 minutes and 41 GB at
+eight threads). Each marker that names a net of the ECO beside another net
+sends the nets of the last round that it names to the next round, and its
+box goes into a list of blockages. The next round routes only those nets,
+with every other net held, the ECO's clean nets of earlier rounds included,
+and with a blockage on each listed box, grown by 10 nm on each side, on the
+marker's layer. The nets beside them keep their wires. A marker that names a
+single net of the ECO is counted and left to sign-off's routing check,
+which drops the false markers that the bare checker gives at its tiles'
+edges; markers between untouched nets are counted too. The stage stops on a
+marker between new nets that no release can mend, on markers after the
+eighth round and on any antenna fault. The pins of held nets keep no stored
+access points, which only a later detailed route would read.
 
 On route-c the swaps of eco-h leave 309 endpoints under 12 ps, and none
 lacks the setup slack for a cell. Their 618 nets routed in one round (0

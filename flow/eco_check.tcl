@@ -61,8 +61,21 @@ set round_nets [dict create]
 foreach name [read_names $results/${eco_target}_round_nets.txt] {
   dict set round_nets $name 1
 }
+# A marker at exactly the place of an earlier one shows that the blockage
+# could not move the net of the ECO, whose wire end is bound there by its
+# pin (run eco-m, round 4). It sends the net beside it too, which the next
+# round routes as a regular net, so that the router applies the rule between
+# the two.
+set earlier [dict create]
+set block_file $results/${eco_target}_blockages.txt
+if {[file exists $block_file]} {
+  foreach line [read_names $block_file] {
+    dict set earlier [join $line " "] 1
+  }
+}
 set reroute {}
 set places {}
+set again 0
 set beside 0
 set new_alone 0
 set untouched 0
@@ -111,6 +124,10 @@ foreach line [split $text "\n"] {
   if {[llength $now] == 0} {
     set now $new
   }
+  if {[dict exists $earlier [join [list $layer $x1 $y1 $x2 $y2] " "]]} {
+    incr again
+    set now $names
+  }
   foreach name $now {
     if {$name ni $reroute} {
       lappend reroute $name
@@ -119,8 +136,8 @@ foreach line [split $text "\n"] {
   lappend places [list $layer $x1 $y1 $x2 $y2]
   puts "flow: $current_type marker on $layer at $x1 $y1 between [join $names { and }]"
 }
-puts "flow: checker markers: $beside at a new net beside another, $new_alone on one new net alone,\
-  $untouched between untouched nets"
+puts "flow: checker markers: $beside at a new net beside another ($again at the place of an earlier one),\
+  $new_alone on one new net alone, $untouched between untouched nets"
 
 if {[llength $reroute] > 0} {
   set handle [open $results/${eco_target}_reroute_nets.txt w]
