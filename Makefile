@@ -156,7 +156,7 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,eco_clock,5_2_eco_clock)
 	$(call openroad_stage,eco,5_2_eco)
 	$(call openroad_stage,eco_apply,5_2_eco_apply)
-	@for round in 1 2 3 4 5 6 7 8; do \
+	@for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 	  if [ -f $(RESULTS)/5_2_eco_markers.txt ] && [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" = 0 ]; then break; fi; \
 	  echo "make: running eco_route, round $$round"; \
 	  ECO_ROUND=$$round $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/5_2_eco_route_$$round.log || exit 1; \
@@ -166,7 +166,7 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
 	  fi; \
 	done
 	@if [ "$$(cat $(RESULTS)/5_2_eco_markers.txt)" != 0 ]; then \
-	  echo "make: the held route still has markers after eight rounds"; exit 1; fi
+	  echo "make: the held route still has markers after twelve rounds"; exit 1; fi
 	python3 scripts/compare_wires.py $(RESULTS)/5_2_eco_before.def $(RESULTS)/5_2_eco_after.def \
 	  --changed $(RESULTS)/5_2_eco_changed_nets.txt | tee $(LOGS)/5_2_eco_wires.log
 

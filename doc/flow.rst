@@ -279,12 +279,16 @@ sends the nets of the last round that it names to the next round, and its
 box goes into a list of blockages. The next round routes only those nets,
 with every other net held, the ECO's clean nets of earlier rounds included,
 and with a blockage on each listed box, grown by 10 nm on each side, on the
-marker's layer. The nets beside them keep their wires. A marker that names a
+marker's layer. The nets beside them keep their wires, unless the marker
+lies exactly where an earlier check found one: the blockage could then not
+move the new net, whose wire end its pin binds there, and the net beside it
+goes to the next round as well, as a regular net, so that the router
+applies the rule between the two. A marker that names a
 single net of the ECO is counted and left to sign-off's routing check,
 which drops the false markers that the bare checker gives at its tiles'
 edges; markers between untouched nets are counted too. The stage stops on a
 marker between new nets that no release can mend, on markers after the
-eighth round and on any antenna fault. The pins of held nets keep no stored
+twelfth round and on any antenna fault. The pins of held nets keep no stored
 access points, which only a later detailed route would read.
 
 On route-c the swaps of eco-h leave 309 endpoints under 12 ps, and none
