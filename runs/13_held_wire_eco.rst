@@ -160,7 +160,6 @@ eco-h stays the final design. With that default, ``make eco`` on the
 committed flow reproduced the ECO database of eco-h exactly (its DEF equal
 apart from the header), with the held-wire check passing on 0 changed nets.
 
-A next round that runs the router's own check on the finished route, and
-releases every held net that a marker names into a further round, would
-bring these pairs under the router's rules for regular nets. It was not
-tried.
+Rounds that run the router's own check on the finished route and route the
+nets at its markers again are recorded in runs/14_checked_held_route.rst
+(run eco-m).
