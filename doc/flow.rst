@@ -305,9 +305,12 @@ deck marker lies within 5.3 um of a new cell, and the route of eco-h has
 none (run signoff-j, runs/13_held_wire_eco.rst). The detailed router had
 reported no marker, so it apparently does not apply those rules between its
 own wires and the held shapes, which it takes as fixed special wiring. The
-held route is therefore not the default. A further round that runs the
-router's check on the finished route and releases every held net that a
-marker names was not tried.
+router's checker (``drt::check_drc``) on that route, with every net regular
+again, finds the same places, and the checked rounds above were built on
+that. On route-c they took ten rounds, 42 checker markers at the ECO's nets
+after the first and none after the tenth, with 626 nets routed in all, every
+untouched wire kept, setup +15.3 ps and hold +11.7 ps on the stage's
+extraction (run eco-m, runs/14_checked_held_route.rst).
 
 ``scripts/compare_wires.py`` then compares the DEF of the swapped route with
 that of the ECO. Every net that the stage did not route again must keep its
