@@ -116,9 +116,16 @@ Open:
   routing check finds 41 corner-spacing and end-of-line markers and its deck
   13 corner-to-corner markers, each at a new net against a held one, which
   the detailed router does not check against the held shapes (signoff-j).
-  The default ECO therefore changes cell flavours only. Routing the whole
-  design again (run eco-g) and resuming the route from its wires (run eco-f)
-  had failed earlier (runs/11_routed_eco.rst).
+  The stage now runs the router's checker after each held round and routes
+  the nets at its markers again (flow/eco_check.tcl); on route-c it
+  converged after ten rounds with 626 nets routed, every untouched wire
+  kept and the same setup and hold (run eco-m,
+  runs/14_checked_held_route.rst). Its rounds 4 to 10 ran on scripts fixed
+  during the run, resumed where each fix first acts, and no run of the final
+  scripts from the start was made. The default ECO still changes cell
+  flavours only. Routing the whole design again (run eco-g) and resuming the
+  route from its wires (run eco-f) had failed earlier
+  (runs/11_routed_eco.rst).
 - When the engine is disabled within eight cycles of an estimator's last
   word, the drain count stops with the control clock above 0 and keeps the
   estimators' clock gate open until the next enable or reset. That costs
