@@ -111,3 +111,40 @@ own extraction, and the held-wire check passing:
    compare_wires: 111793 of 111793 untouched nets keep their wires
    compare_wires: 117035 components checked, 0 moved, 309 added
    compare_wires: PASS
+
+Sign-off of eco-m (signoff-k)
+-----------------------------
+
+``make signoff ECO_DELAY_CELLS=1`` on the flow of commit e811174, from the
+ECO database of eco-m (flow to GDS and views 600 s, sign-off 1,692 s, 3,944 s
+in all with the own steps): signoff 1.6d ends SIGNOFF OPEN with 26 checks
+passing, and power and ir open on the refusal of the limits' 0 mW SRAM
+entries, as in signoff-h. The lock check was not applicable in the work
+tree, as in a fresh clone.
+
+=============================  ==============  ==============
+Figure                         signoff-h       signoff-k
+=============================  ==============  ==============
+setup at SS                    +15.3 ps        +15.3 ps
+hold at FF                     +8.0 ps         +11.7 ps
+hold at TT                     +14.1 ps        +16.1 ps
+hold at SS                     +16.9 ps        +18.7 ps
+removal in shift, FF           +30.8 ps        +31.1 ps
+clock-pin slew at TT           57.3 ps         57.3 ps
+port skew, func SS             33.7 ps         33.7 ps
+port skew, shift SS            45.6 ps         45.6 ps
+router's markers               0               0
+deck, classes beyond stock     none            none
+own drop map, VDD and VSS      2.03%, 1.65%    2.03%, 1.65%
+utilization                    59.3%           59.35%
+=============================  ==============  ==============
+
+The worst hold path at FF is now a scan hop from
+``u_egress.seed_data[158]`` to the SI of ``u_egress.seed_data[110]``. All
+17 own steps passed, the held-wire check among them. The 41 routing markers
+and 13 deck markers of signoff-j are gone.
+
+What this run does not settle: the ECO of eco-m was resumed with fixed
+scripts, so its database has not yet been made by one run of the final
+scripts from the start, and the default ECO stays swaps only until it has.
+eco-h stays the final design, and runs/signoff.csv keeps signoff-h.
