@@ -310,7 +310,9 @@ again, finds the same places, and the checked rounds above were built on
 that. On route-c they took ten rounds, 42 checker markers at the ECO's nets
 after the first and none after the tenth, with 626 nets routed in all, every
 untouched wire kept, setup +15.3 ps and hold +11.7 ps on the stage's
-extraction (run eco-m, runs/14_checked_held_route.rst).
+extraction (run eco-m, runs/14_checked_held_route.rst). Sign-off of that
+layout passes routing and DRC, and ends SIGNOFF OPEN with only power and ir
+open (run signoff-k).
 
 ``scripts/compare_wires.py`` then compares the DEF of the swapped route with
 that of the ECO. Every net that the stage did not route again must keep its

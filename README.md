@@ -120,10 +120,12 @@ Open:
   the nets at its markers again (flow/eco_check.tcl); on route-c it
   converged after ten rounds with 626 nets routed, every untouched wire
   kept and the same setup and hold (run eco-m,
-  runs/14_checked_held_route.rst). Its rounds 4 to 10 ran on scripts fixed
+  runs/14_checked_held_route.rst). Sign-off of that layout (signoff-k) ends
+  SIGNOFF OPEN like signoff-h, with 26 checks passing, routing and DRC
+  clean, and hold +11.7 ps at FF. Its rounds 4 to 10 ran on scripts fixed
   during the run, resumed where each fix first acts, and no run of the final
-  scripts from the start was made. The default ECO still changes cell
-  flavours only. Routing the whole design again (run eco-g) and resuming the
+  scripts from the start was made, so the default ECO still changes cell
+  flavours only and eco-h stays the final design. Routing the whole design again (run eco-g) and resuming the
   route from its wires (run eco-f) had failed earlier
   (runs/11_routed_eco.rst).
 - When the engine is disabled within eight cycles of an estimator's last
