@@ -451,8 +451,9 @@ Setting                    Default  Meaning
 ``RTL_DIR``                rtl      folder of the RTL that synthesis reads
 ``ECO_DELAY_CELLS``        0        1 adds delay cells on hold endpoints in the
                                     ECO and routes their nets with every other
-                                    wire held (not sign-off clean, run
-                                    signoff-j)
+                                    wire held, with checked rounds (sign-off
+                                    clean apart from the tool rows, run
+                                    signoff-k)
 =========================  =======  ===========================================
 
 GDS and hand-off views
