@@ -31,7 +31,7 @@ export ASPECT ?= 1.2
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 16
 export PLACE_REPAIR_TIMING ?= 1
-export ECO_DELAY_CELLS ?= 0
+export ECO_DELAY_CELLS ?= 1
 
 .PHONY: all synth floorplan pdn scan place cts grt route finish eco
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
@@ -144,10 +144,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 route: $(RESULTS)/5_route.odb
 
 # ECO on the routed database: clock-pin slew swaps at TT and timing swaps,
-# which keep every wire. With ECO_DELAY_CELLS=1 it also puts a delay cell
-# ahead of each hold endpoint under the delay margin and routes only the nets
-# that the cells split, with every other wire held, and the held-wire check
-# compares the route before and after.
+# which keep every wire, then a delay cell ahead of each hold endpoint under
+# the delay margin, whose nets are routed with every other wire held and
+# checked round by round; the held-wire check compares the route before and
+# after. ECO_DELAY_CELLS=0 keeps the swaps alone.
 $(STAMPS)/eco: FORCE | $(RESULTS)/5_route.odb
 	$(call stamp,$(RESULTS)/5_route.odb $(SETUP) flow/routed.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_check.tcl scripts/compare_wires.py $(FUNC_SDC),$(ECO_DELAY_CELLS))
 

@@ -312,7 +312,11 @@ after the first and none after the tenth, with 626 nets routed in all, every
 untouched wire kept, setup +15.3 ps and hold +11.7 ps on the stage's
 extraction (run eco-m, runs/14_checked_held_route.rst). Sign-off of that
 layout passes routing and DRC, and ends SIGNOFF OPEN with only power and ir
-open (run signoff-k).
+open (run signoff-k). Rounds 4 to 10 of eco-m had run on scripts fixed
+during the run. ``make eco`` on the final scripts from route-c (run eco-n)
+took the same ten rounds with the same marker counts and wrote a DEF equal
+byte for byte to eco-m's, so the delay cells are now part of the default
+ECO (``ECO_DELAY_CELLS=1``).
 
 ``scripts/compare_wires.py`` then compares the DEF of the swapped route with
 that of the ECO. Every net that the stage did not route again must keep its
@@ -449,11 +453,10 @@ Setting                    Default  Meaning
 ``SCAN_CHAINS``            16       chains, the last on ``clk_reg``
 ``PLACE_REPAIR_TIMING``    1        setup repair in the placement stage
 ``RTL_DIR``                rtl      folder of the RTL that synthesis reads
-``ECO_DELAY_CELLS``        0        1 adds delay cells on hold endpoints in the
+``ECO_DELAY_CELLS``        1        adds delay cells on hold endpoints in the
                                     ECO and routes their nets with every other
-                                    wire held, with checked rounds (sign-off
-                                    clean apart from the tool rows, run
-                                    signoff-k)
+                                    wire held, with checked rounds; 0 keeps
+                                    the swaps alone (run eco-h)
 =========================  =======  ===========================================
 
 GDS and hand-off views

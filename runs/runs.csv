@@ -49,3 +49,4 @@ eco-l,ba6bb70,eco,2,97122,15.3,0.0,11.7,not run,not run,not recorded,not recorde
 signoff-j,24a1572,signoff,2,97113,15.3,0.0,11.7,0,13,15302,59.35,make signoff on eco-l: SIGNOFF FAIL with 24 checks passing; routing fails on 41 corner-spacing and end-of-line markers and drc on 13 M2.S.6 and M3.S.6 markers all at nets that the held route made; open: power and ir (tool rows); hold +11.7 ps at FF; all 17 own steps pass; the swaps-only ECO stays the default; runs/signoff.csv left at signoff-h
 eco-m,e811174,eco,2,97122,15.3,0.0,11.7,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=1 on route-c: the swaps and 309 delay cells of eco-l; the router's checker after each held round and a further round for each marker at a net of the ECO; converged after 10 rounds (42 8 3 3 6 1 0 checker markers at ECO nets) with 626 nets routed and 63 blockages; rounds 1 to 3 ran on 0931b07 and the stage resumed on the fixed scripts of e1f753e and 8f74e76 where each fix first acts (runs/14_checked_held_route.rst); held-wire check passes; setup +15.3 ps and hold +11.7 ps on the stage's extraction
 signoff-k,e811174,signoff,2,97113,15.3,0.0,11.7,0,0,15302,59.35,make signoff ECO_DELAY_CELLS=1 on eco-m: signoff 1.6d SIGNOFF OPEN with 26 checks passing (routing 0 violations; drc none of a class beyond stock blocks in the 96 windows sampled); open: power and ir (tool rows); hold +11.7 ps at FF +16.1 at TT +18.7 at SS; removal +31.1 ps at FF; clock-pin slew 57.3 ps; port skew 33.7 ps func and 45.6 ps shift; own drop map 2.03% VDD 1.65% VSS; all 17 own steps pass; the default ECO stays swaps only and runs/signoff.csv stays at signoff-h
+eco-n,e8bbfa7,eco,2,97122,15.3,0.0,11.7,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=1 on route-c from an ECO-free copy of the build folder on the final scripts (79 min at eight threads): the same ten rounds as eco-m with 42 8 3 3 6 1 0 checker markers at ECO nets; 5_2_eco_after.def and the blockage and changed-net lists equal byte for byte to eco-m; held-wire check passes; setup +15.3 ps and hold +11.7 ps on the stage extraction; signoff power retried on eco-h first with the same refusal

@@ -171,7 +171,7 @@ tool that the project needs and is not part of this repository.
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
-| `make eco` | the ECO on the routed database, part of the default chain: clock-buffer swaps for the clock-pin slew at TT, then Vt swaps on setup and hold paths; no cell moves and no wire changes (`ECO_DELAY_CELLS=1` also puts a delay cell ahead of each hold endpoint left under 12 ps and routes only their nets, with every other wire held; sign-off's deck fails that layout, run signoff-j) |
+| `make eco` | the ECO on the routed database, part of the default chain: clock-buffer swaps for the clock-pin slew at TT, Vt swaps on setup and hold paths, then a delay cell ahead of each hold endpoint left under 12 ps, whose nets are routed with every other wire held and checked by the router's checker round by round; no placed cell moves (`ECO_DELAY_CELLS=0` keeps the swaps alone, which change no wire) |
 | `make held-wires`, `make held-wires-case` | the ECO's held-wire check: every net that it did not route again keeps its wires and no placed cell moves, and a bad case that must fail |
 | `make measure-layout` | utilization and the free M7 tracks of the final layout |
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
