@@ -755,9 +755,9 @@ then fed each point over the whole 16 um pad, read 2.59% at 1.25 times. With
 the same feed points both read the same kind of grid, and run route-a gave
 2.71% on VDD at 1.25 times here, with ten feed points a strap.
 
-The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-h,
+The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-n,
 drawn by ``python3 scripts/ir_picture.py --vdd build/measure/ir/voltage_VDD.csv
---vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-h
+--vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-n
 --out doc/images``, since the map's voltages are already at 1.25 times the
 power.
 

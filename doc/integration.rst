@@ -7,8 +7,9 @@ you need to place, route, clock, supply and test those copies. The function
 and the register map are in the specification and the interface document.
 
 The figures come from the final database, which is the detailed route of
-run route-c with the swaps of run eco-h (no cell moved and no wire
-changed), and from the whole sign-off run on it, signoff-h. Each table names
+run route-c with the ECO of run eco-n (flavour swaps, and 309 hold delay
+cells whose nets were routed with every other wire held), and from the whole
+sign-off run on it, signoff-l. Each table names
 its run. The tables marked as generated are rewritten by ``make pin-map``,
 and the last section lists the commands that refresh every other figure.
 
@@ -48,7 +49,7 @@ No supply strap or via stack stands in a band, which the power grid stage
 checks, and the band edges lie midway between M7 tracks.
 
 =================================  ==========================================
-Item                               Value (run eco-h)
+Item                               Value (run eco-n)
 =================================  ==========================================
 Bands                              43
 Width                              1.792 um (28 M7 tracks of 0.064 um)
@@ -64,16 +65,16 @@ Block M7 pins on a band track      0 of 55
 M7 tracks free in all              2,079 of 3,611 (57.6%)
 =================================  ==========================================
 
-The band positions come from ``make pin-map`` on eco-h, and every band is
+The band positions come from ``make pin-map`` on eco-n, and every band is
 listed in `M7 band positions`_.
-The use of the bands comes from ``make measure-layout`` on eco-h
+The use of the bands comes from ``make measure-layout`` on eco-n
 (``scripts/measure_layout.tcl``).
 
 The hand-off LEF obstructs M7 only where the block's own wires and vias
 run, so every band is open from the south edge of the die to the north edge.
 ``make views`` checks this and prints the number of band tracks that the LEF
 leaves free.
-On the views of eco-h it leaves all 1,204 free.
+On the views of eco-n it leaves all 1,204 free.
 
 Clocks
 ------
@@ -105,15 +106,15 @@ clock pins for your tool to balance against.
 ==========================================  ============  ============  ============
 Figure                                      SS            TT            FF
 ==========================================  ============  ============  ============
-``clk_core`` mean register arrival          343.5 ps      253.3 ps      203.9 ps
+``clk_core`` mean register arrival          343.5 ps      253.3 ps      203.8 ps
 ``clk_core`` registers, least to greatest   315 to 389    not measured  183 to 237
 ``clk_core`` SRAM clock pins, mean          347.9 ps      not measured  206.2 ps
 ``clk_reg`` mean register arrival           83.5 ps       60.1 ps       47.3 ps
 ``clk_reg`` registers, least to greatest    83 to 85      not measured  46 to 49
 ==========================================  ============  ============  ============
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-h,
-and the ranges come from ``make measure-clocks`` on eco-h, which runs at SS
+The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-l,
+and the ranges come from ``make measure-clocks`` on eco-n, which runs at SS
 and FF only. Register arrivals are in ps.
 
 The registers that face the ports are held close to the mean, so the same
@@ -131,11 +132,11 @@ descriptors   clk_core    35         -13.5 to +2.5       -7.3 to +1.5
 register      clk_reg     85         -0.9 to +1.3        -0.8 to +1.3
 ============  ==========  =========  ==================  ==================
 
-The spread comes from ``make measure-clocks`` on eco-h.
+The spread comes from ``make measure-clocks`` on eco-n.
 
 The limit is 47 ps for ``clk_core`` and 400 ps for ``clk_reg`` (5% of each
 period). Sign-off also measures the worst port register against the mean of
-all registers: 33.7 ps at SS in function in signoff-h (45.6 ps in shift,
+all registers: 33.7 ps at SS in function in signoff-l (45.6 ps in shift,
 where its limit is 500 ps).
 
 Port timing
@@ -185,9 +186,9 @@ In scan shift every port has a budget of 3,000 ps on your side, against
 ``clk_reg`` for the register port, ``rst_reg_n`` and chain 15, and against
 ``clk_core`` for the rest.
 
-In signoff-h no port path misses its budget, and no path inside the block
+In signoff-l no port path misses its budget, and no path inside the block
 misses either: the least setup slack is +15.3 ps at SS, in the seed's
-CORDIC, and the least hold slack +8.0 ps at FF, on a scan hop.
+CORDIC, and the least hold slack +11.7 ps at FF, on a scan hop.
 
 Resets
 ------
@@ -291,7 +292,7 @@ fed at the same points.
 Figure                                          VDD            VSS
 ==============================================  =============  =============
 Specification's limit, 1.25 times peak power    3% (21 mV)     3% (21 mV)
-Own map, 1.25 times, run eco-h                  2.03%          1.65%
+Own map, 1.25 times, run eco-n                  2.03%          1.65%
 Sign-off's ir check                             not run        not run
 ==============================================  =============  =============
 
@@ -308,7 +309,7 @@ Power
 Sign-off's power check stops at the same limits as its ir check, so the
 power of one copy at the peak workload is not available from sign-off for
 the final database. The check writes each instance's workload power before
-it stops; on eco-h those powers and the limits' SRAM additions sum to
+it stops; on eco-n those powers and the limits' SRAM additions sum to
 70.1 mW, which is the power that the own drop map scales by 1.25. That sum
 is a reading of sign-off's intermediate file, not a sign-off figure.
 
@@ -338,7 +339,7 @@ Chains         Clock         Flops    Pattern at the
 15             ``clk_reg``   90       not inverted
 =============  ============  =======  ===============
 
-The lengths and polarities are those of the final netlist of eco-h, traced
+The lengths and polarities are those of the final netlist of eco-n, traced
 and shifted by ``make scan-shift`` (13,057 scan flops, every chain passes).
 The flow stitches the chains by placement, so a new layout can change them.
 Read them from that check on the netlist you receive.
@@ -398,7 +399,7 @@ that starts or ends at an SRAM pin           derated by 10% in place of a real c
 Hand-off Liberty models at SS and FF         the same paths, through the block's
                                              constraints
 SRAM clock pin arrival (347.9 ps at SS on    the SRAM clock pin load
-eco-h)
+eco-n)
 Power of the SRAMs and the total power       the views' own power plus the
                                              specification's figure
 Drop on both rails                           the SRAM power above

@@ -50,3 +50,9 @@ signoff-j,24a1572,signoff,2,97113,15.3,0.0,11.7,0,13,15302,59.35,make signoff on
 eco-m,e811174,eco,2,97122,15.3,0.0,11.7,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=1 on route-c: the swaps and 309 delay cells of eco-l; the router's checker after each held round and a further round for each marker at a net of the ECO; converged after 10 rounds (42 8 3 3 6 1 0 checker markers at ECO nets) with 626 nets routed and 63 blockages; rounds 1 to 3 ran on 0931b07 and the stage resumed on the fixed scripts of e1f753e and 8f74e76 where each fix first acts (runs/14_checked_held_route.rst); held-wire check passes; setup +15.3 ps and hold +11.7 ps on the stage's extraction
 signoff-k,e811174,signoff,2,97113,15.3,0.0,11.7,0,0,15302,59.35,make signoff ECO_DELAY_CELLS=1 on eco-m: signoff 1.6d SIGNOFF OPEN with 26 checks passing (routing 0 violations; drc none of a class beyond stock blocks in the 96 windows sampled); open: power and ir (tool rows); hold +11.7 ps at FF +16.1 at TT +18.7 at SS; removal +31.1 ps at FF; clock-pin slew 57.3 ps; port skew 33.7 ps func and 45.6 ps shift; own drop map 2.03% VDD 1.65% VSS; all 17 own steps pass; the default ECO stays swaps only and runs/signoff.csv stays at signoff-h
 eco-n,e8bbfa7,eco,2,97122,15.3,0.0,11.7,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=1 on route-c from an ECO-free copy of the build folder on the final scripts (79 min at eight threads): the same ten rounds as eco-m with 42 8 3 3 6 1 0 checker markers at ECO nets; 5_2_eco_after.def and the blockage and changed-net lists equal byte for byte to eco-m; held-wire check passes; setup +15.3 ps and hold +11.7 ps on the stage extraction; signoff power retried on eco-h first with the same refusal
+signoff-l,5909c66,signoff,2,97113,15.3,0.0,11.7,0,0,15302,59.35,SIGNOFF_RECORD=1 make signoff on eco-n with the held-route ECO as the default (3389 s; sign-off 1792 s at 8 jobs): final database DEF and netlist equal byte for byte to eco-m; signoff 1.6d SIGNOFF OPEN with 26 checks passing and lock among them; open: power and ir (tool rows); every figure equals signoff-k (hold +11.7 ps at FF +16.1 at TT +18.7 at SS; removal +31.1 ps; clock-pin slew 57.3 ps; port skew 33.7 ps func); all 17 own steps pass; runs/signoff.csv now holds signoff-l
+release-1.4,87491b1,release,2,97113,15.3,0.0,11.7,0,0,15302,59.35,signoff run --release on eco-n at 8 jobs in the build folder of signoff-l: SIGNOFF FAIL; 27 checks pass (lock and record among them; the record matches runs/signoff.csv); failed only power and ir (errors: the limits' 0 mW SRAM entries are refused); release 1.4 carries the views of eco-n and goes out not signed off
+drc-s2,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 2 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 962 s; no marker of a class beyond stock blocks; 51522 markers in 16 stock rules; 71 windows not in earlier draws; 167 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s3,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 3 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 941 s; no marker of a class beyond stock blocks; 51850 markers in 17 stock rules; 44 windows not in earlier draws; 211 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s4,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 4 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 924 s; no marker of a class beyond stock blocks; 55009 markers in 18 stock rules; 28 windows not in earlier draws; 239 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s5,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 5 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 833 s; no marker of a class beyond stock blocks; 53043 markers in 17 stock rules; 33 windows not in earlier draws; 272 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)

@@ -12,62 +12,65 @@ per-ONU state for 256 ONUs is kept in three more. The block is one flat level,
 
 ![Layout of typhoon_acq](doc/images/layout.png)
 
-Final layout of runs route-c and eco-h, from the GDS of eco-h: M3 in green, M5 in red
+Final layout of runs route-c and eco-n, from the GDS of eco-n: M3 in green, M5 in red
 and M7 in dark blue, with the nine SRAMs outlined from their LEFs (the
 delay line along the south edge, per-ONU state in the north; the GDS holds
 the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
 The block is **not signed off**, and only because sign-off's power and drop
-checks can't run. The whole sign-off run on this layout (signoff-h, commit
-54f0267, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 26 checks pass,
+checks can't run. The whole sign-off run on this layout (signoff-l, commit
+5909c66, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 26 checks pass,
 among them lock, setup, hold, clock slew, DRC, LVS and routing, and the two
 open items are power and ir. Both stop on the specification's SRAM power entries
 of 0 mW, which the command refuses; they are listed in signoff/pending with
 a reason that starts with "tool:", and the project's own drop map stands in
-(2.03% on VDD at 1.25 times the power, limit 3%). A rebuild of commit
-9036270 in a fresh clone from an empty build folder with `make signoff`
-(signoff-i, runs/12_final_rebuild.rst) reproduced every stage, the ECO's 483
-swaps, the netlist and DEF byte for byte, and every sign-off and own
-figure of signoff-h. Later commits change the ECO's scripts, and with the
-default `ECO_DELAY_CELLS=0` they give the ECO database of eco-h again (its
-DEF equal apart from the header, runs/13_held_wire_eco.rst). Release
-1.3 carries the views of eco-h and goes out not signed off, since its release
-run accepts no open item: release-1.3 (commit 54f0267) ends SIGNOFF FAIL
-with 27 checks passing, lock and record among them, and only power and ir
-failing, on the same refusal. Releases 1.2 (eco-e), 1.1
-(eco-d) and 1.0 (eco-c) went out not signed off too.
+(2.03% on VDD at 1.25 times the power, limit 3%).
+
+The final ECO (run eco-n) swaps cell flavours and then puts 309 delay cells
+ahead of the hold endpoints left under 12 ps, whose nets are routed with
+every other wire held and checked by the router's checker round by round.
+It ran from route-c on the committed scripts in one go and gave a DEF equal
+byte for byte to that of run eco-m, whose sign-off (signoff-k) it repeats
+(runs/15_default_held_eco.rst). The stages up to route-c were last rebuilt
+from an empty build folder in a fresh clone on commit 9036270 (signoff-i,
+runs/12_final_rebuild.rst), which reproduced them byte for byte, and no
+later commit changes them. Release 1.4 carries the views of eco-n and goes
+out not signed off, since its release run accepts no open item:
+release-1.4 (commit 87491b1) ends SIGNOFF FAIL with 27 checks passing, lock
+and record among them, and only power and ir failing, on the same refusal. Releases 1.3 (eco-h),
+1.2 (eco-e), 1.1 (eco-d) and 1.0 (eco-c) went out not signed off too.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +15.3 ps (u_seed.u_seq.select[1] to the seed CORDIC's lane x[7]) | signoff-h on eco-h |
-| Hold at SS, TT and FF | no negative slack | +8.0 ps at FF (a scan hop into u_egress.seed_data[4]), +16.9 ps at SS, +14.1 ps at TT | signoff-h on eco-h |
-| Reset removal in scan shift | no negative slack | +30.8 ps at FF, the worst corner | signoff-h on eco-h |
-| Slew and capacitance | Liberty's limits | no pin over | signoff-h on eco-h |
-| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-h on eco-h |
-| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-h, `make measure-clocks` on eco-h |
-| Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.9 ps, skew 53.7 ps at FF | eco-h, `make measure-clocks` |
+| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +15.3 ps (u_seed.u_seq.select[1] to the seed CORDIC's lane x[7]) | signoff-l on eco-n |
+| Hold at SS, TT and FF | no negative slack | +11.7 ps at FF (a scan hop from u_egress.seed_data[158] into seed_data[110]), +18.7 ps at SS, +16.1 ps at TT | signoff-l on eco-n |
+| Reset removal in scan shift | no negative slack | +31.1 ps at FF, the worst corner | signoff-l on eco-n |
+| Slew and capacitance | Liberty's limits | no pin over | signoff-l on eco-n |
+| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-l on eco-n |
+| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-l, `make measure-clocks` on eco-n |
+| Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.8 ps, skew 53.7 ps at FF | eco-n, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
-| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-h size |
-| Starting utilization | 53% | 52.8% at floorplan, 59.3% in the final layout (110,783 cells) | eco-h, `make measure-layout` |
-| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-h goals |
-| M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-h, `make measure-layout` |
-| SLVT share | at most 25% | 4.8% (5,339 cells) | eco-h, `make counts` |
-| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-h, `make ir-map` |
-| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-h, `make ir-map` |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows sampled (51,972 markers of the 18 rules that stock blocks break too) | signoff-h on eco-h |
-| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-h on eco-h |
-| Routing | no marker, no open or short | no marker, open or short | signoff-h on eco-h |
-| Testbench, RTL | every run passes | 16 of 16 items | signoff-h bench |
-| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-h gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-h mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-h coverage |
-| Equivalence and RTL match of the final netlist | proved | pass | signoff-h equiv, rtl |
-| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-h, `make scan-shift` |
-| Four-state reset | every output known after reset | pass | eco-h, `make reset-sim` |
-| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-h, `make bist-final` |
+| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-l size |
+| Starting utilization | 53% | 52.8% at floorplan, 59.35% in the final layout (111,092 cells) | eco-n, `make measure-layout` |
+| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-l goals |
+| M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-n, `make measure-layout` |
+| SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
+| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-n, `make ir-map` |
+| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-l, `make ir-map` |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 176 other windows of four further draws of the same layout (272 of 480 in all) | signoff-l on eco-n; drc-s2 to drc-s5 |
+| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l on eco-n |
+| Routing | no marker, no open or short | no marker, open or short | signoff-l on eco-n |
+| Testbench, RTL | every run passes | 16 of 16 items | signoff-l bench |
+| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-l mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-l coverage |
+| Equivalence and RTL match of the final netlist | proved | pass | signoff-l equiv, rtl |
+| Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-n, `make scan-shift` |
+| Four-state reset | every output known after reset | pass | eco-n, `make reset-sim` |
+| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-n, `make bist-final` |
 
 Every figure names the run that made it. runs/runs.csv lists each run, and
 runs/*.rst records the runs that decided something (runs/09_grid_and_second_closure.rst
@@ -76,16 +79,19 @@ the ECO of this layout, runs/11_routed_eco.rst for the ECO's delay cells and
 the fault that had kept the swaps off every indexed flop, runs/12_final_rebuild.rst
 for the rebuild of the final design from an empty build folder and a probe of
 a wider hold aim, runs/13_held_wire_eco.rst for the ECO that routes delay
-cells with every other wire held and its sign-off). runs/signoff.csv keeps the
-main figures of signoff-h, which signoff-i wrote again with equal values. The ECO and every stage after it ran
-on commit 54f0267.
+cells with every other wire held and its sign-off, runs/14_checked_held_route.rst
+for the router's checker between its rounds, runs/15_default_held_eco.rst for
+the run of the final ECO scripts and the sign-off and release of its
+layout). runs/signoff.csv keeps the main figures of signoff-l. The ECO of
+eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit 5909c66,
+whose ECO scripts are those of e8bbfa7.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 every unit at full size, the bit-exact model and the self-checking testbench,
 the constraints for both modes, and the flow from synthesis through detailed
-routing, the ECO, fill, GDS and the hand-off views. signoff-h passes
+routing, the ECO, fill, GDS and the hand-off views. signoff-l passes
 lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, routing, lvs, drc, corners, parasitics,
 electrical, slack, clocks, sdc, constrained, exceptions and goals. The
@@ -102,39 +108,21 @@ Open:
   is not above zero. They are listed with a reason that starts with "tool:",
   and `make ir-map` stands in for the drop. No power figure of sign-off is
   available for the final database.
-- Hold at FF is +8.0 ps, at the ECO's aim, with no margin beyond it. Flat
-  timing at a top can read a block's internal hold some picoseconds worse
-  than the block's own timing. An aim of 12 ps gives only +8.9 ps (run
-  eco-i), because the worst endpoints are scan hops from one flop's QN
-  straight to the next SI, whose launching flops keep too little setup slack
-  to be slowed; only a delay cell on the SI net would widen it.
-- The ECO can now put such delay cells ahead of every hold endpoint under
-  12 ps and route only their nets, with every other wire held as it was
-  (`ECO_DELAY_CELLS=1`, runs/13_held_wire_eco.rst). On route-c its 309 cells
-  give hold +11.7 ps at FF with setup unchanged at +15.3 ps and every
-  untouched wire kept (run eco-l), but sign-off fails that layout: its
-  routing check finds 41 corner-spacing and end-of-line markers and its deck
-  13 corner-to-corner markers, each at a new net against a held one, which
-  the detailed router does not check against the held shapes (signoff-j).
-  The stage now runs the router's checker after each held round and routes
-  the nets at its markers again (flow/eco_check.tcl); on route-c it
-  converged after ten rounds with 626 nets routed, every untouched wire
-  kept and the same setup and hold (run eco-m,
-  runs/14_checked_held_route.rst). Sign-off of that layout (signoff-k) ends
-  SIGNOFF OPEN like signoff-h, with 26 checks passing, routing and DRC
-  clean, and hold +11.7 ps at FF. Its rounds 4 to 10 ran on scripts fixed
-  during the run, resumed where each fix first acts, and no run of the final
-  scripts from the start was made, so the default ECO still changes cell
-  flavours only and eco-h stays the final design. Routing the whole design again (run eco-g) and resuming the
-  route from its wires (run eco-f) had failed earlier
-  (runs/11_routed_eco.rst).
+- Hold at FF is +11.7 ps, on a scan hop, with 3.7 ps beyond the ECO's
+  delay margin. Flat timing at a top can read a block's internal hold some
+  picoseconds worse than the block's own timing, so that margin is the
+  block's allowance for it. The checked held route that gives it stops
+  after twelve rounds at most; on route-c it needed ten (run eco-n).
 - When the engine is disabled within eight cycles of an estimator's last
   word, the drain count stops with the control clock above 0 and keeps the
   estimators' clock gate open until the next enable or reset. That costs
   clock power while disabled, not function (verification document, section
   Mutant proofs).
-- The deck runs on a fifth of the die's windows, as sign-off draws them;
-  the other windows were not checked.
+- Sign-off's deck runs on a fifth of the die's windows. Four further
+  draws (`--only drc --seed 2` to `5`, runs drc-s2 to drc-s5) on the same
+  layout found no marker of a class beyond stock blocks either, and with
+  the default draw they cover 272 of the 480 windows
+  (`scripts/drc_windows.py`); the other 208 windows were not checked.
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
@@ -177,7 +165,7 @@ tool that the project needs and is not part of this repository.
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
 | `make ir-map` | static drop of both rails at 1.25 times the workload's power, the project's own solver with sign-off's feed points and instance powers, while sign-off's ir check can't run |
-| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-h, drawn as doc/flow.rst says) |
+| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-n, drawn as doc/flow.rst says) |
 | `make grid-table` | the power grid table in doc/plan.rst, from the final database |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make bist-final` | the memory BIST on the final netlist, one pass or fail line for each of the nine SRAMs |
@@ -185,15 +173,17 @@ tool that the project needs and is not part of this repository.
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make layout-picture` | the picture above, from the final GDS |
 | `signoff run signoff/typhoon_acq.toml` | the whole sign-off, on the final database and GDS |
+| `$PYTHON_EXE scripts/drc_windows.py FOLDER...` | the windows that sign-off's deck ran on, over the drc folders of several draws (`signoff run signoff/typhoon_acq.toml --only drc --seed N --out build/so_drc_seedN`), and how many of the 480 they cover |
 
 ## Hand-off views
 
-The views of the final layout are those of run eco-h, whose ECO, fill, GDS
-and views ran on commit 54f0267. The whole flow was rebuilt from an empty
-build folder on commit 9036270 (signoff-i) with the same netlist and DEF.
-They are release 1.3; releases 1.2,
-1.1 and 1.0 carried the views of eco-e, eco-d and eco-c. Run `make views`
-to rebuild them from the committed files.
+The views of the final layout are those of run eco-n, and they are
+release 1.4. Its ECO ran on commit e8bbfa7 and its fill, GDS and views on
+commit 5909c66. The views stage found the final database equal byte for
+byte to that of eco-m, so it kept the views that it had written from that
+database in signoff-k (commit e811174, whose view scripts are unchanged).
+Releases 1.3, 1.2, 1.1 and 1.0 carried the views of eco-h, eco-e, eco-d and
+eco-c. Run `make views` to rebuild them from the committed files.
 
 `make views` writes the views from the final database into
 `build/typhoon_acq/views/`. None of them is committed. Each timing model
@@ -203,13 +193,13 @@ SPEF in that session. doc/flow.rst describes how each file is made.
 
 | File | Content | Run |
 | --- | --- | --- |
-| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-h |
-| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-h |
-| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-h |
-| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-h |
-| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-h |
-| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-h |
-| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-h |
+| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-n |
+| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-n |
+| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-n |
+| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-n |
+| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-n |
+| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-n |
+| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-n |
 
 ## Documents
 
