@@ -46,8 +46,8 @@ the stage:
 ``5_2_eco_after.def``, ``5_2_eco_blockages.txt`` and
 ``5_2_eco_changed_nets.txt`` are equal byte for byte to those of eco-m, and
 so are the final DEF and netlist that the finish stage wrote from them. The
-GDS differs only in its header's date. The route times differ, since eco-m's
-rounds shared the machine with other work.
+GDS differs only in its header's date. Only the route times differ, by up
+to 30%.
 
 The checks after the rounds took 225 to 284 s each. So the stage gives
 eco-m's layout from route-c in one run of the committed scripts, and commit
@@ -64,7 +64,8 @@ jobs). The finish stage wrote a database, DEF and netlist equal byte for
 byte to those of eco-m, so the views stage kept the views that it had
 written from that database in signoff-k. signoff 1.6d ends SIGNOFF OPEN
 with 26 checks passing, lock among them, and power and ir open on the
-refusal of the limits' 0 mW SRAM entries. Every figure equals signoff-k's.
+refusal of the limits' 0 mW SRAM entries. Every figure below equals
+signoff-k's.
 
 =============================  ==============  ==============
 Figure                         signoff-h       signoff-l
