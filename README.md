@@ -108,10 +108,11 @@ Open:
   is not above zero. They are listed with a reason that starts with "tool:",
   and `make ir-map` stands in for the drop. No power figure of sign-off is
   available for the final database.
-- Hold at FF is +11.7 ps, on a scan hop, with 3.7 ps beyond the ECO's
-  delay margin. Flat timing at a top can read a block's internal hold some
-  picoseconds worse than the block's own timing, so that margin is the
-  block's allowance for it. The checked held route that gives it stops
+- Hold at FF is +11.7 ps, on a scan hop that was above the ECO's delay
+  margin of 12 ps before the ECO and got no delay cell, and the next
+  endpoints sit at 12.0 ps. Flat timing at a top can read a block's
+  internal hold some picoseconds worse than the block's own timing, so
+  that margin is the block's allowance for it. The checked held route that gives it stops
   after twelve rounds at most; on route-c it needed ten (run eco-n).
 - When the engine is disabled within eight cycles of an estimator's last
   word, the drain count stops with the control clock above 0 and keeps the
