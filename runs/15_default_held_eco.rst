@@ -104,7 +104,7 @@ Other windows of the deck
 
 Sign-off's deck runs on 96 of the die's 480 windows of 10 um, drawn the
 same way in every run. ``signoff run signoff/typhoon_acq.toml --only drc
---seed N -j 4`` draws other windows. It ran with seeds 2 to 5 on the GDS of
+--seed N -j 4`` draws other windows. It ran with seeds 2 to 15 on the GDS of
 eco-m, whose DEF the GDS of eco-n repeats, while the other runs of this
 record went on. ``scripts/drc_windows.py`` places each window on the grid of
 24 by 20 from the centre of its via shapes in the window files that
@@ -120,12 +120,34 @@ seed 2     962 s    51,522 (16)                 71           167
 seed 3     941 s    51,850 (17)                 44           211
 seed 4     924 s    55,009 (18)                 28           239
 seed 5     833 s    53,043 (17)                 33           272
+seed 6     790 s    52,065 (17)                 23           295
+seed 7     972 s    51,770 (18)                 19           314
+seed 8     987 s    53,703 (17)                 13           327
+seed 9     942 s    53,332 (17)                 8            335
+seed 10    941 s    52,556 (17)                 7            342
+seed 11    989 s    51,280 (17)                 6            348
+seed 12    905 s    54,481 (18)                 6            354
+seed 13    951 s    53,044 (18)                 6            360
+seed 14    934 s    54,925 (18)                 2            362
+seed 15    979 s    51,752 (17)                 2            364
 =========  =======  ==========================  ===========  ==============
 
 Every draw passed (3 of 3 items), with no marker of a class beyond stock
-blocks. The five draws cover 272 of the 480 windows (56.7%).
+blocks. The fifteen draws cover 364 of the 480 windows (75.8%). The new
+windows per draw fell from 71 to 2, well below the 96 x 116/480 = 23 that
+uniform draws would still find, so the draw favours some windows. Of the
+116 windows that no draw reached, 94 lie at least half over an SRAM (of 135
+such windows on the die) and 22 hold no SRAM, 18 of them along the die's
+edges (``--def`` with the final DEF and ``--lef`` with the SRAMs' LEFs
+gives that split). The further draws were stopped there, and those 116
+windows were not checked.
 
-A window outside every draw was not checked.
+.. code-block:: text
+
+   drc_windows: 364 of 480 windows checked (75.8%)
+   drc_windows: 9 macros; of 116 unchecked windows, 94 lie at least half
+     over a macro (of 135 on the die), 0 partly, and 22 over none, 18 of
+     those along the die's edges
 
 The tool rows
 -------------

@@ -56,3 +56,13 @@ drc-s2,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff
 drc-s3,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 3 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 941 s; no marker of a class beyond stock blocks; 51850 markers in 17 stock rules; 44 windows not in earlier draws; 211 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
 drc-s4,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 4 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 924 s; no marker of a class beyond stock blocks; 55009 markers in 18 stock rules; 28 windows not in earlier draws; 239 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
 drc-s5,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 5 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 833 s; no marker of a class beyond stock blocks; 53043 markers in 17 stock rules; 33 windows not in earlier draws; 272 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s6,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 6 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 790 s; no marker of a class beyond stock blocks; 52065 markers in 17 stock rules; 23 windows not in earlier draws; 295 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s7,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 7 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 972 s; no marker of a class beyond stock blocks; 51770 markers in 18 stock rules; 19 windows not in earlier draws; 314 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s8,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 8 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 987 s; no marker of a class beyond stock blocks; 53703 markers in 17 stock rules; 13 windows not in earlier draws; 327 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s9,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 9 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 942 s; no marker of a class beyond stock blocks; 53332 markers in 17 stock rules; 8 windows not in earlier draws; 335 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s10,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 10 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 941 s; no marker of a class beyond stock blocks; 52556 markers in 17 stock rules; 7 windows not in earlier draws; 342 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s11,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 11 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 989 s; no marker of a class beyond stock blocks; 51280 markers in 17 stock rules; 6 windows not in earlier draws; 348 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s12,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 12 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 905 s; no marker of a class beyond stock blocks; 54481 markers in 18 stock rules; 6 windows not in earlier draws; 354 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s13,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 13 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 951 s; no marker of a class beyond stock blocks; 53044 markers in 18 stock rules; 6 windows not in earlier draws; 360 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s14,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 14 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 934 s; no marker of a class beyond stock blocks; 54925 markers in 18 stock rules; 2 windows not in earlier draws; 362 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s15,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 15 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 979 s; no marker of a class beyond stock blocks; 51752 markers in 17 stock rules; 2 windows not in earlier draws; 364 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)

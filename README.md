@@ -60,7 +60,7 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
 | Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-n, `make ir-map` |
 | Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-l, `make ir-map` |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 176 other windows of four further draws of the same layout (272 of 480 in all) | signoff-l on eco-n; drc-s2 to drc-s5 |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 268 other windows of fourteen further draws of the same layout (364 of 480 in all; 94 of the 116 left lie at least half over an SRAM) | signoff-l on eco-n; drc-s2 to drc-s15 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l on eco-n |
 | Routing | no marker, no open or short | no marker, open or short | signoff-l on eco-n |
 | Testbench, RTL | every run passes | 16 of 16 items | signoff-l bench |
@@ -119,11 +119,13 @@ Open:
   estimators' clock gate open until the next enable or reset. That costs
   clock power while disabled, not function (verification document, section
   Mutant proofs).
-- Sign-off's deck runs on a fifth of the die's windows. Four further
-  draws (`--only drc --seed 2` to `5`, runs drc-s2 to drc-s5) on the same
-  layout found no marker of a class beyond stock blocks either, and with
-  the default draw they cover 272 of the 480 windows
-  (`scripts/drc_windows.py`); the other 208 windows were not checked.
+- Sign-off's deck runs on a fifth of the die's windows. Fourteen further
+  draws (`--only drc --seed 2` to `15`, runs drc-s2 to drc-s15) on the
+  same layout found no marker of a class beyond stock blocks either, and
+  with the default draw they cover 364 of the 480 windows
+  (`scripts/drc_windows.py`). The draws reach few new windows after the
+  tenth, and the other 116 were not checked: 94 of them lie at least half
+  over an SRAM, and 18 of the rest along the die's edges.
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
@@ -174,7 +176,7 @@ tool that the project needs and is not part of this repository.
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design |
 | `make layout-picture` | the picture above, from the final GDS |
 | `signoff run signoff/typhoon_acq.toml` | the whole sign-off, on the final database and GDS |
-| `$PYTHON_EXE scripts/drc_windows.py FOLDER...` | the windows that sign-off's deck ran on, over the drc folders of several draws (`signoff run signoff/typhoon_acq.toml --only drc --seed N --out build/so_drc_seedN`), and how many of the 480 they cover |
+| `$PYTHON_EXE scripts/drc_windows.py FOLDER... [--def DEF --lef LEF...]` | the windows that sign-off's deck ran on, over the drc folders of several draws (`signoff run signoff/typhoon_acq.toml --only drc --seed N --out build/so_drc_seedN`), how many of the 480 they cover, and how much SRAM the others hold |
 
 ## Hand-off views
 
