@@ -66,3 +66,16 @@ drc-s12,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signof
 drc-s13,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 13 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 951 s; no marker of a class beyond stock blocks; 53044 markers in 18 stock rules; 6 windows not in earlier draws; 360 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
 drc-s14,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 14 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 934 s; no marker of a class beyond stock blocks; 54925 markers in 18 stock rules; 2 windows not in earlier draws; 362 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
 drc-s15,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 15 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 979 s; no marker of a class beyond stock blocks; 51752 markers in 17 stock rules; 2 windows not in earlier draws; 364 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+signoff-m,534d6e6,signoff,2,97113,15.3,0.0,11.7,0,0,15302,59.35,SIGNOFF_RECORD=1 make signoff from an empty build folder in a fresh clone with a bare environment (4 h 35 min; 3 h 30 min to the GDS; detailed route 69 min and ECO 91 min at 8 threads): every stage reproduced cts-h grt-e route-c and eco-n byte for byte (GDS equal but for its 234 date records); signoff 1.6d SIGNOFF OPEN with 26 checks passing (lock among them) and 77 of 78 figures equal to signoff-l (the other a run time); runs/signoff.csv written again unchanged; open: power and ir (tool rows); all 17 own steps pass
+drc-s16,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 16 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 955 s; no marker of a class beyond stock blocks; 54750 markers in 17 stock rules; 3 windows not in earlier draws; 367 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s17,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 17 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 974 s; no marker of a class beyond stock blocks; 51925 markers in 18 stock rules; 5 windows not in earlier draws; 372 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s18,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 18 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 932 s; no marker of a class beyond stock blocks; 54549 markers in 18 stock rules; 1 windows not in earlier draws; 373 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s19,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 19 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 948 s; no marker of a class beyond stock blocks; 54020 markers in 18 stock rules; 6 windows not in earlier draws; 379 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s20,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 20 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 1040 s; no marker of a class beyond stock blocks; 51503 markers in 17 stock rules; 2 windows not in earlier draws; 381 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s21,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 21 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 1056 s; no marker of a class beyond stock blocks; 53428 markers in 18 stock rules; 3 windows not in earlier draws; 384 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s22,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 22 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 1048 s; no marker of a class beyond stock blocks; 54125 markers in 17 stock rules; 2 windows not in earlier draws; 386 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s23,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 23 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 972 s; no marker of a class beyond stock blocks; 51712 markers in 17 stock rules; 3 windows not in earlier draws; 389 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s24,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 24 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 827 s; no marker of a class beyond stock blocks; 51617 markers in 17 stock rules; 3 windows not in earlier draws; 392 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s26,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 26 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 1047 s; no marker of a class beyond stock blocks; 53827 markers in 17 stock rules; 0 windows not in earlier draws; 392 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s27,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 27 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 988 s; no marker of a class beyond stock blocks; 51085 markers in 18 stock rules; 0 windows not in earlier draws; 392 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
+drc-s28,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 28 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 854 s; no marker of a class beyond stock blocks; 51220 markers in 16 stock rules; 2 windows not in earlier draws; 394 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)

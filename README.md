@@ -32,10 +32,12 @@ ahead of the hold endpoints left under 12 ps, whose nets are routed with
 every other wire held and checked by the router's checker round by round.
 It ran from route-c on the committed scripts in one go and gave a DEF equal
 byte for byte to that of run eco-m, whose sign-off (signoff-k) it repeats
-(runs/15_default_held_eco.rst). The stages up to route-c were last rebuilt
-from an empty build folder in a fresh clone on commit 9036270 (signoff-i,
-runs/12_final_rebuild.rst), which reproduced them byte for byte, and no
-later commit changes them. Release 1.4 carries the views of eco-n and goes
+(runs/15_default_held_eco.rst). The whole flow was then run once more from
+an empty build folder in a fresh clone of the final commit 534d6e6, in a
+bare environment (signoff-m, runs/16_final_clean_rebuild.rst): every stage
+reproduced route-c and eco-n byte for byte, and its sign-off ends SIGNOFF
+OPEN with the same 26 checks passing, lock among them, and 77 of its 78
+figures equal to signoff-l's (the other is a run time). Release 1.4 carries the views of eco-n and goes
 out not signed off, since its release run accepts no open item:
 release-1.4 (commit 87491b1) ends SIGNOFF FAIL with 27 checks passing, lock
 and record among them, and only power and ir failing, on the same refusal. Releases 1.3 (eco-h),
@@ -45,29 +47,29 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +15.3 ps (u_seed.u_seq.select[1] to the seed CORDIC's lane x[7]) | signoff-l on eco-n |
-| Hold at SS, TT and FF | no negative slack | +11.7 ps at FF (a scan hop from u_egress.seed_data[158] into seed_data[110]), +18.7 ps at SS, +16.1 ps at TT | signoff-l on eco-n |
-| Reset removal in scan shift | no negative slack | +31.1 ps at FF, the worst corner | signoff-l on eco-n |
-| Slew and capacitance | Liberty's limits | no pin over | signoff-l on eco-n |
-| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-l on eco-n |
-| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-l, `make measure-clocks` on eco-n |
+| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +15.3 ps (u_seed.u_seq.select[1] to the seed CORDIC's lane x[7]) | signoff-l and signoff-m on eco-n |
+| Hold at SS, TT and FF | no negative slack | +11.7 ps at FF (a scan hop from u_egress.seed_data[158] into seed_data[110]), +18.7 ps at SS, +16.1 ps at TT | signoff-l and signoff-m on eco-n |
+| Reset removal in scan shift | no negative slack | +31.1 ps at FF, the worst corner | signoff-l and signoff-m on eco-n |
+| Slew and capacitance | Liberty's limits | no pin over | signoff-l and signoff-m on eco-n |
+| Clock-pin slew | 60 ps | 57.3 ps at TT (u_corr.part_qx[11][4]) | signoff-l and signoff-m on eco-n |
+| Port-register arrivals | within 47 ps of the mean | within 33.7 ps (sign-off, SS), -14.0 to +18.4 ps at SS and -8.5 to +17.9 ps at FF (own check) | signoff-l and signoff-m, `make measure-clocks` on eco-n |
 | Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.8 ps, skew 53.7 ps at FF | eco-n, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
-| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-l size |
+| Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-l and signoff-m size |
 | Starting utilization | 53% | 52.8% at floorplan, 59.35% in the final layout (111,092 cells) | eco-n, `make measure-layout` |
-| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-l goals |
+| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-l and signoff-m goals |
 | M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-n, `make measure-layout` |
 | SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
 | Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-n, `make ir-map` |
 | Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-l, `make ir-map` |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 268 other windows of fourteen further draws of the same layout (364 of 480 in all; 94 of the 116 left lie at least half over an SRAM) | signoff-l on eco-n; drc-s2 to drc-s15 |
-| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l on eco-n |
-| Routing | no marker, no open or short | no marker, open or short | signoff-l on eco-n |
-| Testbench, RTL | every run passes | 16 of 16 items | signoff-l bench |
-| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-l mutants |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-l coverage |
-| Equivalence and RTL match of the final netlist | proved | pass | signoff-l equiv, rtl |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 298 other windows of 26 further draws of the same layout (394 of 480 in all; 73 of the 86 left lie at least half over an SRAM, and the other 13 along the die's edges) | signoff-l and signoff-m on eco-n; drc-s2 to drc-s24 and drc-s26 to drc-s28 |
+| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l and signoff-m on eco-n |
+| Routing | no marker, no open or short | no marker, open or short | signoff-l and signoff-m on eco-n |
+| Testbench, RTL | every run passes | 16 of 16 items | signoff-l and signoff-m bench |
+| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l and signoff-m gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-l and signoff-m mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-l and signoff-m coverage |
+| Equivalence and RTL match of the final netlist | proved | pass | signoff-l and signoff-m equiv, rtl |
 | Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-n, `make scan-shift` |
 | Four-state reset | every output known after reset | pass | eco-n, `make reset-sim` |
 | Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-n, `make bist-final` |
@@ -77,21 +79,24 @@ runs/*.rst records the runs that decided something (runs/09_grid_and_second_clos
 for the route, runs/10_clean_rebuild_and_margins.rst for the clean rebuild and
 the ECO of this layout, runs/11_routed_eco.rst for the ECO's delay cells and
 the fault that had kept the swaps off every indexed flop, runs/12_final_rebuild.rst
-for the rebuild of the final design from an empty build folder and a probe of
-a wider hold aim, runs/13_held_wire_eco.rst for the ECO that routes delay
+for the rebuild of the design of eco-h from an empty build folder and a
+probe of a wider hold aim, runs/13_held_wire_eco.rst for the ECO that routes delay
 cells with every other wire held and its sign-off, runs/14_checked_held_route.rst
 for the router's checker between its rounds, runs/15_default_held_eco.rst for
 the run of the final ECO scripts and the sign-off and release of its
-layout). runs/signoff.csv keeps the main figures of signoff-l. The ECO of
-eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit 5909c66,
-whose ECO scripts are those of e8bbfa7.
+layout, runs/16_final_clean_rebuild.rst for the whole flow rebuilt from an
+empty build folder on the final commit). runs/signoff.csv keeps the main
+figures of signoff-l, which signoff-m wrote again unchanged. The ECO of
+eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit
+5909c66, whose ECO scripts are those of e8bbfa7; signoff-m ran every stage
+on commit 534d6e6, whose flow and scripts are those of 5909c66.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 every unit at full size, the bit-exact model and the self-checking testbench,
 the constraints for both modes, and the flow from synthesis through detailed
-routing, the ECO, fill, GDS and the hand-off views. signoff-l passes
+routing, the ECO, fill, GDS and the hand-off views. signoff-l and signoff-m pass
 lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, routing, lvs, drc, corners, parasitics,
 electrical, slack, clocks, sdc, constrained, exceptions and goals. The
@@ -119,13 +124,15 @@ Open:
   estimators' clock gate open until the next enable or reset. That costs
   clock power while disabled, not function (verification document, section
   Mutant proofs).
-- Sign-off's deck runs on a fifth of the die's windows. Fourteen further
-  draws (`--only drc --seed 2` to `15`, runs drc-s2 to drc-s15) on the
-  same layout found no marker of a class beyond stock blocks either, and
-  with the default draw they cover 364 of the 480 windows
-  (`scripts/drc_windows.py`). The draws reach few new windows after the
-  tenth, and the other 116 were not checked: 94 of them lie at least half
-  over an SRAM, and 18 of the rest along the die's edges.
+- Sign-off's deck runs on a fifth of the die's windows. 26 further
+  draws (`--only drc --seed 2` to `24` and `26` to `28`, runs drc-s2 to
+  drc-s24 and drc-s26 to drc-s28) on the same layout found no marker of a
+  class beyond stock blocks either, and with the default draw they cover
+  394 of the 480 windows (`scripts/drc_windows.py`). After the fifteenth
+  draw each found at most six new windows, so the draws were stopped, and
+  the other 86 windows were not checked: 73 of them lie at least half over
+  an SRAM, and the other 13 along the die's edges
+  (runs/16_final_clean_rebuild.rst).
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
