@@ -6,7 +6,7 @@ commit 9036270 (signoff-i, runs/12_final_rebuild.rst), and the final ECO
 (eco-n) had run from route-c in a copy of an older build folder
 (runs/15_default_held_eco.rst). This record covers the whole flow run once
 from an empty build folder on the final commit (signoff-m), the power check
-tried again, and six further draws of sign-off's deck.
+tried again, and twelve further draws of sign-off's deck.
 
 Rebuild from a clean clone (signoff-m)
 --------------------------------------
@@ -33,8 +33,8 @@ clock tree                     11.3 min  equal byte for byte (cts-h)
 global route                   25.4 min  equal byte for byte (grt-e)
 detailed route                 69.0 min  equal byte for byte (route-c): setup
                                          -5.1 ps, TNS -31.8 ps, hold +4.5 ps
-ECO, swaps and ten rounds      90.8 min  swap lists, every round's net and
-of the checked held route                marker lists, the DEF after the
+ECO (swaps and ten rounds)     90.8 min  swap lists, every round's net and
+                                         marker lists, the DEF after the
                                          rounds and the ECO database equal
                                          byte for byte to eco-n's
 finish and GDS                 1.1 min   database, DEF and netlist equal byte
@@ -57,8 +57,8 @@ ended as eco-n did:
 
 The GDS has the same 19,175,634 records as that of eco-n, and only the 234
 date records of the library's and the structures' headers differ (counted
-by a record-by-record comparison outside the project). The views were
-written afresh, since the clone held none. The abstract, both netlists, the
+by a record-by-record comparison script that the project does not keep).
+The views were written afresh, since the clone held none. The abstract, both netlists, the
 three timing models and both mode constraints are equal byte for byte to
 the views of eco-n, and the three SPEF files differ only in their date
 lines.
@@ -146,7 +146,6 @@ seed 18    932 s    54,549 (18)                 1            373
 seed 19    948 s    54,020 (18)                 6            379
 seed 20    1,040 s  51,503 (17)                 2            381
 seed 21    1,056 s  53,428 (18)                 3            384
-=========  =======  ==========================  ===========  ==============
 seed 22    1,048 s  54,125 (17)                 2            386
 seed 23    972 s    51,712 (17)                 3            389
 seed 24    827 s    51,617 (17)                 3            392
@@ -160,9 +159,9 @@ blocks. Seeds 26 to 28 ran beside seeds 22 to 24, two draws at a time once
 the rebuild's sign-off had ended. A draw with seed 25 was stopped by hand
 before its end, for the time left, and is not counted. The draws of seeds
 21 and 22, stopped for memory beside the rebuild, were drawn again to the
-end. With the default draw and seeds 2 to 24 and 26 to 28 the
-deck has now run on 394 of the 480 windows (82.1%). The last six draws added
-10 windows between them, so the draws were stopped there, and the other 86
+end. With the default draw and seeds 2 to 24 and 26 to 28 the deck has
+now run on 394 of the 480 windows (82.1%). The last six draws added 10
+windows between them, so the draws were stopped there, and the other 86
 windows were not checked:
 
 .. code-block:: text
