@@ -124,7 +124,7 @@ Open:
   estimators' clock gate open until the next enable or reset. That costs
   clock power while disabled, not function (verification document, section
   Mutant proofs).
-- Sign-off's deck runs on a fifth of the die's windows. 26 further
+- Sign-off's deck runs on a fifth of the die's windows. Twenty-six further
   draws (`--only drc --seed 2` to `24` and `26` to `28`, runs drc-s2 to
   drc-s24 and drc-s26 to drc-s28) on the same layout found no marker of a
   class beyond stock blocks either, and with the default draw they cover
