@@ -435,13 +435,15 @@ bench:
 
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS, and
-# dly_spacing stands for the delay line's proof in all its parts.
+# dly_spacing stands for the delay line's proof in all its parts. Each proof
+# runs on one core, PROOF_JOBS of them side by side.
 PROOF_SECONDS ?= 600
+PROOF_JOBS ?= 3
 MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads input_spacing dly_spacing out_writeback \
                  io_pair corr_pair ctl_pair est_pair
 
 prove-mutants:
-	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) --jobs $(PROOF_JOBS) $(MUTANT_PROOFS)
 
 # the normalizer's miter, the loop's pair, the loop's reads, the write-back
 # chain and the unit pairs on mutants or assumptions that break them, which

@@ -617,11 +617,14 @@ depth, so that a bounded run reaches the goal that fails. ``track_pair``,
 tests/formal/stuck_gate/ drive the core clock from a model that toggles at
 every solver step, so a depth of n steps covers n / 2 cycles.
 ``dly_spacing`` and ``out_writeback`` read one unit on its own clock, one
-edge a step. ``make prove-mutants`` took 1,477 s, of which the 32 parts of
-``dly_spacing`` took 1,106 s, and ``make prove-mutants-case`` took 177 s.
-The two ran side by side on a shared machine, and CI runs both. An earlier
-run of both, side by side on the same proofs, took 1,348 s and 98 s. The
-times below are from the later two runs, and those of ``track_writeback`` and
+edge a step. ``make prove-mutants`` runs its 42 proofs three at a time
+(``PROOF_JOBS``), each on one core, and ``make prove-mutants-case`` runs its
+cases one after another. CI runs both. Run one after another on a shared
+machine, the proofs took 1,477 s, of which the 32 parts of ``dly_spacing``
+took 1,106 s, and the cases 177 s. In CI run ci-a, three at a time beside a
+flow rebuild, the proofs took 896 s (2,574 s of solver time, each proof
+slowed by the load) and the cases 170 s. The
+times below are from the runs one after another, and those of ``track_writeback`` and
 ``line_spacing`` from earlier runs of ``python3 tests/formal/prove.py``
 with the proof's name.
 

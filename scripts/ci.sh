@@ -3,22 +3,23 @@
 set -u
 cd "$(dirname "$0")/.."
 jobs="${CI_JOBS:-8}"
-passed=0
-failed=0
-failures=()
+results=build/ci
+rm -rf "$results"
+mkdir -p "$results"
 
+# Each group runs its steps in order and writes one line per step to its own
+# result file, because the groups run side by side in subshells.
 step() {
   local name="$1"
   shift
   echo "ci: running $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
     echo "ci: $name passed in $((SECONDS - start)) s"
+    echo "passed $name" >> "$results/$group.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "ci: $name FAILED in $((SECONDS - start)) s"
+    echo "failed $name" >> "$results/$group.result"
   fi
 }
 
@@ -49,19 +50,51 @@ signoff_early() {
 }
 
 # specification, bench, mutants and coverage
-step "signoff lock,design,bench,mutants,coverage" signoff_only function lock,design,bench,mutants,coverage
+function_group() {
+  step "signoff lock,design,bench,mutants,coverage" signoff_only function lock,design,bench,mutants,coverage
+}
 
 # formal proofs of the surviving mutants
-step "mutant proofs" make prove-mutants
-step "mutant proofs fail their bad cases" make prove-mutants-case
+proof_group() {
+  step "mutant proofs" make prove-mutants
+  step "mutant proofs fail their bad cases" make prove-mutants-case
+}
 
 # flow through global placement
-step "flow through global placement" make ci-flow
-step "floorplan and scan targets" make check-floorplan
-step "utilization and SLVT share" make counts
-step "SLVT check fails on a 1% limit" bash -c '! SLVT_LIMIT=0.01 make counts'
-step "signoff early on the placed database" signoff_early build/typhoon_acq/3_place.odb
-step "layout measurement fails its bad case" make measure-layout-case
+flow_group() {
+  step "flow through global placement" make ci-flow
+  step "floorplan and scan targets" make check-floorplan
+  step "utilization and SLVT share" make counts
+  step "SLVT check fails on a 1% limit" bash -c '! SLVT_LIMIT=0.01 make counts'
+  step "signoff early on the placed database" signoff_early build/typhoon_acq/3_place.odb
+  step "layout measurement fails its bad case" make measure-layout-case
+}
 
-echo "ci: ${passed} passed, ${failed} failed"
+# run the groups side by side, each line marked with its group
+start=$SECONDS
+for group in function proof flow; do
+  ( "${group}_group" 2>&1 | sed -u "s/^/[$group] /" ) &
+done
+wait
+
+# count the steps of every group; a group without results has failed
+passed=0
+failed=0
+failures=()
+for group in function proof flow; do
+  if [ ! -s "$results/$group.result" ]; then
+    failed=$((failed + 1))
+    failures+=("group $group wrote no result")
+    continue
+  fi
+  while read -r outcome name; do
+    if [ "$outcome" = passed ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done < "$results/$group.result"
+done
+echo "ci: ${passed} passed, ${failed} failed in $((SECONDS - start)) s"
 [ ${failed} -eq 0 ] || { printf 'ci: failed: %s\n' "${failures[@]}"; exit 1; }

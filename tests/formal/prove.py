@@ -2,6 +2,7 @@
 """Formal proofs of the mutants"""
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import shutil
@@ -104,6 +105,7 @@ def prove(name, out, seconds):
 
     # limit the memory of yosys and the solver
     print(f"prove: running {name} ({sby.relative_to(ROOT)}), limit {seconds} s", flush=True)
+    report = []
     start = time.monotonic()
     command = f"ulimit -v {MEMORY_KB}; exec timeout -k 10 {seconds + 120} sby -f {sby.name} > sby.log 2>&1"
     done = subprocess.run(["bash", "-c", command], cwd=folder)
@@ -120,14 +122,15 @@ def prove(name, out, seconds):
     text = model.read_text() if model.exists() else ""
     asserts = text.count("yosys-smt2-assert ")
     covers = text.count("yosys-smt2-cover ")
-    print(f"prove:   {asserts} assertions and {covers} covers in the model")
+    report.append(f"prove:   {asserts} assertions and {covers} covers in the model")
     if asserts + covers == 0 and verdict == "PASS":
         verdict = "ERROR (no assertion or cover in the model)"
     for line in (folder / "sby.log").read_text(errors="replace").splitlines():
         if "summary:" in line or "Status:" in line or "DONE" in line:
-            print(f"prove:   {line.split('] ', 1)[-1]}")
+            report.append(f"prove:   {line.split('] ', 1)[-1]}")
     ok = verdict == wanted
-    print(f"prove: {name}: {verdict} in {elapsed:.0f} s, expected {wanted}: {'ok' if ok else 'FAILED'}", flush=True)
+    report.append(f"prove: {name}: {verdict} in {elapsed:.0f} s, expected {wanted}: {'ok' if ok else 'FAILED'}")
+    print("\n".join(report), flush=True)
     return ok, elapsed
 
 
@@ -137,16 +140,23 @@ def main():
                         help="proofs, or a group that stands for all its parts")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "formal")
     parser.add_argument("--seconds", type=int, default=600, help="time limit of each proof")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
     args = parser.parse_args()
 
     if not shutil.which("sby"):
         print("prove: sby is not installed")
         return 1
     names = [part for name in args.proofs for part in GROUPS.get(name, [name])]
-    results = [(name, *prove(name, args.out.resolve(), args.seconds)) for name in names]
+    start = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        runs = [pool.submit(prove, name, args.out.resolve(), args.seconds) for name in names]
+        results = [(name, *run.result()) for name, run in zip(names, runs)]
     failed = [name for name, ok, _ in results if not ok]
     total = sum(elapsed for _, _, elapsed in results)
-    print(f"prove: {len(results) - len(failed)} of {len(results)} as expected in {total:.0f} s" + (f", failed: {' '.join(failed)}" if failed else ""))
+    wall = time.monotonic() - start
+    side = f" in {wall:.0f} s, {args.jobs} side by side" if args.jobs > 1 else ""
+    print(f"prove: {len(results) - len(failed)} of {len(results)} as expected in {total:.0f} s{side}"
+          + (f", failed: {' '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 
 
