@@ -146,7 +146,8 @@ def main():
     if not shutil.which("sby"):
         print("prove: sby is not installed")
         return 1
-    names = [part for name in args.proofs for part in GROUPS.get(name, [name])]
+    # run each proof once, since two runs of one proof share its folder
+    names = list(dict.fromkeys(part for name in args.proofs for part in GROUPS.get(name, [name])))
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         runs = [pool.submit(prove, name, args.out.resolve(), args.seconds) for name in names]
