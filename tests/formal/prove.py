@@ -155,8 +155,8 @@ def main():
     failed = [name for name, ok, _ in results if not ok]
     total = sum(elapsed for _, _, elapsed in results)
     wall = time.monotonic() - start
-    side = f" of proofs in {wall:.0f} s, {args.jobs} side by side" if args.jobs > 1 else ""
-    print(f"prove: {len(results) - len(failed)} of {len(results)} as expected in {total:.0f} s{side}"
+    side = f" in {wall:.0f} s, {args.jobs} side by side" if args.jobs > 1 else ""
+    print(f"prove: {len(results) - len(failed)} of {len(results)} as expected, {total:.0f} s of proofs{side}"
           + (f", failed: {' '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 
