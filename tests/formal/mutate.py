@@ -37,6 +37,8 @@ MUTANTS = {
     # not equivalent under a gate: a last flag sets the sums' valid bit without its word
     "stokes_last_flag": ("acq_stokes.sv", 290, "end else if (valid_pipe[5] && last_pipe[5]) begin",
                          "end else if (last_pipe[5]) begin"),
+    # not equivalent under a gate: the solver's schedule steps on at idle edges
+    "seed_idle_step": ("acq_seed_seq.sv", 66, "end else if (busy) begin", "end else begin"),
     # not equivalent: a training field ends after its first word
     "burst_short_field": ("acq_burst_in.sv", 206, "if (train_word && is_first) begin", "if (train_word) begin"),
     # not equivalent: a clear no longer empties the flag line

@@ -40,6 +40,8 @@ PROOFS = {
     "est_pair": ("stuck_gate/est_pair.sby", [], "PASS"),
     "est_pair_case": ("stuck_gate/est_pair.sby", [("stokes_last_flag", "acq_stokes.sv")], "FAIL", ["EST_MUTANT"]),
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
+    "seed_pair": ("stuck_gate/seed_pair.sby", [], "PASS"),
+    "seed_pair_case": ("stuck_gate/seed_pair.sby", [("seed_idle_step", "acq_seed_seq.sv", "in place")], "FAIL"),
 }
 
 # The delay line's proof runs in parts of 16 stages of its 503, each of which
