@@ -42,6 +42,8 @@ PROOFS = {
     "io_pair_case": ("stuck_gate/io_pair.sby", [("ingress_idle_valid", "acq_ingress.sv")], "FAIL", ["INGRESS_MUTANT"]),
     "seed_pair": ("stuck_gate/seed_pair.sby", [], "PASS"),
     "seed_pair_case": ("stuck_gate/seed_pair.sby", [("seed_idle_step", "acq_seed_seq.sv", "in place")], "FAIL"),
+    "state_pair": ("stuck_gate/state_pair.sby", [], "PASS"),
+    "state_pair_case": ("stuck_gate/state_pair.sby", [("state_idle_rdata", "acq_state.sv")], "FAIL", ["STATE_MUTANT"]),
 }
 
 # The delay line's proof runs in parts of 16 stages of its 503, each of which
