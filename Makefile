@@ -438,7 +438,7 @@ bench:
 # dly_spacing stands for the delay line's proof in all its parts.
 PROOF_SECONDS ?= 600
 MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads input_spacing dly_spacing out_writeback \
-                 io_pair corr_pair ctl_pair est_pair seed_pair state_pair
+                 io_pair corr_pair ctl_pair est_pair seed_pair state_pair regs_pair
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
@@ -476,6 +476,8 @@ prove-mutants-case:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) seed_pair_case
 	@echo "make: proving the state memory's pair on a state memory whose host read word follows the macros at every edge, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) state_pair_case
+	@echo "make: proving the register file's pair on a seed counter that counts every edge without a seed, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) regs_pair_case
 
 # the grid's stack count on a grid that has lost stacks, which must fail
 pdn-stacks-case: $(RESULTS)/2_floorplan.odb

@@ -41,6 +41,8 @@ MUTANTS = {
     "seed_idle_step": ("acq_seed_seq.sv", 66, "end else if (busy) begin", "end else begin"),
     # not equivalent under a gate: the host's read word follows the macros at every edge
     "state_idle_rdata": ("acq_state.sv", 251, "end else if (out_host_rd) begin", "end else begin"),
+    # not equivalent under a gate: the seed counter counts every edge without a seed
+    "regs_idle_count": ("acq_regs.sv", 212, "if (ev_seed) begin", "if (!ev_seed) begin"),
     # not equivalent: a training field ends after its first word
     "burst_short_field": ("acq_burst_in.sv", 206, "if (train_word && is_first) begin", "if (train_word) begin"),
     # not equivalent: a clear no longer empties the flag line

@@ -43,6 +43,8 @@ PROOFS = {
     "seed_pair": ("stuck_gate/seed_pair.sby", [], "PASS"),
     "seed_pair_case": ("stuck_gate/seed_pair.sby", [("seed_idle_step", "acq_seed_seq.sv", "in place")], "FAIL"),
     "state_pair": ("stuck_gate/state_pair.sby", [], "PASS"),
+    "regs_pair": ("stuck_gate/regs_pair.sby", [], "PASS"),
+    "regs_pair_case": ("stuck_gate/regs_pair.sby", [("regs_idle_count", "acq_regs.sv", "in place")], "FAIL"),
     "state_pair_case": ("stuck_gate/state_pair.sby", [("state_idle_rdata", "acq_state.sv")], "FAIL", ["STATE_MUTANT"]),
 }
 
