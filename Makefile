@@ -435,10 +435,10 @@ bench:
 
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS, and
-# dly_spacing stands for the delay line's proof in all its parts.
+# dly_spacing and dly_pair stand for their proofs in all their parts.
 PROOF_SECONDS ?= 600
 MUTANT_PROOFS := norm_bound norm_equiv track_pair track_reads input_spacing dly_spacing out_writeback \
-                 io_pair corr_pair ctl_pair est_pair seed_pair state_pair regs_pair
+                 io_pair corr_pair ctl_pair est_pair seed_pair state_pair regs_pair dly_pair
 
 prove-mutants:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) $(MUTANT_PROOFS)
@@ -478,6 +478,8 @@ prove-mutants-case:
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) state_pair_case
 	@echo "make: proving the register file's pair on a seed counter that counts every edge without a seed, which must fail"
 	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) regs_pair_case
+	@echo "make: proving the delay line's pair on a delay line whose cycle count runs on while disabled, which must fail"
+	python3 tests/formal/prove.py --seconds $(PROOF_SECONDS) dly_pair_case
 
 # the grid's stack count on a grid that has lost stacks, which must fail
 pdn-stacks-case: $(RESULTS)/2_floorplan.odb

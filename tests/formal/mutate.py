@@ -43,6 +43,9 @@ MUTANTS = {
     "state_idle_rdata": ("acq_state.sv", 251, "end else if (out_host_rd) begin", "end else begin"),
     # not equivalent under a gate: the seed counter counts every edge without a seed
     "regs_idle_count": ("acq_regs.sv", 212, "if (ev_seed) begin", "if (!ev_seed) begin"),
+    # not equivalent under a gate: the delay line's cycle count runs on while disabled
+    "dly_idle_count": ("acq_dly.sv", 32, "assign count_next = clear ? 9'd0 : count + 9'd1;",
+                       "assign count_next = rst ? 9'd0 : count + 9'd1;"),
     # not equivalent: a training field ends after its first word
     "burst_short_field": ("acq_burst_in.sv", 206, "if (train_word && is_first) begin", "if (train_word) begin"),
     # not equivalent: a clear no longer empties the flag line

@@ -43,6 +43,9 @@ PROOFS = {
     "seed_pair": ("stuck_gate/seed_pair.sby", [], "PASS"),
     "seed_pair_case": ("stuck_gate/seed_pair.sby", [("seed_idle_step", "acq_seed_seq.sv", "in place")], "FAIL"),
     "state_pair": ("stuck_gate/state_pair.sby", [], "PASS"),
+    "dly_pair_flags": ("stuck_gate/dly_pair.sby", [], "PASS", ["FLAG_PART"]),
+    "dly_pair_data": ("stuck_gate/dly_pair.sby", [], "PASS", ["DATA_PART"]),
+    "dly_pair_case": ("stuck_gate/dly_pair.sby", [("dly_idle_count", "acq_dly.sv")], "FAIL", ["DLY_MUTANT", "FLAG_PART"]),
     "regs_pair": ("stuck_gate/regs_pair.sby", [], "PASS"),
     "regs_pair_case": ("stuck_gate/regs_pair.sby", [("regs_idle_count", "acq_regs.sv", "in place")], "FAIL"),
     "state_pair_case": ("stuck_gate/state_pair.sby", [("state_idle_rdata", "acq_state.sv")], "FAIL", ["STATE_MUTANT"]),
@@ -53,7 +56,7 @@ PROOFS = {
 # length.
 DLY_PART = 16
 DLY_STAGES = 503
-GROUPS = {"dly_spacing": []}
+GROUPS = {"dly_spacing": [], "dly_pair": ["dly_pair_flags", "dly_pair_data"]}
 for part in range((DLY_STAGES + DLY_PART - 1) // DLY_PART):
     GROUPS["dly_spacing"].append(f"dly_spacing_{part}")
     first = part * DLY_PART
