@@ -549,8 +549,8 @@ the check itself. The new cases catch three former survivors:
 Three survive the sign-off check. ``make prove-mutants`` proves the first
 and the third equivalent (section `Mutant proofs`_), and for the third the
 join of its proofs is argued. For the second it proves the step of the
-units behind four of the nine clock gates that the mutant changes, and the
-other steps stay argued, so the second stays a survivor. The sign-off
+units behind eight of the nine clock gates that the mutant changes, and the
+loop's step and the join stay argued, so the second stays a survivor. The sign-off
 check does not read these proofs, so its figures still count all three as
 survivors.
 
@@ -601,7 +601,7 @@ The proofs run in SymbiYosys with the Yices solver:
 .. code-block:: sh
 
    make prove-mutants         # every proof must report PASS
-   make prove-mutants-case    # eleven cases that break them must fail
+   make prove-mutants-case    # fifteen cases that break them must fail
 
 tests/formal/prove.py writes each proof's file list under build/formal/,
 runs SymbiYosys there with its memory limited to 4 GB and a time limit of
@@ -653,6 +653,15 @@ Proof                 Scope                                Method               
                       ``acq_burst_out``                    k-induction, depth 4
 ``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        99 s
                       ``acq_diff``, product steps cut      k-induction, depth 4
+``seed_pair``         two copies of ``acq_seed``, each     relational,           PASS        71 s
+                      behind its own clock gate            k-induction, depth 4
+``state_pair``        two copies of ``acq_state``,         relational,           PASS        5 s
+                      macros cut                           k-induction, depth 4
+``regs_pair``         two copies of ``acq_regs`` and       relational,           PASS        14 s
+                      ``acq_reg_bridge``                   k-induction, depth 4
+``dly_pair``          two copies of ``acq_dly``, macros    relational,           PASS, 2     77 s
+                      cut, in two parts (flag line and     k-induction, depth 4  of 2
+                      data)
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
 bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     41 s
@@ -681,6 +690,17 @@ bad case              ``ctl_pair`` on an input sequencer   relational,          
 bad case              ``est_pair`` on estimators whose     relational,           FAIL in     11 s
                       last flag sets ``stk_valid``         k-induction, depth 4  step 3
                       without its word
+bad case              ``seed_pair`` on a solver whose      relational,           FAIL in     3 s
+                      schedule steps on at idle edges      k-induction, depth 4  step 3
+bad case              ``state_pair`` on a state memory     relational,           FAIL in     2 s
+                      whose host read word follows the     k-induction, depth 4  step 3
+                      macros at every edge
+bad case              ``regs_pair`` on a seed counter      relational,           FAIL in     2 s
+                      that counts every edge without a     k-induction, depth 4  step 3
+                      seed
+bad case              ``dly_pair`` flag part on a delay    relational,           FAIL in     5 s
+                      line whose cycle count runs on       k-induction, depth 4  step 3
+                      while disabled
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
 (not in the make      cut                                                        (induction
 target)                                                                          fails)
@@ -740,10 +760,11 @@ original design and the other the mutant. The harness keeps the run
 history on the ungated clock, because the control clock passes every edge
 at which the history can change. The proof shows which outputs of the
 copies agree and when, given inputs that agree where the unit reads them.
-The first edge is assumed to be a reset. Every other assumption is a
-guarantee of another pair, so the pairs join into an argument for the whole
-design. That join is argued, not proved by a tool. It is sound cycle by
-cycle because the design has no combinational loop.
+The first edge is assumed to be a reset. Every other assumption is meant
+to be a guarantee of another pair, so that the pairs join into an argument
+for the whole design. That join is argued, not proved by a tool. It is
+sound cycle by cycle because the design has no combinational loop, and the
+list at the end of this section gives the places where it does not close.
 
 ==============  ===================  ===========================================  ==========================================
 Gate            Proof                What agrees in the two copies                Assumed
@@ -767,10 +788,27 @@ Gate            Proof                What agrees in the two copies              
                                      cycle, every sum from the seventh edge       the flags as ``ctl_pair`` gives them
                                      after the first word of a field, with
                                      ``run`` at 1 since
+``u_cg_seed``   ``seed_pair``        ``sol_busy`` in every cycle, ``sol_done``    the Stokes sums in the first four cycles
+                                     after every edge that both gates pass,       of a run, the differential sums at step
+                                     the solution while ``sol_done`` is 1 in      14 of pass 5 and step 0 of pass 6, the
+                                     either copy                                  training power and ``weak_thr`` at the
+                                                                                  last step
+``u_cg_state``  ``state_pair``       every macro write, ``host_done`` and         the requests of the output sequencer as
+                                     ``host_rdata`` in every cycle, the BIST      ``ctl_pair`` gives them, the write-back
+                                     reads, and ``ld_valid`` and the load         data while ``wb_req`` is 1, BIST only
+                                     while no load is held by a closed gate       while the engine is disabled and flushed
+``u_cg_regs``   ``regs_pair``        every output of the register file and of     the same power-up state in the bridge, no
+                                     both sides of the bridge in every cycle      event after an edge with ``run`` at 0,
+                                                                                  ``host_done`` only while a command is busy
+``u_cg_dly``    ``dly_pair``         ``line_valid``, ``line_tstart`` and          ``ing_data`` while ``ing_valid`` is 1, no
+                                     ``line_first`` in every cycle, the data of   marker after an edge with ``run`` at 0,
+                                     each word that entered with ``ing_valid``,   ``line_lat`` in range and held while a
+                                     in the cycle in which it leaves the line     word is in the line, BIST as for the state
+                                                                                  memory
 ``u_cg_track``  ``track_pair``       as for the loop-gate mutant                  every input equal in every cycle
 ==============  ===================  ===========================================  ==========================================
 
-All four pair harnesses use k-induction at depth 4 (two cycles). Their
+All eight pair harnesses use k-induction at depth 4 (two cycles). Their
 invariants say, unit by unit, which flops agree in every cycle and which
 only while a valid bit, a state or a ghost flag of the harness marks them
 as read. ``corr_pair`` cuts the outputs of every quarter count and every
@@ -809,23 +847,106 @@ a field and stays argued. A form of the harness without the stage
 invariants ran out of its 600 s at depth 16 (``python3
 tests/formal/prove.py est_pair``).
 
+``seed_pair`` gives each gate the busy flag of its own copy, as
+``u_cg_seed`` does, and maps the angle and factor tables to logic as
+``track_pair`` does. Its invariants follow the schedule: the pass and step
+agree in both copies, the registered controls match them during a run and
+are 0 outside one, and each lane, the angle, the kept angle of pass 1, row
+0 of the matrix and the normalizer's shift agree from the step after their
+first load in the run. The sums need to agree only in the cycles in which
+the solver reads them. ``sol_done`` does not agree in every cycle. When a
+run ends while the engine is disabled and flushed, the original gate
+closes after the last step and holds ``sol_done`` at 1 until its next edge,
+which can be the second edge after the next enable, while the mutant's
+gate passes the next edge and clears it.
+
+``state_pair`` cuts the read ports of the three macros in both copies, so
+that each read word takes any value and the arrays leave the model
+(``memory_nordff`` keeps the output registers). A ghost flag per macro
+marks that the last access of both copies was to the same address at the
+same edge, and an assumption makes the read words the same then. The
+harness proves that every write is the same in both copies, so the
+assumption holds when both macros start with the same words, which is
+assumed. The harness keeps the command flag of the register file, which
+holds both gates open from ``host_req`` to the edge that sees
+``host_done``, so every command agrees in every cycle. A load can differ.
+Its pipeline needs three edges after ``ld_req``, and the flush window gives
+only two when the engine is disabled in the cycle after a tstart. The
+mutant finishes the load in the flush window, and the original design
+holds it until the next edge of its gate. When that edge comes from a
+command or a BIST run while the engine is still disabled, the original
+design sets ``ld_valid`` while the engine is disabled and flushed. A cover
+run of the harness by hand, with the extra edges of one copy held off,
+reached that in step 9, with a BIST start two cycles after the disable. A
+ghost flag marks the cycles from an edge that only one gate passes with a
+load in flight until both copies have finished their loads, and the load
+is compared only outside them. BIST is assumed to run only while the engine is
+disabled and flushed and no command is busy, as the register file accepts
+it, and to access the macros in each of its first three cycles.
+
+``regs_pair`` holds the register file with the whole bridge, and its
+register clock is a free input, so that its edges can fall at any solver
+step. The register side samples ``ack_level`` and the read word before the
+first core reset, so the harness assumes that the copies start with the
+same register side, synchronizers, handshake flops and ``acc_rdata``.
+Every other flop is reset at the first edge. An edge that only one gate
+passes then finds no access, command, event or pending enable, and every
+flop agrees in every cycle.
+
+``dly_pair`` cuts the six macros as ``state_pair`` does. Their words do not
+agree in general, since the line writes a word in every cycle and the
+words without ``ing_valid`` differ. The harness therefore follows one word,
+picked freely among those with ``ing_valid``, with a ghost flag for each
+register that holds it and its age in edges. Both copies write it at the
+same edge to the same address, and an assumption makes the read word the
+same when neither copy has written that address since. The invariants
+give, for each age, the register that holds the word, the read address
+from the cycle count and the latency, and the stage of its flag. Since any
+such word can be picked, the data of every word agree in the cycle in
+which it leaves the line (age ``line_lat``), and ``line_valid`` is 1 then.
+That every ``line_valid`` belongs to such a word follows from the flag
+line, whose flags enter only at the entry stage, and is argued. The whole
+harness took 239 s, so ``dly_pair`` runs in two parts read with a macro,
+``dly_pair_flags`` for the flag line and ``dly_pair_data`` for the followed
+word. A cover run of the data part by hand reached a followed word at age
+40 in its macro in step 81.
+
 Each pair has a bad case on a unit mutant that mutate.py writes at build
 time and that changes state at idle edges: an ingress that takes the
 port's valid bit while disabled, a correlator that does not clear while
 disabled, an input sequencer whose cycle timer runs while disabled (this
-copy takes the original file's place), and estimators whose last flag sets
-``stk_valid`` without its word. Each fails in step 3, at the first edge
-after the reset.
+copy takes the original file's place), estimators whose last flag sets
+``stk_valid`` without its word, a solver sequencer that steps on at idle
+edges (in place), a state memory whose host read word follows the macros
+at every edge, a seed counter that counts every edge without a seed (in
+place), and a delay line whose cycle count runs on while disabled, which
+runs on the flag part. Each fails in step 3, at the first edge after the
+reset. The cases of the solver, the register file and the delay line fail
+at an edge that only one gate passes. The state memory's case fails at an
+edge that both gates pass, since its host read word takes a macro word
+that the two copies did not read together.
 
 The proofs leave these steps argued:
 
-- ``u_cg_seed``, ``u_cg_dly``, ``u_cg_state`` and ``u_cg_regs`` have no pair.
-  The solver, the delay line with its six macros, the state memory with
-  three macros, and the register file with the core side of the register
-  bridge are not covered, nor are the assumptions that ``ctl_pair`` takes
-  from them (the solution while ``sol_done`` is 1, ``line_data`` while
-  ``line_valid`` is 1, no state load while the engine is disabled and
-  flushed).
+- ``ctl_pair`` takes ``sol_done`` and ``ld_valid`` as one input for both
+  copies and assumes no ``ld_valid`` while the engine is disabled and
+  flushed. ``seed_pair`` and ``state_pair`` show that after a disable both
+  can differ between the designs, and that the original design itself can
+  set ``ld_valid`` then. The input sequencer reads ``sol_done`` only with
+  ``solving``, which its clear holds at 0 while the engine is disabled. A
+  load that comes in while disabled, or after the next enable, sets only
+  the output sequencer's bounds and statistics, which the next burst's load
+  replaces before its seed and its write-back read them. Both facts are
+  argued.
+- ``seed_pair`` assumes the sums in every cycle in which the solver reads
+  them, and ``est_pair`` gives them only while the engine stays enabled, so
+  a solver run that a disable interrupts rests on argument.
+  ``state_pair`` assumes the write-back data while ``wb_req`` is 1, which
+  ``ctl_pair`` gives for ``wb_onu`` and, after a load, for ``wb_sta``, and
+  ``track_pair`` for the loop's outputs only with equal inputs.
+- The power-up words of the macros, the power-up state of the bridge and
+  the timing of BIST are assumed. The BIST read words of the delay line's
+  macros are not compared.
 - The free idle edges of ``track_pair`` cover the loop's gate under this
   mutant as well: a free input held at 1 gives the mutant's gate and one
   that follows ``flush_window`` gives the original's. Its inputs, however,

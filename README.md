@@ -146,12 +146,16 @@ Open:
   figures still count both as survivors, since its check does not read the
   proofs. For
   `flush_window` stuck at 1 it proves the step of the ingress and egress,
-  the correlator, the sequencers and the estimators, each as two copies
-  behind clock gates that pass the original edges and any idle edges. The
-  solver, the delay line, the state memory and the register file have no
-  such proof, and the loop's proof assumes inputs that agree in every cycle,
-  so that mutant stays argued and a survivor (verification document,
-  section Mutant proofs).
+  the correlator, the sequencers, the estimators, the solver, the state
+  memory, the register file and the delay line, each as two copies behind
+  clock gates that pass the original edges and any idle edges. Of the units
+  behind a gate with `flush_window`, only the loop has no such proof, since
+  its proof assumes inputs that agree in every cycle. The join of the
+  proofs does not close either: after a disable, the solver's `sol_done`
+  and the state memory's load can differ between the two designs, where
+  the sequencers' proof takes them as equal, and the delay line's proof
+  does not compare its BIST read words. That mutant therefore stays argued
+  and a survivor (verification document, section Mutant proofs).
 
 ## Running it
 
@@ -165,7 +169,7 @@ tool that the project needs and is not part of this repository.
 | --- | --- |
 | `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad cases, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
-| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and eleven cases that break them and must fail (tests/formal/, about 25 min and 3 min) |
+| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and fifteen cases that break them and must fail (tests/formal/, about 25 min and 3 min) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
