@@ -617,58 +617,61 @@ depth, so that a bounded run reaches the goal that fails. ``track_pair``,
 tests/formal/stuck_gate/ drive the core clock from a model that toggles at
 every solver step, so a depth of n steps covers n / 2 cycles.
 ``dly_spacing`` and ``out_writeback`` read one unit on its own clock, one
-edge a step. ``make prove-mutants`` took 1,477 s, of which the 32 parts of
-``dly_spacing`` took 1,106 s, and ``make prove-mutants-case`` took 177 s.
-The two ran side by side on a shared machine, and CI runs both. An earlier
-run of both, side by side on the same proofs, took 1,348 s and 98 s. The
-times below are from the later two runs, and those of ``track_writeback`` and
-``line_spacing`` from earlier runs of ``python3 tests/formal/prove.py``
-with the proof's name.
+edge a step. ``make prove-mutants`` took 2,158 s, of which the 32 parts of
+``dly_spacing`` took 1,484 s, and ``make prove-mutants-case`` took 175 s.
+Both ran on a shared machine, and CI runs both. ``make prove-mutants`` had
+a cover run of ``dly_pair`` beside it for its first 22 minutes and ``make
+prove-mutants-case`` for 3 minutes after that. Before the pairs of the
+solver, the state memory, the register file and the delay line were added,
+two runs of both targets side by side took 1,348 s and 98 s, and 1,477 s and
+177 s. The times below are from the latest two runs, and those of
+``track_writeback`` and ``line_spacing`` from earlier runs of ``python3
+tests/formal/prove.py`` with the proof's name.
 
 ====================  ===================================  ====================  ==========  ========
 Proof                 Scope                                Method                Result      Time
 ====================  ===================================  ====================  ==========  ========
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        52 s
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        47 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
-``track_pair``        two copies of ``acq_track``, each    relational,           PASS        81 s
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        74 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        17 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        18 s
                       sequencer's inputs cut
 ``input_spacing``     ``typhoon_acq`` with the data        k-induction, depth 4  PASS        18 s
                       paths, the solver's results
                       and the queue's full flag cut
-``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,106 s
+``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,484 s
                       32 parts of 16 stages                2, each part assumes  of 32
                                                            the stage above it
 ``out_writeback``     ``acq_burst_out`` and                k-induction, depth 2  PASS        1 s
                       ``acq_burst_rec``
-``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        5 s
+``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        11 s
                       ``acq_egress``, each behind its own  k-induction, depth 4
                       clock gate
-``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        65 s
+``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        120 s
                       and metrics cut                      k-induction, depth 4
-``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        31 s
+``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        63 s
                       ``acq_burst_out``                    k-induction, depth 4
-``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        99 s
+``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        141 s
                       ``acq_diff``, product steps cut      k-induction, depth 4
-``seed_pair``         two copies of ``acq_seed``, each     relational,           PASS        71 s
+``seed_pair``         two copies of ``acq_seed``, each     relational,           PASS        70 s
                       behind its own clock gate            k-induction, depth 4
 ``state_pair``        two copies of ``acq_state``,         relational,           PASS        5 s
                       macros cut                           k-induction, depth 4
-``regs_pair``         two copies of ``acq_regs`` and       relational,           PASS        14 s
+``regs_pair``         two copies of ``acq_regs`` and       relational,           PASS        9 s
                       ``acq_reg_bridge``                   k-induction, depth 4
-``dly_pair``          two copies of ``acq_dly``, macros    relational,           PASS, 2     77 s
+``dly_pair``          two copies of ``acq_dly``, macros    relational,           PASS, 2     96 s
                       cut, in two parts (flag line and     k-induction, depth 4  of 2
                       data)
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     41 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     37 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     21 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     17 s
                       sets ``looping`` at every tstart                           step 5
-bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     32 s
+bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     30 s
                       sequencer whose training field       60, invariants left   step 35
                       ends after its first word            out
 bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth    FAIL in     1 s
@@ -677,20 +680,20 @@ bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth   
 bad case              ``out_writeback`` with tstarts at    k-induction, depth    FAIL in     1 s
                       any spacing                          8, invariants left    step 4
                                                            out
-bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     33 s
+bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     28 s
                       solution's timing                    140, invariants left  step 64
                                                            out
-bad case              ``io_pair`` on an ingress that       relational,           FAIL in     2 s
+bad case              ``io_pair`` on an ingress that       relational,           FAIL in     3 s
                       takes the port's valid bit while     k-induction, depth 4  step 3
                       disabled
-bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     28 s
+bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     25 s
                       does not clear while disabled        k-induction, depth 4  step 3
 bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     4 s
                       whose timer runs while disabled      k-induction, depth 4  step 3
 bad case              ``est_pair`` on estimators whose     relational,           FAIL in     11 s
                       last flag sets ``stk_valid``         k-induction, depth 4  step 3
                       without its word
-bad case              ``seed_pair`` on a solver whose      relational,           FAIL in     3 s
+bad case              ``seed_pair`` on a solver whose      relational,           FAIL in     2 s
                       schedule steps on at idle edges      k-induction, depth 4  step 3
 bad case              ``state_pair`` on a state memory     relational,           FAIL in     2 s
                       whose host read word follows the     k-induction, depth 4  step 3
@@ -795,11 +798,14 @@ Gate            Proof                What agrees in the two copies              
                                                                                   last step
 ``u_cg_state``  ``state_pair``       every macro write, ``host_done`` and         the requests of the output sequencer as
                                      ``host_rdata`` in every cycle, the BIST      ``ctl_pair`` gives them, the write-back
-                                     reads, and ``ld_valid`` and the load         data while ``wb_req`` is 1, BIST only
-                                     while no load is held by a closed gate       while the engine is disabled and flushed
+                                     reads, and ``ld_valid`` and the load         data while ``wb_req`` is 1, the command
+                                     while no load is held by a closed gate       as ``regs_pair`` gives it, BIST only
+                                                                                  while the engine is disabled and flushed
 ``u_cg_regs``   ``regs_pair``        every output of the register file and of     the same power-up state in the bridge, no
                                      both sides of the bridge in every cycle      event after an edge with ``run`` at 0,
-                                                                                  ``host_done`` only while a command is busy
+                                                                                  ``host_done`` only while a command is
+                                                                                  busy, every other input equal in every
+                                                                                  cycle
 ``u_cg_dly``    ``dly_pair``         ``line_valid``, ``line_tstart`` and          ``ing_data`` while ``ing_valid`` is 1, no
                                      ``line_first`` in every cycle, the data of   marker after an edge with ``run`` at 0,
                                      each word that entered with ``ing_valid``,   ``line_lat`` in range and held while a
@@ -880,7 +886,9 @@ run of the harness by hand, with the extra edges of one copy held off,
 reached that in step 9, with a BIST start two cycles after the disable. A
 ghost flag marks the cycles from an edge that only one gate passes with a
 load in flight until both copies have finished their loads, and the load
-is compared only outside them. BIST is assumed to run only while the engine is
+is compared only outside them. The harness assumes that no load is
+requested while one waits, which an assertion of ``acq_state`` states for
+simulation and no proof covers. BIST is assumed to run only while the engine is
 disabled and flushed and no command is busy, as the register file accepts
 it, and to access the macros in each of its first three cycles.
 
@@ -1070,7 +1078,7 @@ finished in 18 s to 63 s. With the record counts and the flag, a part of
 324 s at the top of the line and did not finish in 6 minutes at the
 entry stages, and a part of 32 stages took 124 s. The proof therefore runs
 in 32 parts of 16 stages (``dly_spacing_0`` to ``dly_spacing_31``), which
-took 12 s to 62 s each in the run of the proof table. Each
+took 19 s to 79 s each in the run of the proof table. Each
 part asserts the invariants of its own stages and assumes that those of
 the stage above its last stage held at the edge before. The parts together
 cover the line by induction over time: at the first edge at which an

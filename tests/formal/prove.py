@@ -43,12 +43,12 @@ PROOFS = {
     "seed_pair": ("stuck_gate/seed_pair.sby", [], "PASS"),
     "seed_pair_case": ("stuck_gate/seed_pair.sby", [("seed_idle_step", "acq_seed_seq.sv", "in place")], "FAIL"),
     "state_pair": ("stuck_gate/state_pair.sby", [], "PASS"),
+    "state_pair_case": ("stuck_gate/state_pair.sby", [("state_idle_rdata", "acq_state.sv")], "FAIL", ["STATE_MUTANT"]),
+    "regs_pair": ("stuck_gate/regs_pair.sby", [], "PASS"),
+    "regs_pair_case": ("stuck_gate/regs_pair.sby", [("regs_idle_count", "acq_regs.sv", "in place")], "FAIL"),
     "dly_pair_flags": ("stuck_gate/dly_pair.sby", [], "PASS", ["FLAG_PART"]),
     "dly_pair_data": ("stuck_gate/dly_pair.sby", [], "PASS", ["DATA_PART"]),
     "dly_pair_case": ("stuck_gate/dly_pair.sby", [("dly_idle_count", "acq_dly.sv")], "FAIL", ["DLY_MUTANT", "FLAG_PART"]),
-    "regs_pair": ("stuck_gate/regs_pair.sby", [], "PASS"),
-    "regs_pair_case": ("stuck_gate/regs_pair.sby", [("regs_idle_count", "acq_regs.sv", "in place")], "FAIL"),
-    "state_pair_case": ("stuck_gate/state_pair.sby", [("state_idle_rdata", "acq_state.sv")], "FAIL", ["STATE_MUTANT"]),
 }
 
 # The delay line's proof runs in parts of 16 stages of its 503, each of which

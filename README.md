@@ -169,7 +169,7 @@ tool that the project needs and is not part of this repository.
 | --- | --- |
 | `make ci` | the test command that CI runs (scripts/ci.sh): sign-off's lock, design, bench, mutant and coverage checks, the mutant proofs and their bad cases, the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
-| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and fifteen cases that break them and must fail (tests/formal/, about 25 min and 3 min) |
+| `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, and fifteen cases that break them and must fail (tests/formal/, about 36 min and 3 min) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
 | `make gds`, `make views` | the final GDS, and the hand-off views listed below |
 | `make signoff` | everything to GDS and views, then the whole `signoff run` (with `SIGNOFF_RECORD=1`, recorded in runs/signoff.csv) and the project's own checks below, each with its bad case (hours, outside CI) |
