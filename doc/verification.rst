@@ -916,8 +916,11 @@ That every ``line_valid`` belongs to such a word follows from the flag
 line, whose flags enter only at the entry stage, and is argued. The whole
 harness took 239 s, so ``dly_pair`` runs in two parts read with a macro,
 ``dly_pair_flags`` for the flag line and ``dly_pair_data`` for the followed
-word. A cover run of the data part by hand reached a followed word at age
-40 in its macro in step 81.
+word. Cover runs of the data part by hand reached a followed word at age
+40 in its macro in step 81 and, with ``line_lat`` held at 13 below its
+range, a followed word of either half in ``line_data`` at age 13 in steps
+27 and 29. With the latency in range, the cover of a word's exit had not
+finished when its 25 minutes ran out, at step 174.
 
 Each pair has a bad case on a unit mutant that mutate.py writes at build
 time and that changes state at idle edges: an ingress that takes the
