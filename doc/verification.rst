@@ -955,9 +955,11 @@ The proofs leave these steps argued:
   ``state_pair`` assumes the write-back data while ``wb_req`` is 1, which
   ``ctl_pair`` gives for ``wb_onu`` and, after a load, for ``wb_sta``, and
   ``track_pair`` for the loop's outputs only with equal inputs.
-- The power-up words of the macros, the power-up state of the bridge and
-  the timing of BIST are assumed. The BIST read words of the delay line's
-  macros are not compared.
+- The power-up words of the macros, the power-up state of the bridge, the
+  timing of BIST and the absence of a load request while one waits are
+  assumed. The BIST read words of the delay line's macros are not
+  compared, and that every ``line_valid`` belongs to a word that entered
+  ``line_lat`` cycles before is argued from the flag line.
 - The free idle edges of ``track_pair`` cover the loop's gate under this
   mutant as well: a free input held at 1 gives the mutant's gate and one
   that follows ``flush_window`` gives the original's. Its inputs, however,
