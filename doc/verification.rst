@@ -549,8 +549,8 @@ the check itself. The new cases catch three former survivors:
 Three survive the sign-off check. ``make prove-mutants`` proves the first
 and the third equivalent (section `Mutant proofs`_), and for the third the
 join of its proofs is argued. For the second it proves the step of the
-units behind four of the nine clock gates that the mutant changes, and the
-other steps stay argued, so the second stays a survivor. The sign-off
+units behind eight of the nine clock gates that the mutant changes, and the
+loop's step and the join stay argued, so the second stays a survivor. The sign-off
 check does not read these proofs, so its figures still count all three as
 survivors.
 
@@ -601,7 +601,7 @@ The proofs run in SymbiYosys with the Yices solver:
 .. code-block:: sh
 
    make prove-mutants         # every proof must report PASS
-   make prove-mutants-case    # eleven cases that break them must fail
+   make prove-mutants-case    # fifteen cases that break them must fail
 
 tests/formal/prove.py writes each proof's file list under build/formal/,
 runs SymbiYosys there with its memory limited to 4 GB and a time limit of
@@ -617,52 +617,63 @@ depth, so that a bounded run reaches the goal that fails. ``track_pair``,
 tests/formal/stuck_gate/ drive the core clock from a model that toggles at
 every solver step, so a depth of n steps covers n / 2 cycles.
 ``dly_spacing`` and ``out_writeback`` read one unit on its own clock, one
-edge a step. ``make prove-mutants`` runs its 42 proofs three at a time
+edge a step. ``make prove-mutants`` runs its 47 proofs three at a time
 (``PROOF_JOBS``), each on one core, and ``make prove-mutants-case`` runs its
-cases one after another. CI runs both. Run one after another on a shared
-machine, the proofs took 1,477 s, of which the 32 parts of ``dly_spacing``
-took 1,106 s, and the cases 177 s. In CI run ci-a, three at a time beside a
-flow rebuild, the proofs took 896 s (2,574 s of solver time, each proof
-slowed by the load) and the cases 170 s. The
-times below are from the runs one after another, and those of ``track_writeback`` and
-``line_spacing`` from earlier runs of ``python3 tests/formal/prove.py``
-with the proof's name.
+cases one after another. CI runs both. One after another on a shared
+machine, with a cover run of ``dly_pair`` beside them for the first 22
+minutes, the proofs took 2,158 s, of which the 32 parts of ``dly_spacing``
+took 1,484 s, and the cases 175 s. Before the pairs of the solver, the state
+memory, the register file and the delay line were added, CI run ci-a ran the
+42 proofs of that time three at a time beside a flow rebuild in 896 s
+(2,574 s of solver time, each proof slowed by the load), and the cases in
+170 s. The times below are from the runs one after another, and those of
+``track_writeback`` and ``line_spacing`` from earlier runs of ``python3
+tests/formal/prove.py`` with the proof's name.
 
 ====================  ===================================  ====================  ==========  ========
 Proof                 Scope                                Method                Result      Time
 ====================  ===================================  ====================  ==========  ========
-``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        52 s
+``norm_bound``        ``typhoon_acq`` with the units       k-induction, depth    PASS        47 s
                       outside the estimator path cut       4, every clock gate
 ``norm_equiv``        ``acq_seed_norm`` and its mutant     miter, k-induction,   PASS        1 s
                                                            depth 2
-``track_pair``        two copies of ``acq_track``, each    relational,           PASS        81 s
+``track_pair``        two copies of ``acq_track``, each    relational,           PASS        74 s
                       behind its own clock gate            k-induction, depth 6
-``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        17 s
+``track_reads``       ``typhoon_acq`` with the output      k-induction, depth 8  PASS        18 s
                       sequencer's inputs cut
 ``input_spacing``     ``typhoon_acq`` with the data        k-induction, depth 4  PASS        18 s
                       paths, the solver's results
                       and the queue's full flag cut
-``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,106 s
+``dly_spacing``       ``acq_dly`` with its data cut, in    k-induction, depth    PASS, 32    1,484 s
                       32 parts of 16 stages                2, each part assumes  of 32
                                                            the stage above it
 ``out_writeback``     ``acq_burst_out`` and                k-induction, depth 2  PASS        1 s
                       ``acq_burst_rec``
-``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        5 s
+``io_pair``           two copies of ``acq_ingress`` and    relational,           PASS        11 s
                       ``acq_egress``, each behind its own  k-induction, depth 4
                       clock gate
-``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        65 s
+``corr_pair``         two copies of ``acq_corr``, counts   relational,           PASS        120 s
                       and metrics cut                      k-induction, depth 4
-``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        31 s
+``ctl_pair``          two copies of ``acq_burst_in`` and   relational,           PASS        63 s
                       ``acq_burst_out``                    k-induction, depth 4
-``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        99 s
+``est_pair``          two copies of ``acq_stokes`` and     relational,           PASS        141 s
                       ``acq_diff``, product steps cut      k-induction, depth 4
+``seed_pair``         two copies of ``acq_seed``, each     relational,           PASS        70 s
+                      behind its own clock gate            k-induction, depth 4
+``state_pair``        two copies of ``acq_state``,         relational,           PASS        5 s
+                      macros cut                           k-induction, depth 4
+``regs_pair``         two copies of ``acq_regs`` and       relational,           PASS        9 s
+                      ``acq_reg_bridge``                   k-induction, depth 4
+``dly_pair``          two copies of ``acq_dly``, macros    relational,           PASS, 2     96 s
+                      cut, in two parts (flag line and     k-induction, depth 4  of 2
+                      data)
 bad case              ``norm_equiv`` with the mutant at    miter, k-induction,   FAIL in     1 s
                       bit 16 (count 8 read as 0)           depth 2               step 1
-bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     41 s
+bad case              ``track_pair`` on a loop whose idle  relational,           FAIL in     37 s
                       edges move the phase by 12 F         k-induction, depth 6  step 5
-bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     21 s
+bad case              ``track_reads`` on a sequencer that  k-induction, depth 8  FAIL in     17 s
                       sets ``looping`` at every tstart                           step 5
-bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     32 s
+bad case              ``input_spacing`` on an input        k-induction, depth    FAIL in     30 s
                       sequencer whose training field       60, invariants left   step 35
                       ends after its first word            out
 bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth    FAIL in     1 s
@@ -671,19 +682,30 @@ bad case              ``dly_spacing`` part 0 on a flag     k-induction, depth   
 bad case              ``out_writeback`` with tstarts at    k-induction, depth    FAIL in     1 s
                       any spacing                          8, invariants left    step 4
                                                            out
-bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     33 s
+bad case              ``out_writeback`` without the        k-induction, depth    FAIL in     28 s
                       solution's timing                    140, invariants left  step 64
                                                            out
-bad case              ``io_pair`` on an ingress that       relational,           FAIL in     2 s
+bad case              ``io_pair`` on an ingress that       relational,           FAIL in     3 s
                       takes the port's valid bit while     k-induction, depth 4  step 3
                       disabled
-bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     28 s
+bad case              ``corr_pair`` on a correlator that   relational,           FAIL in     25 s
                       does not clear while disabled        k-induction, depth 4  step 3
 bad case              ``ctl_pair`` on an input sequencer   relational,           FAIL in     4 s
                       whose timer runs while disabled      k-induction, depth 4  step 3
 bad case              ``est_pair`` on estimators whose     relational,           FAIL in     11 s
                       last flag sets ``stk_valid``         k-induction, depth 4  step 3
                       without its word
+bad case              ``seed_pair`` on a solver whose      relational,           FAIL in     2 s
+                      schedule steps on at idle edges      k-induction, depth 4  step 3
+bad case              ``state_pair`` on a state memory     relational,           FAIL in     2 s
+                      whose host read word follows the     k-induction, depth 4  step 3
+                      macros at every edge
+bad case              ``regs_pair`` on a seed counter      relational,           FAIL in     2 s
+                      that counts every edge without a     k-induction, depth 4  step 3
+                      seed
+bad case              ``dly_pair`` flag part on a delay    relational,           FAIL in     5 s
+                      line whose cycle count runs on       k-induction, depth 4  step 3
+                      while disabled
 ``track_writeback``   ``typhoon_acq`` with the data paths  k-induction, depth 4  UNKNOWN     12 s
 (not in the make      cut                                                        (induction
 target)                                                                          fails)
@@ -743,10 +765,11 @@ original design and the other the mutant. The harness keeps the run
 history on the ungated clock, because the control clock passes every edge
 at which the history can change. The proof shows which outputs of the
 copies agree and when, given inputs that agree where the unit reads them.
-The first edge is assumed to be a reset. Every other assumption is a
-guarantee of another pair, so the pairs join into an argument for the whole
-design. That join is argued, not proved by a tool. It is sound cycle by
-cycle because the design has no combinational loop.
+The first edge is assumed to be a reset. Every other assumption is meant
+to be a guarantee of another pair, so that the pairs join into an argument
+for the whole design. That join is argued, not proved by a tool. It is
+sound cycle by cycle because the design has no combinational loop, and the
+list at the end of this section gives the places where it does not close.
 
 ==============  ===================  ===========================================  ==========================================
 Gate            Proof                What agrees in the two copies                Assumed
@@ -770,10 +793,30 @@ Gate            Proof                What agrees in the two copies              
                                      cycle, every sum from the seventh edge       the flags as ``ctl_pair`` gives them
                                      after the first word of a field, with
                                      ``run`` at 1 since
+``u_cg_seed``   ``seed_pair``        ``sol_busy`` in every cycle, ``sol_done``    the Stokes sums in the first four cycles
+                                     after every edge that both gates pass,       of a run, the differential sums at step
+                                     the solution while ``sol_done`` is 1 in      14 of pass 5 and step 0 of pass 6, the
+                                     either copy                                  training power and ``weak_thr`` at the
+                                                                                  last step
+``u_cg_state``  ``state_pair``       every macro write, ``host_done`` and         the requests of the output sequencer as
+                                     ``host_rdata`` in every cycle, the BIST      ``ctl_pair`` gives them, the write-back
+                                     reads, and ``ld_valid`` and the load         data while ``wb_req`` is 1, the command
+                                     while no load is held by a closed gate       as ``regs_pair`` gives it, BIST only
+                                                                                  while the engine is disabled and flushed
+``u_cg_regs``   ``regs_pair``        every output of the register file and of     the same power-up state in the bridge, no
+                                     both sides of the bridge in every cycle      event after an edge with ``run`` at 0,
+                                                                                  ``host_done`` only while a command is
+                                                                                  busy, every other input equal in every
+                                                                                  cycle
+``u_cg_dly``    ``dly_pair``         ``line_valid``, ``line_tstart`` and          ``ing_data`` while ``ing_valid`` is 1, no
+                                     ``line_first`` in every cycle, the data of   marker after an edge with ``run`` at 0,
+                                     each word that entered with ``ing_valid``,   ``line_lat`` in range and held while a
+                                     in the cycle in which it leaves the line     word is in the line, BIST as for the state
+                                                                                  memory
 ``u_cg_track``  ``track_pair``       as for the loop-gate mutant                  every input equal in every cycle
 ==============  ===================  ===========================================  ==========================================
 
-All four pair harnesses use k-induction at depth 4 (two cycles). Their
+All eight pair harnesses use k-induction at depth 4 (two cycles). Their
 invariants say, unit by unit, which flops agree in every cycle and which
 only while a valid bit, a state or a ghost flag of the harness marks them
 as read. ``corr_pair`` cuts the outputs of every quarter count and every
@@ -812,23 +855,113 @@ a field and stays argued. A form of the harness without the stage
 invariants ran out of its 600 s at depth 16 (``python3
 tests/formal/prove.py est_pair``).
 
+``seed_pair`` gives each gate the busy flag of its own copy, as
+``u_cg_seed`` does, and maps the angle and factor tables to logic as
+``track_pair`` does. Its invariants follow the schedule: the pass and step
+agree in both copies, the registered controls match them during a run and
+are 0 outside one, and each lane, the angle, the kept angle of pass 1, row
+0 of the matrix and the normalizer's shift agree from the step after their
+first load in the run. The sums need to agree only in the cycles in which
+the solver reads them. ``sol_done`` does not agree in every cycle. When a
+run ends while the engine is disabled and flushed, the original gate
+closes after the last step and holds ``sol_done`` at 1 until its next edge,
+which can be the second edge after the next enable, while the mutant's
+gate passes the next edge and clears it.
+
+``state_pair`` cuts the read ports of the three macros in both copies, so
+that each read word takes any value and the arrays leave the model
+(``memory_nordff`` keeps the output registers). A ghost flag per macro
+marks that the last access of both copies was to the same address at the
+same edge, and an assumption makes the read words the same then. The
+harness proves that every write is the same in both copies, so the
+assumption holds when both macros start with the same words, which is
+assumed. The harness keeps the command flag of the register file, which
+holds both gates open from ``host_req`` to the edge that sees
+``host_done``, so every command agrees in every cycle. A load can differ.
+Its pipeline needs three edges after ``ld_req``, and the flush window gives
+only two when the engine is disabled in the cycle after a tstart. The
+mutant finishes the load in the flush window, and the original design
+holds it until the next edge of its gate. When that edge comes from a
+command or a BIST run while the engine is still disabled, the original
+design sets ``ld_valid`` while the engine is disabled and flushed. A cover
+run of the harness by hand, with the extra edges of one copy held off,
+reached that in step 9, with a BIST start two cycles after the disable. A
+ghost flag marks the cycles from an edge that only one gate passes with a
+load in flight until both copies have finished their loads, and the load
+is compared only outside them. The harness assumes that no load is
+requested while one waits, which an assertion of ``acq_state`` states for
+simulation and no proof covers. BIST is assumed to run only while the engine is
+disabled and flushed and no command is busy, as the register file accepts
+it, and to access the macros in each of its first three cycles.
+
+``regs_pair`` holds the register file with the whole bridge, and its
+register clock is a free input, so that its edges can fall at any solver
+step. The register side samples ``ack_level`` and the read word before the
+first core reset, so the harness assumes that the copies start with the
+same register side, synchronizers, handshake flops and ``acc_rdata``.
+Every other flop is reset at the first edge. An edge that only one gate
+passes then finds no access, command, event or pending enable, and every
+flop agrees in every cycle.
+
+``dly_pair`` cuts the six macros as ``state_pair`` does. Their words do not
+agree in general, since the line writes a word in every cycle and the
+words without ``ing_valid`` differ. The harness therefore follows one word,
+picked freely among those with ``ing_valid``, with a ghost flag for each
+register that holds it and its age in edges. Both copies write it at the
+same edge to the same address, and an assumption makes the read word the
+same when neither copy has written that address since. The invariants
+give, for each age, the register that holds the word, the read address
+from the cycle count and the latency, and the stage of its flag. Since any
+such word can be picked, the data of every word agree in the cycle in
+which it leaves the line (age ``line_lat``), and ``line_valid`` is 1 then.
+That every ``line_valid`` belongs to such a word follows from the flag
+line, whose flags enter only at the entry stage, and is argued. The whole
+harness took 239 s, so ``dly_pair`` runs in two parts read with a macro,
+``dly_pair_flags`` for the flag line and ``dly_pair_data`` for the followed
+word. Cover runs of the data part by hand reached a followed word at age
+40 in its macro in step 81 and, with ``line_lat`` held at 13 below its
+range, a followed word of either half in ``line_data`` at age 13 in steps
+27 and 29. With the latency in range, the cover of a word's exit had not
+finished when its 25 minutes ran out, at step 174.
+
 Each pair has a bad case on a unit mutant that mutate.py writes at build
 time and that changes state at idle edges: an ingress that takes the
 port's valid bit while disabled, a correlator that does not clear while
 disabled, an input sequencer whose cycle timer runs while disabled (this
-copy takes the original file's place), and estimators whose last flag sets
-``stk_valid`` without its word. Each fails in step 3, at the first edge
-after the reset.
+copy takes the original file's place), estimators whose last flag sets
+``stk_valid`` without its word, a solver sequencer that steps on at idle
+edges (in place), a state memory whose host read word follows the macros
+at every edge, a seed counter that counts every edge without a seed (in
+place), and a delay line whose cycle count runs on while disabled, which
+runs on the flag part. Each fails in step 3, at the first edge after the
+reset. The cases of the solver, the register file and the delay line fail
+at an edge that only one gate passes. The state memory's case fails at an
+edge that both gates pass, since its host read word takes a macro word
+that the two copies did not read together.
 
 The proofs leave these steps argued:
 
-- ``u_cg_seed``, ``u_cg_dly``, ``u_cg_state`` and ``u_cg_regs`` have no pair.
-  The solver, the delay line with its six macros, the state memory with
-  three macros, and the register file with the core side of the register
-  bridge are not covered, nor are the assumptions that ``ctl_pair`` takes
-  from them (the solution while ``sol_done`` is 1, ``line_data`` while
-  ``line_valid`` is 1, no state load while the engine is disabled and
-  flushed).
+- ``ctl_pair`` takes ``sol_done`` and ``ld_valid`` as one input for both
+  copies and assumes no ``ld_valid`` while the engine is disabled and
+  flushed. ``seed_pair`` and ``state_pair`` show that after a disable both
+  can differ between the designs, and that the original design itself can
+  set ``ld_valid`` then. The input sequencer reads ``sol_done`` only with
+  ``solving``, which its clear holds at 0 while the engine is disabled. A
+  load that comes in while disabled, or after the next enable, sets only
+  the output sequencer's bounds and statistics, which the next burst's load
+  replaces before its seed and its write-back read them. Both facts are
+  argued.
+- ``seed_pair`` assumes the sums in every cycle in which the solver reads
+  them, and ``est_pair`` gives them only while the engine stays enabled, so
+  a solver run that a disable interrupts rests on argument.
+  ``state_pair`` assumes the write-back data while ``wb_req`` is 1, which
+  ``ctl_pair`` gives for ``wb_onu`` and, after a load, for ``wb_sta``, and
+  ``track_pair`` for the loop's outputs only with equal inputs.
+- The power-up words of the macros, the power-up state of the bridge, the
+  timing of BIST and the absence of a load request while one waits are
+  assumed. The BIST read words of the delay line's macros are not
+  compared, and that every ``line_valid`` belongs to a word that entered
+  ``line_lat`` cycles before is argued from the flag line.
 - The free idle edges of ``track_pair`` cover the loop's gate under this
   mutant as well: a free input held at 1 gives the mutant's gate and one
   that follows ``flush_window`` gives the original's. Its inputs, however,
@@ -952,7 +1085,7 @@ finished in 18 s to 63 s. With the record counts and the flag, a part of
 324 s at the top of the line and did not finish in 6 minutes at the
 entry stages, and a part of 32 stages took 124 s. The proof therefore runs
 in 32 parts of 16 stages (``dly_spacing_0`` to ``dly_spacing_31``), which
-took 12 s to 62 s each in the run of the proof table. Each
+took 19 s to 79 s each in the run of the proof table. Each
 part asserts the invariants of its own stages and assumes that those of
 the stage above its last stage held at the edge before. The parts together
 cover the line by induction over time: at the first edge at which an
