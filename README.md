@@ -37,7 +37,12 @@ an empty build folder in a fresh clone of the final commit 534d6e6, in a
 bare environment (signoff-m, runs/16_final_clean_rebuild.rst): every stage
 reproduced route-c and eco-n byte for byte, and its sign-off ends SIGNOFF
 OPEN with the same 26 checks passing, lock among them, and 77 of its 78
-figures equal to signoff-l's (the other is a run time). Release 1.4 carries the views of eco-n and goes
+figures equal to signoff-l's (the other is a run time). On a replaced
+machine the flow ran once more from an empty build folder on commit
+164aba0 (route-d, runs/17_replaced_machine_rebuild.rst). Every stage up to
+the detailed route gave the figures of place-h, cts-h, grt-e and route-c,
+and the run was stopped during the ECO for time, since that machine ran
+each stage about twice as slowly. Release 1.4 carries the views of eco-n and goes
 out not signed off, since its release run accepts no open item:
 release-1.4 (commit 87491b1) ends SIGNOFF FAIL with 27 checks passing, lock
 and record among them, and only power and ir failing, on the same refusal. Releases 1.3 (eco-h),
@@ -85,7 +90,9 @@ cells with every other wire held and its sign-off, runs/14_checked_held_route.rs
 for the router's checker between its rounds, runs/15_default_held_eco.rst for
 the run of the final ECO scripts and the sign-off and release of its
 layout, runs/16_final_clean_rebuild.rst for the whole flow rebuilt from an
-empty build folder on the final commit). runs/signoff.csv keeps the main
+empty build folder on the final commit, runs/17_replaced_machine_rebuild.rst
+for the rebuild up to the detailed route on a replaced machine and CI in
+groups side by side). runs/signoff.csv keeps the main
 figures of signoff-l, which signoff-m wrote again unchanged. The ECO of
 eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit
 5909c66, whose ECO scripts are those of e8bbfa7; signoff-m ran every stage
@@ -132,7 +139,9 @@ Open:
   draw each found at most six new windows, so the draws were stopped, and
   the other 86 windows were not checked: 73 of them lie at least half over
   an SRAM, and the other 13 along the die's edges
-  (runs/16_final_clean_rebuild.rst).
+  (runs/16_final_clean_rebuild.rst). The draws' window lists were lost
+  with their build folder, so a new draw can be joined to them only after
+  they are drawn again.
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
