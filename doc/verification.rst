@@ -626,7 +626,8 @@ took 1,484 s, and the cases 175 s. Before the pairs of the solver, the state
 memory, the register file and the delay line were added, CI run ci-a ran the
 42 proofs of that time three at a time beside a flow rebuild in 896 s
 (2,574 s of solver time, each proof slowed by the load), and the cases in
-170 s. The times below are from the runs one after another, and those of
+170 s. In CI run ci-b, on an otherwise idle machine, the 47 proofs took
+839 s three at a time (2,484 s of solver time) and the cases 192 s. The times below are from the runs one after another, and those of
 ``track_writeback`` and ``line_spacing`` from earlier runs of ``python3
 tests/formal/prove.py`` with the proof's name.
 

@@ -4,7 +4,7 @@ Flow rebuilt on a replaced machine, and CI in three groups
 The build folder of the final layout was lost with the machine that held
 it. This record covers the flow run again from an empty build folder on a
 replaced machine (route-d), which reached the end of detailed routing, the
-CI script split into groups that run side by side (ci-a), and the pair
+CI script split into groups that run side by side (ci-a and ci-b), and the pair
 proofs added for the last four units behind a clock gate.
 
 Rebuild to the detailed route (route-d)
@@ -61,8 +61,8 @@ on it, and the power and ir checks were not tried again. signoff 1.6d and
 the specification's limits are unchanged since signoff-m, whose power and
 ir checks stopped on the SRAM power entries of 0 mW.
 
-CI in three groups (ci-a)
--------------------------
+CI in three groups (ci-a and ci-b)
+----------------------------------
 
 The CI script ran its nine steps one after another, and the CI run of
 commit 164aba0 took 3,739 s. The steps fall into three groups that share
@@ -98,11 +98,33 @@ whole run                                    1,802 s
 
    ci: 9 passed, 0 failed in 1802 s
 
+ci-b then ran ``.ci/run`` in a fresh clone of commit 0437dec, which holds
+the pair proofs below, with an empty build folder on the otherwise idle
+machine and the default ``CI_JOBS=8`` and ``PROOF_JOBS=3``:
+
+===========================================  =======
+Step                                         Time
+===========================================  =======
+sign-off lock, design, bench, mutants and    281 s
+coverage
+mutant proofs (47, three at a time)          839 s
+mutant proofs fail their bad cases           192 s
+flow through global placement                1,414 s
+floorplan and scan targets                   168 s
+utilization and SLVT share, and its case     11 s
+sign-off early check on the placed database  149 s
+layout measurement fails its bad case        6 s
+whole run                                    1,748 s
+===========================================  =======
+
+.. code-block:: text
+
+   [proof] prove: 47 of 47 as expected, 2484 s of proofs in 839 s, 3 side by side
+   ci: 9 passed, 0 failed in 1748 s
+
 The flow group is the longest, so CI's time is now that of the flow
-through placement and its checks. The pair proofs below add five proofs to
-the proof group, which ran one after another in 2,158 s and at three at a
-time stays well inside the flow group's time. CI with them was not timed
-in this record.
+through placement and its checks, 29 minutes on this machine. That still
+misses the aim of 20 minutes, since synthesis and placement alone take 24.
 
 Pair proofs of the solver, state memory, register file and delay line
 ---------------------------------------------------------------------
@@ -120,8 +142,8 @@ design too, which ``ctl_pair`` assumes away. The mutant therefore stays
 argued and a survivor. The verification document, section Mutant proofs,
 gives each pair's guarantee, its assumptions and the argued steps.
 ``make prove-mutants`` (47 proofs) and ``make prove-mutants-case`` (15
-cases) passed in 2,158 s and 175 s one after another, and again three at a
-time in the merged tree before it landed.
+cases) passed in 2,158 s and 175 s one after another, and in 839 s and
+192 s in ci-b.
 
 Not run
 -------

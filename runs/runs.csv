@@ -81,3 +81,4 @@ drc-s27,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signof
 drc-s28,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signoff run --only drc --seed 28 -j 4 on the GDS of eco-m (the layout of eco-n): PASS in 854 s; no marker of a class beyond stock blocks; 51220 markers in 16 stock rules; 2 windows not in earlier draws; 394 of 480 windows checked with the default draw and the earlier seeds (scripts/drc_windows.py)
 ci-a,97fbef6,ci,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,.ci/run with the CI groups side by side (CI_JOBS=6) beside the clock tree and global route of route-d: 9 of 9 steps passed in 1802 s against 3739 s one after another; function checks 349 s; 42 mutant proofs three at a time 896 s and their cases 170 s; flow through placement 1487 s with placement figures equal place-h's; the tree differed from the commit only in the wording of the proof script's summary line
 route-d,164aba0,route,2,97122,-5.1,-0.032,4.5,0,0,not recorded,not recorded,SIGNOFF_RECORD=1 make signoff from an empty build folder in a bare environment on a replaced machine; stopped during the ECO for time; synthesis placement clock tree global route and detailed route give the figures of place-h cts-h grt-e and route-c (27642 violations after the first pass and 0 at the end); detailed route 131 min at 8 threads against 69 min in signoff-m; no GDS so no views sign-off own checks or deck draws
+ci-b,0437dec,ci,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,.ci/run in a fresh clone with an empty build folder on an otherwise idle machine at CI_JOBS=8 and PROOF_JOBS=3: 9 of 9 steps passed in 1748 s; function checks 281 s; 47 mutant proofs three at a time 839 s and 15 cases 192 s; flow through placement 1414 s with placement figures equal place-h's; floorplan targets 168 s; early check 149 s
