@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Seed model against floating point on random unitary channels"""
 
+import argparse
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -11,7 +13,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import seed  # noqa: E402
-from burst import burst, haar_unitary  # noqa: E402
+from burst import WORDS_PER_HALF, burst, haar_unitary  # noqa: E402
+
+PKG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "rtl", "acq_pkg.sv")
 
 TRIALS = 4000
 SNR_DB = 15.0
@@ -69,7 +73,18 @@ def stats(name, values, unit):
     return v
 
 
+def block_lanes():
+    match = re.search(r"localparam int E = (\d+);", open(PKG).read())
+    if not match:
+        raise RuntimeError("no E in acq_pkg")
+    return int(match.group(1))
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Seed model accuracy on random unitary channels.")
+    parser.add_argument("--lanes", type=int, default=None, help="estimator lanes E (default: E of acq_pkg)")
+    arguments = parser.parse_args()
+    lanes = block_lanes() if arguments.lanes is None else arguments.lanes
     rng = np.random.default_rng(20250)
     failures = 0
 
@@ -115,8 +130,21 @@ def main():
               f"Y/X phase {phase:+.5f} rad  {'ok' if ok else 'WRONG'}")
         failures += 0 if ok else 1
 
+    # solve exact sums of random channels, on a generator of their own
+    print(f"accuracy: {TRIALS} random channels on exact sums")
+    exact_rng = np.random.default_rng(20251)
+    exact = []
+    for _ in range(TRIALS):
+        j = haar_unitary(exact_rng) * np.exp(1j * exact_rng.uniform(-np.pi, np.pi))
+        sa = [int(round(v * scale)) for v in np.concatenate([[1.0], stokes_of(j @ np.array([1, 0]))])]
+        sb = [int(round(v * scale)) for v in np.concatenate([[2.0], stokes_of(j @ np.array([1, 1]))])]
+        m128, _, _ = seed.solve(sa, sb, 1000, 0, 16)
+        exact.append(residual_deg(np.array(seed.unpack_matrix(m128)), j))
+    stats("model M J residual, exact sums", exact, "deg")
+
     # random channels at the nominal scale and SNR
-    print(f"accuracy: {TRIALS} random channels, SNR {SNR_DB} dB, 124 symbols per half")
+    print(f"accuracy: {TRIALS} random channels, SNR {SNR_DB} dB, E = {lanes}, "
+          f"{WORDS_PER_HALF * lanes} symbols per half")
     to_channel = []
     to_float = []
     float_to_channel = []
@@ -127,7 +155,7 @@ def main():
     for trial in range(TRIALS):
         j = haar_unitary(rng) * np.exp(1j * rng.uniform(-np.pi, np.pi))
         omega = rng.uniform(-OMEGA_MAX, OMEGA_MAX)
-        sa, sb, dr, di = burst(j, SNR_DB, omega, rng)
+        sa, sb, dr, di = burst(j, SNR_DB, omega, rng, lanes)
         m128, f32, _ = seed.solve(sa, sb, dr, di, 16)
         m = np.array(seed.unpack_matrix(m128))
         mf = float_solver(sa, sb)
@@ -160,8 +188,10 @@ def main():
         ("row-0 convention", convention == 0),
     ]
 
-    # frequency word over the full input range
+    # Sweep the frequency word over the full input range on its own generator,
+    # so that the lane count does not change the draw.
     print("accuracy: frequency word over random 26-bit sums")
+    rng = np.random.default_rng(20252)
     worst = 0
     for _ in range(20000):
         bits = int(rng.integers(4, 26))
