@@ -71,9 +71,11 @@ Arithmetic
 The six sums SA1 to SB3 are normalized with one shift, and DR, DI with another.
 The shift moves the highest magnitude bit of the group to bit 24 of the 26-bit
 word, and bits 25:9 are kept, so the largest component lies between 2^15 and
-2^16. Negation in the normalizer and between passes is the one's complement
+2^16. For a negative value v the highest magnitude bit is found in ~v (-v - 1).
+Negation in the normalizer and between passes is the one's complement
 (-v - 1), applied after the shift. A vectoring pass whose x input is negative
-first turns all its lanes by 180 degrees and starts the angle at 2^31.
+first turns all its lanes by 180 degrees, also with the one's complement, and
+starts the angle at 2^31.
 
 A CORDIC iteration i (0 to 13) turns every active lane by atan(2^-i), with
 arithmetic shifts (floor), and adds or subtracts round(atan(2^-i) / (2 pi) *
@@ -117,14 +119,16 @@ K      (1 + 2^-1)(1 + 2^-4)(1 + 2^-5)(1 + 2^-9)  2.7e-6
 Passes 3 to 5 run on lane values with 1.0 = 2^18, starting from G = 96667
 (round(2^18 / K^2)). Each matrix entry is bits 19:4 of its lane (floor), and
 the imaginary part of m01 is the bitwise inverse of bits 19:4 of lane B.
-The angle psi is kept from pass 1 in 24 bits (angle bits 31:8).
+The angle psi is kept from pass 1 in 24 bits (angle bits 31:8). The halving of
+the angle for pass 3 is an arithmetic right shift of the signed angle.
 
 The frequency word is the angle register after pass 6. It approximates
 round(atan2(DI, DR) / (2 pi) * 2^32) modulo 2^32. The last iteration leaves an
 error up to atan(2^-13), which is 83,443 units, and the normalization and
-truncation add to it. Over 20,000 random sums from 2^8 to 2^25 the error was at
-most 130,773 units (1.9e-4 rad). The flag ``weak`` is SA0 < 256 ``weak_thr``
-or SB0 < 256 ``weak_thr``, compared as signed numbers.
+truncation add to it. Over 20,000 random sums from 2^8 to 2^25 in
+``accuracy_check.py`` the error was at most 143,661 units (2.1e-4 rad). The
+flag ``weak`` is SA0 < 256 ``weak_thr`` or SB0 < 256 ``weak_thr``, compared as
+signed numbers.
 
 Accuracy
 ~~~~~~~~
@@ -133,23 +137,26 @@ The residual error is the rotation left in E = M J after its common phase is
 removed, ``arccos(|Re tr(E / sqrt(det E))| / 2)`` in Jones space, which is half
 the angle on the Poincare sphere. The channels J are Haar-random unitary
 matrices with a random common phase and a frequency offset up to 0.5 rad per
-symbol. Each half has 124 symbols at the nominal scale, with complex Gaussian
-noise 15 dB below the QPSK point of one polarization (2048), quantized to 8
-bits. The results over 4,000 channels are:
+symbol. Each half has 62 symbols (31 words of E = 2 lanes) at the nominal
+scale, with complex Gaussian noise 15 dB below the QPSK point of one
+polarization (2048), quantized to 8 bits. The results of ``accuracy_check.py``
+over 4,000 channels are:
 
-==========================================  ======  ======  ======  =======
-Quantity                                    Mean    RMS     P99     Max
-==========================================  ======  ======  ======  =======
-Residual of the model, degrees              0.946   1.033   2.009   3.345
-Same on the Poincare sphere, degrees        1.892   2.065   4.017   6.690
-Model against a floating-point solver, deg  0.0064  0.0072  0.014   0.018
-F against atan2 of the sums, units          42,839  50,126  98,900  124,303
-F against the channel, mrad per symbol      3.8     4.8     12.2    17.4
-==========================================  ======  ======  ======  =======
+==========================================  ======  ======  =======  =======
+Quantity                                    Mean    RMS     P99      Max
+==========================================  ======  ======  =======  =======
+Residual of the model, degrees              1.345   1.466   2.965    4.041
+Same on the Poincare sphere, degrees        2.690   2.933   5.929    8.082
+Model against a floating-point solver, deg  0.0065  0.0072  0.014    0.017
+F against atan2 of the sums, units          42,667  49,913  100,270  132,970
+F against the channel, mrad per symbol      7.4     9.3     24.5     36.3
+==========================================  ======  ======  =======  =======
 
 The residual is set by the noise of the sums: the floating-point solver on the
-same sums gives the same statistics. On exact sums the residual is below
-0.007 degrees, including J = diag(e^{ja}, e^{-ja}) and J = [[0, 1], [-1, 0]].
+same sums gives the same statistics. On exact sums of 4,000 other random
+channels the residual is 0.0065 degrees on average, 0.014 at P99 and at most
+0.018, and it is below 0.007 degrees for J = diag(e^{ja}, e^{-ja}) and
+J = [[0, 1], [-1, 0]].
 
 Verification
 ~~~~~~~~~~~~
@@ -164,7 +171,8 @@ both end in PASS or FAIL:
   a single ``sol_done``, restarts while busy, and that the result holds while
   the inputs change after ``sol_done``.
 - ``accuracy_check.py`` checks the constants, the conventions on exact
-  channels and the statistics above. It requires an RMS residual under 1.5
+  channels and the statistics above, with E read from ``acq_pkg`` unless
+  ``--lanes`` gives another. It requires an RMS residual under 1.5
   degrees, P99 under 3 degrees, the model within 0.05 degrees of the
   floating-point solver and F within 2^18 units of the ideal word.
 
