@@ -109,7 +109,8 @@ to 3.
 and the same for y. The results fit 8 bits (at most 127 in magnitude).
 
 **Matrix.** Each part of M is cut to its top 10 bits, mh = m >> 6, with
-M as it stands in the E2 cycle. Output x is
+M as it stands in the cycle before edge t + 2, which forms the E2 products.
+Output x is
 
     v_re = (mh00_re x'_re - mh00_im x'_im + mh01_re y'_re - mh01_im y'_im + 64) >> 7
     v_im = (mh00_re x'_im + mh00_im x'_re + mh01_re y'_im + mh01_im y'_re + 64) >> 7
