@@ -129,6 +129,11 @@ the hit is the smallest p that reaches that largest metric. Positions before
 the first valid word after the engine is enabled count as samples of value 0
 (sign +1).
 
+At the reset threshold the correlator finds every noise-free sync field
+through a unitary channel up to a frequency offset of 0.04 rad per symbol,
+96% of them at 0.05, 63% at 0.06 and none from 0.07
+(``tests/unit/front/corr_reach.py``, 1,000 random channels at each offset).
+
 The detail of the correlator pipeline is in `Correlator arithmetic`_.
 
 Training and estimator windows
