@@ -63,9 +63,9 @@ Seed bus
 
 ``seed_valid`` marks one 192-bit message. For each burst that is found the
 bus carries one seed (kind 1) and then its updates (kind 2), in burst order.
-The seed appears in the same cycle as the burst's last whole training word
-at ``smp_out``, before the first payload word, unless its flag ``late`` is
-set. The format is in the specification.
+The seed appears in the same cycle as word w0 + 63 at ``smp_out`` (w0 holds
+the last sync symbol), before the first payload word, unless its flag
+``late`` is set. The format is in the specification.
 
 Register port
 ~~~~~~~~~~~~~

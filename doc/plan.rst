@@ -289,7 +289,8 @@ Bits     Field       Meaning
 181:54   ``m``       M: m00, m01, m10, m11, each {im[15:0], re[15:0]},
                      m00 in the low bits, 1.0 = 16384
 53:22    ``freq``    frequency word, 2^32 = 2 pi radians per symbol
-21:6     ``phase``   carrier phase at lane 0 of the next word, 2^16 = 2 pi
+21:6     ``phase``   carrier phase at lane 0 of the word at ``smp_out`` in the
+                     same cycle, 2^16 = 2 pi
 5:4      ``seq``     burst number modulo 4, counted from enable
 3:0      ``flags``   {jump, weak, partial, late}
 ======== =========== ========================================================
