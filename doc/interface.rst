@@ -21,10 +21,14 @@ Port                     Dir   Width     Clock        Meaning
 ``smp_in_data``          in    384       clk_core     12 symbols, lane l in bits 32l+31:32l
 ``smp_out_valid``        out   1         clk_core     delayed sample word valid
 ``smp_out_data``         out   384       clk_core     delayed sample word, 0 when not valid
+                                                      except until the third edge after
+                                                      ``rst_core_n`` falls
 ``smp_out_first``        out   1         clk_core     word holds a burst's first payload symbol
 ``smp_out_lane``         out   4         clk_core     lane of that symbol, 0 unless first
 ``seed_valid``           out   1         clk_core     seed bus valid
 ``seed_data``            out   192       clk_core     seed or update, 0 when not valid
+                                                      except until the third edge after
+                                                      ``rst_core_n`` falls
 ``dsc_valid``            in    1         clk_core     descriptor valid
 ``dsc_data``             in    32        clk_core     descriptor
 ``dsc_ready``            out   1         clk_core     descriptor queue can take a word
@@ -34,6 +38,8 @@ Port                     Dir   Width     Clock        Meaning
 ``reg_wdata``            in    32        clk_reg      write data
 ``reg_ack``              out   1         clk_reg      access done
 ``reg_rdata``            out   32        clk_reg      read data, 0 unless ``reg_ack`` is 1
+                                                      except until the third edge after
+                                                      ``rst_reg_n`` falls (power-up included)
 ``test_mode``            in    1         static       1 in scan shift, 0 in function
 ``scan_en``              in    1         static       1 in scan shift, 0 in function
 ``scan_in``              in    16        shift        chain inputs

@@ -213,7 +213,8 @@ equals ``smp_in_valid`` at edge c, for every c while the engine stays enabled.
 The line stores every cycle's word, valid or not, so its timing does not
 depend on the valid pattern and the last burst before a long gap leaves on
 time. When ``smp_out_valid`` is 0, ``smp_out_data``, ``smp_out_first`` and
-``smp_out_lane`` are 0.
+``smp_out_lane`` are 0, except until the third ``clk_core`` edge after
+``rst_core_n`` falls.
 
 The words of cycles 2n and 2n + 1 are written as one 768-bit pair to all six
 delay macros (128 bits each) on an even cycle, and the macros are read on odd
@@ -295,7 +296,8 @@ Bits     Field       Meaning
 3:0      ``flags``   {jump, weak, partial, late}
 ======== =========== ========================================================
 
-``seed_data`` is 0 whenever ``seed_valid`` is 0.
+``seed_data`` is 0 whenever ``seed_valid`` is 0, except until the third
+``clk_core`` edge after ``rst_core_n`` falls.
 
 Per-ONU state
 -------------
