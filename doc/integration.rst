@@ -359,7 +359,7 @@ register port. Addresses count 32-bit words.
 =========  ==============  ====  ===========================================
 Address    Register        Acc   Fields
 =========  ==============  ====  ===========================================
-0x0010     ``BIST_CTRL``   WO    write [0] = 1 to start
+0x0010     ``BIST_CTRL``   WO    write [0] = 1 to start, reads 0
 0x0011     ``BIST_STAT``   RO    [8:0] fail, one bit per macro, [16] done,
                                  [17] busy
 0x0003     ``STATUS``      RO    [17] BIST busy

@@ -107,7 +107,7 @@ Address   Name            Acc   Reset        Fields
 0x0009    ``CNT_HIT``     RO    0            preambles found
 0x000A    ``CNT_MISS``    RO    0            windows closed without a preamble
 0x000B    ``CNT_SEED``    RO    0            seeds sent
-0x0010    ``BIST_CTRL``   WO                 write [0] = 1 to start
+0x0010    ``BIST_CTRL``   WO                 write [0] = 1 to start, reads 0
 0x0011    ``BIST_STAT``   RO    0            [8:0] fail per macro, [16] done, [17] busy
 0x0020    ``MEM_SEL``     RW    0            [7:0] ONU, [9:8] memory: 0 rot, 1 frq, 2 sta
 0x0021    ``MEM_CMD``     RW    0            write 1 = read, 2 = write; reads [0] busy
