@@ -149,6 +149,10 @@ Write to ``DELAY``                             takes effect at the next rising e
                                                ``CTRL.enable``; ``STATUS`` shows the
                                                applied value
 ``DELAY`` out of range                         applied as 192 below 192 and 512 above 512
+``LIMITS`` written with bursts in the line     a burst uses ``jump`` as it stood at its
+                                               state load, three cycles after its word
+                                               w0 + 1 is at ``smp_out``, and ``weak`` as
+                                               it stood at the end of its solve
 Access in flight at a core reset               performed again after the reset, on the
                                                reset values, then acknowledged
 Access in flight at a register-port reset      performed once or not at all, not
