@@ -427,19 +427,40 @@ class TyphoonAcq:
         queue = []
         port = None
         idle_from = 0
+        miss_at = None
+        head_since = 0
         offered = 0
         for k in range(cycles):
             # dsc_ready sampled at edge k is the flop of cycle k - 1
             ready[k] = flop_before
 
+            # A miss in cycle k - 1 hands over to the queue head when that
+            # entry has been the head since cycle k - 4, so its window is
+            # staged, and the word on cor_* in the miss cycle is the first one
+            # tested for it. Otherwise the sequencer is idle from cycle k.
+            if miss_at == k - 1:
+                miss_at = None
+                if queue and head_since <= k - 4:
+                    index = queue.pop(0)
+                    head_since = k
+                    miss_at, idle_from = self.search(index, k - 2 - L_CORR, k, windows, valid_cycles, hit_words,
+                                                     phases, found, misses)
+                else:
+                    idle_from = k
+
             # Take the queue head at edge k when the sequencer was idle in
-            # cycle k - 1 and the queue held an entry then.
-            if queue and k - 1 >= idle_from:
+            # cycle k - 1 and the queue held an entry then. The search
+            # begins with the word on cor_* in cycle k + 3.
+            if queue and miss_at is None and k - 1 >= idle_from:
                 index = queue.pop(0)
-                idle_from = self.search(index, k, windows, valid_cycles, hit_words, phases, found, misses)
+                head_since = k
+                miss_at, idle_from = self.search(index, k + 2 - L_CORR, k + 3, windows, valid_cycles, hit_words,
+                                                 phases, found, misses)
 
             # Move the transfer of edge k - 1 into the queue
             if port is not None:
+                if not queue:
+                    head_since = k
                 queue.append(port)
             port = None
 
@@ -458,22 +479,22 @@ class TyphoonAcq:
             flop_now = int(held < 3)
         return found, misses, windows, ready, accepted
 
-    def search(self, index, take, windows, valid_cycles, hit_words, phases, found, misses):
-        """Search window index for a descriptor taken at edge take; returns
-        the first cycle in which the sequencer is idle again."""
+    def search(self, index, first, earliest, windows, valid_cycles, hit_words, phases, found, misses):
+        """Search window index from the word sampled at edge first. Returns
+        the miss cycle, which is no earlier than cycle earliest, or None and
+        the first cycle in which the sequencer is idle after the hit."""
         dsc = self.current_descriptors[index]
         open_at, close_at = windows[index]
-        first = max(open_at, take - 4)
+        first = max(open_at, first)
         for n in hit_words:
             cycle = valid_cycles[n]
             if first <= cycle < close_at:
                 burst = Found(len(found), dsc, n, int(phases[n]))
                 found.append(burst)
                 word_f = n + 64 + (1 if burst.phase == 11 else 0)
-                return valid_cycles[word_f] + 2 + L_CORR
-        close = max(close_at + 1 + L_CORR, take + 3)
+                return None, valid_cycles[word_f] + 2 + L_CORR
         misses.append((index, close_at))
-        return close + 1
+        return max(close_at + 1 + L_CORR, earliest), None
 
     def output_side(self, segment, found, valid_cycles, words, cfg, stop, effects):
         d = cfg["d"]

@@ -96,6 +96,9 @@ module acq_burst_in
   logic          seen_first;
   logic [TW-1:0] win_start;
   logic [TW-1:0] win_end;
+  logic [TW-1:0] next_start;
+  logic [TW-1:0] next_end;
+  logic          advance;
   logic [7:0]    cur_onu;
   logic [9:0]    cur_len;
   logic [9:0]    cur_start;
@@ -120,12 +123,16 @@ module acq_burst_in
       win_start <= timer + TW'(L_CORR);
     end else if (state == S_BASE) begin
       win_start <= win_start + {{(TW-13){1'b0}}, cur_start, 3'd0};
+    end else if (advance) begin
+      win_start <= next_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == S_END) begin
       win_end <= win_start + {{(TW-8){1'b0}}, width_cycles};
+    end else if (advance) begin
+      win_end <= next_end;
     end
   end
 
@@ -138,18 +145,73 @@ module acq_burst_in
     end
   end
 
+  // next window, staged from the queue head
+  // The head's window is kept ready while the current one is searched, so
+  // that a miss hands the word on cor_* straight to the next window. The
+  // staging restarts at every pop and takes three cycles.
+  logic [3:0]    head_width;
+  logic [7:0]    head_cycles;
+  logic [12:0]   step_start;
+  logic [13:0]   step_end;
+  logic          base_ready;
+  logic          step_valid;
+  logic          next_valid;
+  logic          staged;
+
+  assign head_width = head[31:28];
+  assign head_cycles = {head_width == 4'd0, head_width, 3'd0};
+  assign base_ready = (state != S_IDLE) && (state != S_BASE);
+
+  always_ff @(posedge clk) begin
+    step_start <= {head[27:18], 3'd0};
+    step_end <= {1'b0, head[27:18], 3'd0} + {6'd0, head_cycles};
+  end
+
+  always_ff @(posedge clk) begin
+    next_start <= win_start + {{(TW-13){1'b0}}, step_start};
+    next_end <= win_start + {{(TW-14){1'b0}}, step_end};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      step_valid <= 1'b0;
+      next_valid <= 1'b0;
+      staged <= 1'b0;
+    end else begin
+      step_valid <= nonempty && !pop;
+      next_valid <= step_valid && base_ready && !pop;
+      staged <= next_valid && !pop;
+    end
+  end
+
   // window flags for the word on cor_*
   logic [TW-1:0] since_start;
   logic [TW-1:0] since_end;
+  logic [TW-1:0] since_next_start;
+  logic [TW-1:0] since_next_end;
   logic          opened;
   logic          closed;
+  logic          next_opened;
+  logic          next_closed;
 
   assign since_start = timer - win_start;
   assign since_end = timer - win_end;
+  assign since_next_start = timer - next_start;
+  assign since_next_end = timer - next_end;
 
   always_ff @(posedge clk) begin
-    opened <= !since_start[TW-1];
-    closed <= !since_end[TW-1];
+    if (advance) begin
+      opened <= !since_next_start[TW-1];
+      closed <= !since_next_end[TW-1];
+    end else begin
+      opened <= !since_start[TW-1];
+      closed <= !since_end[TW-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_opened <= !since_next_start[TW-1];
+    next_closed <= !since_next_end[TW-1];
   end
 
   // solver hand-off
@@ -163,16 +225,20 @@ module acq_burst_in
   assign rec_weak = sol_weak;
 
   // search and training
+  // After a miss the word on cor_* is tested against the staged window.
+  logic          in_window;
   logic          hit;
   logic          miss;
   logic [6:0]    index;
   logic          train_word;
   logic          is_first;
 
-  assign hit = (state == S_SEARCH) && cor_valid && cor_hit && opened && !closed
+  assign in_window = closed ? (staged && next_opened && !next_closed) : opened;
+  assign hit = (state == S_SEARCH) && cor_valid && cor_hit && in_window
                && !rec_full && !want_solve && !solving;
   assign miss = (state == S_SEARCH) && closed;
-  assign pop = (state == S_IDLE) && nonempty;
+  assign advance = miss && staged;
+  assign pop = ((state == S_IDLE) && nonempty) || advance;
   assign train_word = (state == S_TRAIN) && cor_valid;
   assign is_first = (rec_phase == 4'd11) ? (index == 7'd65) : (index == 7'd64);
 
@@ -198,7 +264,7 @@ module acq_burst_in
         S_SEARCH: begin
           if (hit) begin
             state <= S_TRAIN;
-          end else if (miss) begin
+          end else if (miss && !staged) begin
             state <= S_IDLE;
           end
         end
@@ -288,8 +354,8 @@ module acq_burst_in
 
   always_ff @(posedge clk) begin
     if (hit) begin
-      rec_onu <= cur_onu;
-      rec_len <= cur_len;
+      rec_onu <= advance ? head[7:0] : cur_onu;
+      rec_len <= advance ? head[17:8] : cur_len;
       rec_phase <= cor_phase;
     end
   end

@@ -47,7 +47,7 @@ MUTANTS = {
     "dly_idle_count": ("acq_dly.sv", 32, "assign count_next = clear ? 9'd0 : count + 9'd1;",
                        "assign count_next = rst ? 9'd0 : count + 9'd1;"),
     # not equivalent: a training field ends after its first word
-    "burst_short_field": ("acq_burst_in.sv", 206, "if (train_word && is_first) begin", "if (train_word) begin"),
+    "burst_short_field": ("acq_burst_in.sv", 272, "if (train_word && is_first) begin", "if (train_word) begin"),
     # not equivalent: a clear no longer empties the flag line
     "dly_keep_clear": ("acq_dly.sv", 182, "assign keep = ~entry & {STAGES{!clear}};", "assign keep = ~entry;"),
 }

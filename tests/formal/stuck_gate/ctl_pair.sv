@@ -564,6 +564,16 @@ module ctl_pair
       if (a.u_in.state == 3'd3 || a.u_in.state == 3'd4) begin
         assert (`SAME(u_in.win_end) && `SAME(u_in.opened));
       end
+      assert (`SAME(u_in.step_valid) && `SAME(u_in.next_valid) && `SAME(u_in.staged));
+      if (a.u_in.step_valid) begin
+        assert (a.u_in.u_dsc.count != '0 && `SAME(u_in.step_start) && `SAME(u_in.step_end));
+      end
+      if (a.u_in.next_valid || a.u_in.staged) begin
+        assert (a.u_in.step_valid && `SAME(u_in.next_start) && `SAME(u_in.next_end));
+      end
+      if (a.u_in.staged) begin
+        assert (`SAME(u_in.next_opened) && `SAME(u_in.next_closed));
+      end
       if (a.u_in.state == 3'd4) begin
         assert (`SAME(u_in.closed));
       end

@@ -2,7 +2,7 @@
 module tb_burst_in;
   import acq_pkg::*;
 
-  localparam int N = 8000;
+  localparam int N = 12000;
   localparam int EST_LAT = 5;
   localparam int SOLVE_LAT = 40;
   localparam int LW = (E + 1) * 32;
@@ -270,6 +270,16 @@ module tb_burst_in;
   int scratch;
   int fill_at;
 
+  // Each step of the chain is a silent window of 64 cycles and then a burst
+  // whose window starts burst_units[i] units after the silent one, so 8
+  // opens it as the silent one closes. Its hit word is sampled hit_at[i]
+  // edges after that close. The last step has two silent windows.
+  localparam int CHAIN = 8;
+  int burst_units [CHAIN] = '{8, 8, 8, 8, 8, 8, 9, 8};
+  int hit_at [CHAIN] = '{0, 1, 2, 3, 4, 5, 8, 0};
+  int chain_start;
+  int chain_close;
+
   initial begin
     for (int t = 0; t < N; t++) begin
       in_valid[t] = 0;
@@ -397,6 +407,52 @@ module tb_burst_in;
     #1 run = 1'b1;
 
     repeat (400) @(posedge clk);
+
+    // flush, then missed windows with the next window opening at once
+    $display("tb_burst_in: windows that open as a missed window closes");
+    @(posedge clk);
+    #1 run = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    #1 run = 1'b1;
+    repeat (3) @(negedge clk);
+    accept_edges.delete();
+    for (int i = 0; i < CHAIN; i++) begin
+      mac_queue.push_back(descriptor(8'(8'hA0 + 2 * i), 10'd32, (i == 0) ? 10'd5 : 10'd16, 4'd8));
+      if (i == CHAIN - 1) begin
+        mac_queue.push_back(descriptor(8'hB0, 10'd32, 10'd8, 4'd8));
+      end
+      mac_queue.push_back(descriptor(8'(8'hA1 + 2 * i), 10'd33, 10'(burst_units[i]), 4'd8));
+    end
+    wait (accept_edges.size() != 0);
+    @(negedge clk);
+    chain_start = accept_edges[0];
+    for (int i = 0; i < CHAIN; i++) begin
+      chain_start = chain_start + ((i == 0) ? 8 * 5 : 8 * 16);
+      chain_close = chain_start + 64;
+      x_miss[chain_close + L_CORR + 2] = 1'b1;
+      if (i == CHAIN - 1) begin
+        chain_start = chain_start + 8 * 8;
+        chain_close = chain_start + 64;
+        x_miss[chain_close + L_CORR + 2] = 1'b1;
+      end
+      chain_start = chain_start + 8 * burst_units[i];
+      $display("tb_burst_in: window %0d edges after the miss at %0d, hit word %0d edges after it",
+               chain_start - chain_close, chain_close, hit_at[i]);
+
+      // A hit between the miss and a later window start is ignored.
+      if (chain_start > chain_close) begin
+        place(chain_start - 1, 1'b1, 4'd6);
+      end
+      burst(chain_close + hit_at[i], 4'(i), 8'(8'hA1 + 2 * i), 10'd33, 0, f_cycle);
+    end
+    wait (cycle == chain_start + 300);
+    $display("tb_burst_in: %0d descriptors accepted", accept_edges.size());
+    if (accept_edges.size() != 2 * CHAIN + 1) begin
+      $display("FAIL: expected %0d accepted descriptors", 2 * CHAIN + 1);
+      errors++;
+    end
+
     if (errors == 0) begin
       $display("tb_burst_in: %0d checks, PASS", checks);
     end else begin
