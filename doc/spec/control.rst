@@ -50,15 +50,15 @@ must flush the engine.
 Search
 ~~~~~~
 
-The sequencer holds at most one descriptor. It is idle from the enable
-until it takes one, and again in the cycle in which ``ev_miss`` or
-``mark_first`` is 1. If the sequencer is idle in cycle t and the queue
-holds an entry, the entry is taken at edge t + 1, and the search begins
-with the word on ``cor_*`` in cycle t + 4. Earlier words are not tested for
-this descriptor, which is how a window is searched only over the part that
-is left when it is taken late. Because an entry is in the queue one cycle
-after its acceptance edge e, the search of a descriptor taken at once
-begins in cycle e + 5.
+The sequencer searches one descriptor at a time. It is idle from the
+enable until it takes one, and again in the cycle in which ``mark_first``
+is 1. If the sequencer is idle in cycle t and the queue holds an entry, the
+entry is taken at edge t + 1, and the search begins with the word on
+``cor_*`` in cycle t + 4. Earlier words are not tested for this descriptor,
+which is how a window is searched only over the part that is left when it
+is taken late. Because an entry is in the queue one cycle after its
+acceptance edge e, the search of a descriptor taken at once begins in
+cycle e + 5.
 
 While searching, the word on ``cor_*`` in cycle t was sampled at edge
 c = t - 1 - L_CORR, and it is accepted as the hit when all of these hold:
@@ -70,10 +70,20 @@ c = t - 1 - L_CORR, and it is accepted as the hit when all of these hold:
 * ``rec_full`` is 0.
 
 The first such word is the hit word w0 of the burst, with p = ``cor_phase``.
-The window closes when c >= S + L. In that cycle the descriptor is dropped
-and ``ev_miss`` is 1 in the next cycle. A hit blocked by an outstanding
-solution or a full record queue does not end the search. Hits while no
-descriptor is searched are ignored.
+The window closes when c >= S + L. In that cycle t the descriptor is
+dropped and ``ev_miss`` is 1 in cycle t + 1. A hit blocked by an
+outstanding solution or a full record queue does not end the search. Hits
+while no descriptor is searched are ignored.
+
+While a window is searched, the window of the queue head is computed
+beside it. If the head entry has been at the head since cycle t - 3 or
+earlier, the sequencer moves on to it in the closing cycle t: the entry is
+taken at edge t + 1, and the word on ``cor_*`` in cycle t is already tested
+against the new window. Otherwise the sequencer is idle in cycle t + 1 and
+takes the next entry as above. An entry reaches the head in the cycle
+after its acceptance edge, or after the edge at which the entry before it
+is taken. With the descriptors queued ahead, a window that opens as the
+previous one closes without a hit is searched over its whole length.
 
 Training words and markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,8 +399,11 @@ Testbench         What it checks
                   before it is taken, a window searched over its rest while
                   the previous solution is outstanding, gaps in the training
                   field, p = 11, MARK_LAG, the solver hand-off, a hit
-                  blocked by a full record queue, a flush while idle and a
-                  flush while the solver runs
+                  blocked by a full record queue, a flush while idle, a
+                  flush while the solver runs, and windows that open as a
+                  missed window closes (hit word 0 to 5 edges after the
+                  close, a window 8 edges later with a hit one edge before
+                  it, two missed windows in a row)
 ``tb_burst_out``  loop controls, messages, loads and write-backs in every
                   cycle for four bursts: a start at j = 1, a start at j = 11
                   on the same ONU with a cut payload, a late seed with p = 11,
