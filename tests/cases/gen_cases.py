@@ -888,7 +888,8 @@ def run_onu_state():
 def run_ordering():
     run = Run("ordering", 110)
     common_start(run, 512)
-    run.step("long payload, then minimum bursts at D = 512, all descriptors held against a full queue, one silent ONU")
+    run.step("long payload, then minimum bursts at D = 512, all descriptors held against a full queue, "
+             "one silent ONU with a window in the middle and one after the queue has emptied")
     plan = Plan(run.rng)
     plan.add(50, 400)
     plan.add(51, 32)
@@ -898,7 +899,8 @@ def run_ordering():
     plan.add(50, 32)
     plan.add(51, 32)
     plan.add(53, 32)
-    plan.finish(offers=[4] * 8)
+    plan.silent(52, 32)
+    plan.finish(offers=[4] * 9)
     run.segment(plan)
     run.wait_segment()
     run.step("counters and stored state")
