@@ -22,6 +22,7 @@ The cases are generated once and kept in tests/cases/, one folder a run:
    python3 tests/cases/gen_cases.py workload   # one run
    tb/run_bench.sh                             # build, run all, summary
    tb/run_bench.sh gaps disable                # selected runs
+   tb/run_bench.sh reset_reg+reset_min         # two cases in one simulation
 
 The model reads ``E``, ``T``, ``L_CORR``, ``L_EST`` and ``L_SOLVE`` from
 rtl/acq_pkg.sv, so you must generate the cases again when one of them or a
@@ -34,6 +35,9 @@ into build/verif/, runs each case from the project root with
 run passes when its last line is ``BENCH PASS`` and no line holds
 ``BENCH FAIL``. Each run prints a line for every step of its script as it
 goes.
+
+A run can join cases with ``+``, and the bench then runs them one after the
+other in one simulation, each from both resets.
 
 Case files
 ----------
@@ -55,8 +59,11 @@ File            Content, one line each
 ``seed.hex``    one seed bus message and the cycle in which it is expected
 ``dsc.hex``     one descriptor, the cycle from which the MAC offers it and
                 the last cycle in which it may transfer
-``truth.hex``   the channel matrix and carrier phase at a seed's word, the
-                channel's frequency and the tolerances
+``truth.hex``   one event that the specification fixes: its segment and
+                cycle, the burst and its ONU, and either the lane of a
+                first-payload marker or a seed or update with the channel
+                matrix and carrier phase at its word, the channel's
+                frequency and the limits
 ==============  ===========================================================
 
 Time base
@@ -98,7 +105,8 @@ seed bus order and lead     an update carries the ONU of the last seed and
                             first payload word is the next valid word after
                             the seed's word, or the one after it when its
                             lane is 0 (p = 11)
-seed against the channel    see `Physical truth`_
+markers, seeds and updates  see `Physical truth`_
+against the specification
 ``dsc_ready``               equal to the model in every cycle of a segment, 0
                             while the engine is disabled and while the core
                             is in reset; every descriptor transfers exactly
@@ -127,45 +135,104 @@ every cycle. The goal is at least 12.
 Physical truth
 --------------
 
-For every seed, the bench applies the seed's derotation, ``M`` and the carrier
-phase, to the channel matrix ``J`` and carrier phase ``phi`` that the
-generator used at lane 0 of the seed's word (w0 + 63):
+Each case also gives the events that the specification fixes for every
+burst that must be found, at cycles that follow from the stream and D
+alone: the first-payload marker at ``smp_out`` with its lane in the cycle of
+word F, the seed in the cycle of word w0 + 63 and, where the case asks for
+them, the updates in the cycles of tracked words 32, 64 and so on. The bench
+checks each event in its cycle without the model, so a fault that the model
+and the RTL share still fails. A failure names the burst by its number in
+the run and its ONU. In a hit stream only the bursts that the model finds at
+their own sync field have events, since noise decides the others.
+
+For a seed or update, the bench applies its derotation, ``M`` and the
+carrier phase, to the channel matrix ``J`` and carrier phase ``phi`` that
+the generator used at lane 0 of the message's own word (w0 + 63 for a seed,
+w0 + 63 + n for the update of tracked word n):
 
     G = M exp(-j theta) J exp(j phi)
 
-A correct seed leaves ``G`` close to the identity. The limits follow from
-the noise of the cases, a standard deviation of 0.5 LSB on each of I and Q
-against a nominal point of 32, and from the loop's pull-in. With E = 2 the
-differential estimator sums 124 symbol pairs of power 2048 to 4096, which
-gives a frequency error of about 0.002 sigma rad per symbol, or 0.001 rad per
-symbol here. The loop starts from the solver's M, whose common phase is arbitrary,
-and pulls the common phase in over the 63 training words. It rings after a
-large pull-in, so the common phase error at the seed does not depend on the
-noise. Over 180 random channels in the model, the worst errors were 0.011
-crosstalk, 0.7 degrees between the diagonals, 25 degrees of common phase
-(8 degrees rms), 0.0029 rad per symbol of frequency (0.001 rms), and gains
-of 1.00 to 1.11. An earlier loop revision rang up to 41 degrees at the seed,
-which the common-phase limit still covers.
+A correct message leaves ``G`` close to the identity. The bench measures
+the crosstalk (the larger off-diagonal entry over the mean diagonal), the
+differential phase of the diagonals, the carrier phase (the argument of the
+trace), the rotation on the Poincare sphere (2 arccos(\|tr G\| / (2
+sqrt(\|det G\|)))), the gain of each diagonal and the frequency error.
+Each event carries its own limits.
 
-==========================  ==========  ==================================
-Quantity                    Limit       Fault that it catches
-==========================  ==========  ==================================
-crosstalk, off-diagonal     0.03        a wrong rotation or swap
-over diagonal
-differential phase of the   3 degrees   the rotation about the first
-diagonals                               training SOP (Y negated)
-common phase                60 degrees  a quadrant slip, an inverted or
-                                        missing carrier phase
-gain of each diagonal       0.85 to     a wrong scale of M
-                            1.25
-frequency                   0.005 rad   a wrong sign or scale of F
-                            a symbol
-==========================  ==========  ==================================
+==================  =========  ======  ======  =======  ============================
+Quantity            Seeds      Seeds   Seeds   Updates  Fault that it catches
+                    0.5 LSB    15 dB   25 dB   25 dB
+==================  =========  ======  ======  =======  ============================
+crosstalk           0.03       0.1     0.1     0.1      a wrong rotation or swap
+differential phase  3 deg      11 deg  11 deg  11 deg   the rotation about the first
+                                                        training SOP (Y negated)
+carrier phase       60 deg     21 deg  none    10 deg   a quadrant slip, a missing
+                                                        carrier phase, a loop that
+                                                        does not track
+rotation            11 deg     11 deg  11 deg  11 deg   a rotation error on any axis
+gain of each        0.85 to    same    same    same     a wrong scale of M
+diagonal            1.25
+frequency, rad a    0.005      0.05    0.016   1e-4     a wrong sign or scale of F, a
+symbol                                                  loop that does not track
+==================  =========  ======  ======  =======  ============================
 
-The same limits hold the model: the generator stops when the model's own
-seed misses the channel. A weak burst (received at 0.12 of the nominal
-scale) is left out of this check, because the loop cannot settle its gain
-within the training field.
+Most cases carry noise with a standard deviation of 0.5 LSB on each of I
+and Q against a nominal point of 32. With E = 2 the differential estimator
+sums 124 symbol pairs of power 2048 to 4096, which gives a frequency error
+of about 0.002 sigma rad per symbol, or 0.001 rad per symbol here. The loop
+starts from the solver's M, whose common phase is arbitrary, and pulls the
+carrier phase in over the 63 training words. It rings after a large
+pull-in, so the phase error at the seed does not depend on the noise. Over
+180 random channels in the model, the worst errors were 0.011 crosstalk,
+0.7 degrees between the diagonals, 25 degrees of carrier phase (8 degrees
+rms), 0.0029 rad per symbol of frequency (0.001 rms), and gains of 1.00 to
+1.11. An earlier loop revision rang up to 41 degrees at the seed, which the
+60-degree limit still covers. The rotation limit is the specification's 11
+degrees at w0 + 63, which the other two limits already imply here.
+
+The runs at 15 dB and 25 dB take noise of 5.69 and 1.80 LSB on each of I and
+Q, which is 15 and 25 dB below the QPSK point of one polarization. Their
+seeds are held to the specification's 21 degrees of carrier phase and 11
+degrees of rotation at w0 + 63 (Loop arithmetic, sections Phase pull-in and
+Rotation at the end of training). The crosstalk and differential phase
+limits are those that a rotation of 11 degrees can give (sin 5.5 degrees is
+0.096). The solver's frequency error is set by the differential sums, whose
+signal is 31 x (4096 + 8192) = 380,928 over both halves. The noise of a
+symbol that two pairs of a word share drops out of the angle after the data
+removal, so each word adds the noise of two symbols for each polarization
+that carries signal, and the error is sigma / 617 rad a symbol rms. That is
+9.2e-3 at 15 dB and 2.9e-3 at 25 dB, and the limits of 0.05 and 0.016 are
+about 5.5 times these. The seeds of the 25 dB bursts are not held to a
+carrier phase, because the 15 dB segment of the same run checks it.
+
+An update of a 25 dB burst after 1,024 tracked words is held to the
+specification's 10 degrees of carrier phase through the payload (Loop
+arithmetic, section Verification) and to a frequency limit derived from the
+loop at its reset gains. A block's phase detector has 0.031 rad rms at 15
+dB (Loop arithmetic, section Phase pull-in), or 0.0098 rad at 25 dB. The
+integrator takes 2^(12 - ``mu_freq``) units of F per unit of ``quad``,
+which is 1,024 a radian, so it moves F by Ki = 1.92e-4 rad a symbol per
+radian of block error, and it settles with a time constant of about 170
+words (42.5 blocks). Detector noise then gives F an rms error of Ki x 0.0098
+x sqrt(42.5 / 2) = 8.7e-6 rad a symbol. That is an upper figure, because
+the phase loop takes part of the noise out of the detector's output. A seed
+error up to the 25 dB seed limit of 0.016 rad a symbol falls to e^(-1024 /
+170) of itself by the first checked update.
+
+=============================================  ===============
+Term                                           Rad a symbol
+=============================================  ===============
+loop noise, 4 x 8.7e-6                         3.5e-5
+seed error left, 0.016 x e^(-1024 / 170)       3.9e-5
+limit, rounded up                              1e-4
+=============================================  ===============
+
+The same limits hold the model: the generator stops when the model misses
+an event or the channel. A run that is written from the specification ahead
+of the model (``strict=False``) has the generator print each miss and go on
+instead, and the bench fails there. A weak burst (received at 0.12
+of the nominal scale) has its marker and seed checked but not the channel,
+because the loop cannot settle its gain within the training field.
 
 Loop latency
 ------------

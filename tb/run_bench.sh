@@ -10,12 +10,14 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Generate the cases when a run has none
+# Generate the cases when a run has none. A run may join cases with "+".
 for run in "${runs[@]}"; do
-  if [ ! -f "tests/cases/$run/script.hex" ]; then
-    echo "run_bench: generating tests/cases/$run"
-    python3 tests/cases/gen_cases.py "$run" || exit 1
-  fi
+  for name in ${run//+/ }; do
+    if [ ! -f "tests/cases/$name/script.hex" ]; then
+      echo "run_bench: generating tests/cases/$name"
+      python3 tests/cases/gen_cases.py "$name" || exit 1
+    fi
+  done
 done
 
 # Build with the package first, then the other RTL and the macro models
@@ -51,10 +53,10 @@ for run in "${runs[@]}"; do
   figure=$(grep -h '^FIGURE' "$log" | head -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf 'run_bench: %-12s PASS  %6.2f s  %s\n' "$run" "$seconds" "$figure"
+    printf 'run_bench: %-14s PASS  %6.2f s  %s\n' "$run" "$seconds" "$figure"
   else
     failed=$((failed + 1))
-    printf 'run_bench: %-12s FAIL  %6.2f s  (%s)\n' "$run" "$seconds" "$log"
+    printf 'run_bench: %-14s FAIL  %6.2f s  (%s)\n' "$run" "$seconds" "$log"
     grep -m 5 'BENCH FAIL\|%Error\|Assertion' "$log" | sed 's/^/    /'
   fi
 done

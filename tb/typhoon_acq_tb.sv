@@ -8,7 +8,7 @@ module typhoon_acq_tb;
   localparam int MAX_SEEDS = 4096;
   localparam int MAX_DSC = 1024;
   localparam int MAX_SEGS = 32;
-  localparam int MAX_TRUTH = 512;
+  localparam int MAX_TRUTH = 4096;
 
   // script opcodes
   localparam logic [7:0] OP_END = 8'h00;
@@ -100,17 +100,19 @@ module typhoon_acq_tb;
   logic [95:0]  dsc_mem [MAX_DSC];
   logic [127:0] op_mem [MAX_OPS];
   logic [319:0] seg_mem [MAX_SEGS];
-  logic [223:0] truth_mem [MAX_TRUTH];
+  logic [351:0] truth_mem [MAX_TRUTH];
 
   string test_name;
   string period_text;
   real   period_ns = 0.941;
   real   high_ns;
   int    errors = 0;
-  int    max_errors = 20;
+  int    max_errors = 50;
   int    checked_cycles = 0;
   int    checked_seeds = 0;
+  int    checked_events = 0;
   int    checked_truth = 0;
+  int    missed_updates = 0;
   int    checked_reads = 0;
 
   task automatic fail(input string message);
@@ -140,12 +142,17 @@ module typhoon_acq_tb;
     end
   end
 
-  // Watchdog, from the script header
+  // Watchdog, from each script's header
+  realtime deadline = 0;
+
   initial begin
-    #1;
-    #(real'(op_mem[0][95:64]));
-    $display("BENCH FAIL watchdog expired");
-    $finish;
+    forever begin
+      #1000;
+      if (deadline > 0 && $realtime > deadline) begin
+        $display("BENCH FAIL watchdog expired in run %s", test_name);
+        $finish;
+      end
+    end
   end
 
   // Core-side state
@@ -167,6 +174,7 @@ module typhoon_acq_tb;
   int     end_mode;
   int     truth_ptr = 0;
   int     truth_count = 0;
+  int     quiet_burst = -1;
   bit     dropped = 1'b0;
   int     disable_ack = -1;
   int     last_kind = 0;
@@ -187,10 +195,15 @@ module typhoon_acq_tb;
       && !seed_valid && seed_data == '0;
   endfunction
 
-  // Check a seed against the channel that the generator used: its
-  // derotation applied to the channel at lane 0 of the seed's word must
-  // leave a near-identity matrix.
-  task automatic check_truth(input logic [191:0] data, input logic [223:0] truth);
+  // Angle limits of an event, in 1/256 degree
+  function automatic real degrees(input real limit);
+    return limit / 256.0;
+  endfunction
+
+  // Check a seed or update against the channel that the generator used:
+  // its derotation applied to the channel at lane 0 of the message's word
+  // must leave a near-identity matrix. Limits come with each event.
+  task automatic check_truth(input logic [191:0] data, input logic [351:0] event_line, input string what);
     real m_re [4];
     real m_im [4];
     real h_re [4];
@@ -207,7 +220,15 @@ module typhoon_acq_tb;
     real crosstalk;
     real diff;
     real common;
-    int  f_err;
+    real trace_re;
+    real trace_im;
+    real det_re;
+    real det_im;
+    real ratio;
+    real rotation;
+    real f_err;
+    real f_limit;
+    string misses;
     theta = real'(data[21:6]) / 65536.0 * 6.283185307179586;
     c = $cos(theta);
     s = $sin(theta);
@@ -216,8 +237,8 @@ module typhoon_acq_tb;
       a_im = real'($signed(data[70 + 32 * k +: 16])) / 16384.0;
       m_re[k] = a_re * c + a_im * s;
       m_im[k] = a_im * c - a_re * s;
-      h_re[k] = real'($signed(truth[64 + 32 * k +: 16])) / 16384.0;
-      h_im[k] = real'($signed(truth[80 + 32 * k +: 16])) / 16384.0;
+      h_re[k] = real'($signed(event_line[128 + 32 * k +: 16])) / 16384.0;
+      h_im[k] = real'($signed(event_line[144 + 32 * k +: 16])) / 16384.0;
     end
     for (int row = 0; row < 2; row++) begin
       for (int col = 0; col < 2; col++) begin
@@ -227,25 +248,83 @@ module typhoon_acq_tb;
                             + m_re[2 * row + 1] * h_im[2 + col] + m_im[2 * row + 1] * h_re[2 + col];
       end
     end
+
+    // Residual figures
     gain0 = $sqrt(g_re[0] * g_re[0] + g_im[0] * g_im[0]);
     gain1 = $sqrt(g_re[3] * g_re[3] + g_im[3] * g_im[3]);
     crosstalk = $sqrt(g_re[1] * g_re[1] + g_im[1] * g_im[1]);
     if ($sqrt(g_re[2] * g_re[2] + g_im[2] * g_im[2]) > crosstalk) crosstalk = $sqrt(g_re[2] * g_re[2] + g_im[2] * g_im[2]);
     crosstalk = crosstalk / ((gain0 + gain1) / 2.0 + 1.0e-9);
     diff = $atan2(g_im[0] * g_re[3] - g_re[0] * g_im[3], g_re[0] * g_re[3] + g_im[0] * g_im[3]) * 57.29577951308232;
-    common = $atan2(g_im[0] + g_im[3], g_re[0] + g_re[3]) * 57.29577951308232;
+    trace_re = g_re[0] + g_re[3];
+    trace_im = g_im[0] + g_im[3];
+    common = $atan2(trace_im, trace_re) * 57.29577951308232;
+    det_re = g_re[0] * g_re[3] - g_im[0] * g_im[3] - g_re[1] * g_re[2] + g_im[1] * g_im[2];
+    det_im = g_re[0] * g_im[3] + g_im[0] * g_re[3] - g_re[1] * g_im[2] - g_im[1] * g_re[2];
+    ratio = $sqrt(trace_re * trace_re + trace_im * trace_im)
+          / (2.0 * $sqrt($sqrt(det_re * det_re + det_im * det_im)) + 1.0e-12);
+    if (ratio > 1.0) ratio = 1.0;
+    rotation = 2.0 * $acos(ratio) * 57.29577951308232;
     if (diff < 0) diff = -diff;
     if (common < 0) common = -common;
-    f_err = $signed(data[53:22] - truth[63:32]);
+    f_err = real'($signed(data[53:22] - event_line[127:96])) * 6.283185307179586 / 4294967296.0;
     if (f_err < 0) f_err = -f_err;
+    f_limit = real'(event_line[95:64]) * 6.283185307179586 / 4294967296.0;
+
+    // Name every figure over its limit
+    misses = "";
+    if (crosstalk > real'(event_line[63:48]) / 65536.0)
+      misses = {misses, $sformatf(", crosstalk %0.4f over %0.4f", crosstalk, real'(event_line[63:48]) / 65536.0)};
+    if (diff > degrees(real'(event_line[47:32])))
+      misses = {misses, $sformatf(", differential phase %0.2f deg over %0.2f", diff, degrees(real'(event_line[47:32])))};
+    if (common > degrees(real'(event_line[31:16])))
+      misses = {misses, $sformatf(", carrier phase %0.2f deg over %0.2f", common, degrees(real'(event_line[31:16])))};
+    if (rotation > degrees(real'(event_line[15:0])))
+      misses = {misses, $sformatf(", rotation %0.2f deg over %0.2f", rotation, degrees(real'(event_line[15:0])))};
+    if (f_err > f_limit)
+      misses = {misses, $sformatf(", frequency %0.3e rad a symbol over %0.3e", f_err, f_limit)};
+    if (gain0 < 0.85 || gain0 > 1.25 || gain1 < 0.85 || gain1 > 1.25)
+      misses = {misses, $sformatf(", gains %0.3f %0.3f outside 0.85 to 1.25", gain0, gain1)};
     checked_truth++;
-    if (crosstalk > real'(truth[31:24]) / 256.0 || diff > real'(truth[23:16]) || common > real'(truth[15:8])
-        || gain0 < 0.85 || gain0 > 1.25 || gain1 < 0.85 || gain1 > 1.25) begin
-      fail($sformatf("seed of ONU %0d against the channel: crosstalk %0.4f, differential phase %0.2f deg, common phase %0.2f deg, gains %0.3f %0.3f",
-                     data[189:182], crosstalk, diff, common, gain0, gain1));
+    if (misses == "") return;
+
+    // Report the first update that misses in each burst, count the rest
+    if (event_line[298:296] == 3'd2) begin
+      missed_updates++;
+      if (int'(event_line[287:272]) == quiet_burst) return;
+      quiet_burst = int'(event_line[287:272]);
     end
-    if (f_err > int'(truth[7:0]) * 65536) begin
-      fail($sformatf("seed of ONU %0d against the channel: frequency error %0d", data[189:182], f_err));
+    fail($sformatf("%s against the channel: %s (frequency error %0.3e rad a symbol, rotation %0.2f deg)",
+                   what, misses.substr(2, misses.len() - 1), f_err, rotation));
+  endtask
+
+  // Check the events that the case gives for this cycle: a seed or update
+  // of the burst's ONU, or the first-payload marker at its lane
+  task automatic check_events();
+    logic [351:0] event_line;
+    int           kind;
+    string        what;
+    while (truth_ptr < truth_count && int'(truth_mem[truth_ptr][319:304]) == segment
+           && int'(truth_mem[truth_ptr][351:320]) == cycle) begin
+      event_line = truth_mem[truth_ptr];
+      kind = int'(event_line[298:296]);
+      what = $sformatf("burst %0d (ONU %0d)", event_line[287:272], event_line[295:288]);
+      checked_events++;
+      if (kind == 3) begin
+        if (smp_out_valid !== 1'b1 || smp_out_first !== 1'b1 || smp_out_lane !== event_line[259:256]) begin
+          fail($sformatf("%s: no first-payload marker at lane %0d in cycle %0d, smp_out_valid %0b first %0b lane %0d",
+                         what, event_line[259:256], cycle, smp_out_valid, smp_out_first, smp_out_lane));
+        end
+      end else begin
+        what = kind == 1 ? {"seed of ", what} : $sformatf("update of %s at tracked word %0d", what, event_line[271:256]);
+        if (seed_valid !== 1'b1 || seed_data[191:190] !== 2'(kind) || seed_data[189:182] !== event_line[295:288]) begin
+          fail($sformatf("%s missing in cycle %0d, seed_valid %0b kind %0d ONU %0d", what, cycle,
+                         seed_valid, seed_data[191:190], seed_data[189:182]));
+        end else if (event_line[303]) begin
+          check_truth(seed_data, event_line, what);
+        end
+      end
+      truth_ptr++;
     end
   endtask
 
@@ -337,14 +416,8 @@ module typhoon_acq_tb;
         if (seed_due) checked_seeds++;
         check_order();
       end
-      if (seed_due) begin
-        if (seed_valid && truth_ptr < truth_count && int'(truth_mem[truth_ptr][223:192]) == seed_ptr) begin
-          check_truth(seed_data, truth_mem[truth_ptr]);
-          truth_ptr++;
-        end
-        while (truth_ptr < truth_count && int'(truth_mem[truth_ptr][223:192]) <= seed_ptr) truth_ptr++;
-        seed_ptr++;
-      end
+      if (seed_due) seed_ptr++;
+      if (mode == MODE_SEGMENT || mode == MODE_DISABLE) check_events();
 
       // Measure the workload
       if (fig_len > 0 && cycle >= fig_start && cycle < fig_start + fig_len && smp_out_valid) begin
@@ -386,6 +459,10 @@ module typhoon_acq_tb;
         dsc_data = '0;
         if (mode == MODE_SEGMENT && dsc_ptr != dsc_end) begin
           fail($sformatf("segment %0d ended with %0d descriptors not accepted", segment, dsc_end - dsc_ptr));
+        end
+        while (truth_ptr < truth_count && int'(truth_mem[truth_ptr][319:304]) == segment) begin
+          fail($sformatf("segment %0d ended before its event in cycle %0d", segment, truth_mem[truth_ptr][351:320]));
+          truth_ptr++;
         end
         if (mode == MODE_SEGMENT) mode = end_mode;
         else if (mode == MODE_DISABLE) mode = MODE_IDLE;
@@ -785,13 +862,10 @@ module typhoon_acq_tb;
     end
   endtask
 
-  initial begin
+  // Load one case from tests/cases/<run>/ and clear the state of the last
+  task automatic load_case(input string name);
     string dir;
-    void'($value$plusargs("max_errors=%d", max_errors));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    dir = {"tests/cases/", test_name, "/"};
+    dir = {"tests/cases/", name, "/"};
     $readmemh({dir, "script.hex"}, op_mem);
     $readmemh({dir, "seg.hex"}, seg_mem);
     $readmemh({dir, "smp.hex"}, smp_mem);
@@ -800,18 +874,53 @@ module typhoon_acq_tb;
     $readmemh({dir, "dsc.hex"}, dsc_mem);
     $readmemh({dir, "truth.hex"}, truth_mem);
     truth_count = 0;
-    while (truth_count < MAX_TRUTH && truth_mem[truth_count][223:192] !== 32'hFFFF_FFFF
+    while (truth_count < MAX_TRUTH && truth_mem[truth_count][351:320] !== 32'hFFFF_FFFF
            && !$isunknown(truth_mem[truth_count])) begin
       truth_count++;
     end
-    $display("bench: run %s, clk_core period %0.3f ns", test_name, period_ns);
+    truth_ptr = 0;
+    quiet_burst = -1;
+    mode = MODE_OFF;
+    segment = -1;
+    armed = 1'b0;
+    active = 1'b0;
+    req_hold = 0;
+    checked_cycles = 0;
+    checked_seeds = 0;
+    checked_events = 0;
+    checked_truth = 0;
+    missed_updates = 0;
+    checked_reads = 0;
+    accepted = 0;
+    deadline = $realtime + real'(op_mem[0][95:64]);
+  endtask
 
-    // Both resets are low from time 0, and the script's first reset releases
-    // them. Outputs are judged only after that.
-    run_script();
+  // Run each case of +test=, several joined by "+", one after the other
+  initial begin
+    string names;
+    int    from;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if (!$value$plusargs("test=%s", names)) begin
+      names = "workload";
+    end
+    from = 0;
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k < names.len() && names[k] != "+") continue;
+      test_name = names.substr(from, k - 1);
+      from = k + 1;
+      load_case(test_name);
+      $display("bench: run %s, clk_core period %0.3f ns, %0d events", test_name, period_ns, truth_count);
 
-    $display("bench: %0d cycles, %0d seeds, %0d seeds against the channel, %0d register reads, %0d descriptors checked",
-             checked_cycles, checked_seeds, checked_truth, checked_reads, accepted);
+      // Both resets are low from time 0, and the script's first reset releases
+      // them. Outputs are judged only after that.
+      run_script();
+
+      $display("bench: %s: %0d cycles, %0d seeds, %0d events, %0d messages against the channel, %0d register reads, %0d descriptors checked",
+               test_name, checked_cycles, checked_seeds, checked_events, checked_truth, checked_reads, accepted);
+      if (missed_updates > 0) begin
+        $display("bench: %s: %0d updates missed the channel, the first of each burst reported", test_name, missed_updates);
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

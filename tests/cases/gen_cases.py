@@ -49,30 +49,99 @@ RESET_MIN_PS = 32000
 # Correlator threshold used by every run
 THRESH = 144
 
-# Channel truth tolerances, derived in the test plan
-TOL_CROSS = 0.03
-TOL_DIFF_DEG = 3
-TOL_PHASE_DEG = 60
-TOL_FREQ = 0.005
-GAIN_RANGE = (0.85, 1.25)
+
+# Noise on each of I and Q for a given SNR against the QPSK point of one
+# polarization (power 2 x 32^2)
+def noise_sigma(snr_db):
+    return float(np.sqrt(2 * chan.SCALE ** 2 / 10 ** (snr_db / 10) / 2))
+
+
+class Limits:
+    """Channel truth limits of one seed or update: crosstalk over the
+    diagonal, differential phase, carrier phase and rotation in degrees,
+    frequency in rad per symbol."""
+
+    GAINS = (0.85, 1.25)
+
+    def __init__(self, cross, diff, common, rotation, freq):
+        # Keep the values that truth.hex can carry, so that the generator
+        # and the bench judge alike
+        self.cross = int(cross * 65536) / 65536
+        self.diff = int(diff * 256) / 256
+        self.common = int(common * 256) / 256
+        self.rotation = int(rotation * 256) / 256
+        self.freq_word = int(np.floor(freq / (2 * np.pi) * 2 ** 32))
+        self.freq = self.freq_word / 2 ** 32 * 2 * np.pi
+
+    def misses(self, errors):
+        cross, diff, common, rotation, freq, gain_low, gain_high = errors
+        names = []
+        for name, value, limit in (("crosstalk", cross, self.cross), ("differential phase", diff, self.diff),
+                                   ("carrier phase", common, self.common), ("rotation", rotation, self.rotation),
+                                   ("frequency", freq, self.freq)):
+            if value > limit:
+                names.append(f"{name} {value:.6g} over {limit:g}")
+        if not self.GAINS[0] <= gain_low <= gain_high <= self.GAINS[1]:
+            names.append(f"gains {gain_low:.3f} to {gain_high:.3f}")
+        return names
+
+    def word(self):
+        return (self.freq_word << 64) | (round(self.cross * 65536) << 48) | (round(self.diff * 256) << 32) \
+            | (round(self.common * 256) << 16) | round(self.rotation * 256)
+
+
+# Seeds at the cases' noise of 0.5 LSB, derived under Physical truth in the
+# verification document
+LIMITS_BENCH = Limits(0.03, 3, 60, 11, 0.005)
+
+# Seeds at 15 dB: the specification's 21 degrees of phase and 11 degrees of
+# rotation at w0 + 63, and five sigma of the solver's frequency. The seeds
+# of the long bursts at 25 dB leave the phase to the 15 dB segment.
+SEED_15DB = Limits(0.1, 11, 21, 11, 0.05)
+SEED_25DB = Limits(0.1, 11, 180, 11, 0.016)
+
+# Updates after 1024 tracked words at 25 dB: the specification's 10 degrees
+# of phase and the loop's frequency noise
+UPDATE_25DB = Limits(0.1, 11, 10, 11, 1e-4)
+SETTLE_WORDS = 1024
+
+KIND_MARKER = 3
+CHANNEL_CHECK = 0x80
+
+
+def channel_at(burst, word):
+    # Channel, carrier phase included, and frequency at lane 0 of a word
+    symbol = (word - burst.start_word) * chan.LANES - burst.offset
+    jones, phase, freq = chan.seed_truth(burst, symbol)
+    return jones * np.exp(1j * phase), freq
 
 
 def truth_errors(fields, channel_now, freq):
-    # Residual of the seed's derotation applied to the channel at lane 0 of
-    # the seed's word: crosstalk, differential and common phase, gain range
-    # and frequency error.
+    # Residual of the derotation applied to the channel at lane 0 of the
+    # message's word: crosstalk, differential and carrier phase, rotation on
+    # the Poincare sphere, frequency error and gain range.
     residual = fields["m"] * np.exp(-2j * np.pi * fields["phase"] / 65536) @ channel_now
     diagonal = np.abs(np.diag(residual))
     cross = max(abs(residual[0, 1]), abs(residual[1, 0])) / diagonal.mean()
     diff = abs(np.degrees(np.angle(residual[0, 0] * np.conj(residual[1, 1]))))
-    common = abs(np.degrees(np.angle(residual[0, 0] + residual[1, 1])))
+    trace = residual[0, 0] + residual[1, 1]
+    common = abs(np.degrees(np.angle(trace)))
+    ratio = min(1.0, abs(trace) / (2 * np.sqrt(abs(np.linalg.det(residual)))))
+    rotation = np.degrees(2 * np.arccos(ratio))
     freq_error = abs(fields["freq"] / 2 ** 32 * 2 * np.pi - freq)
-    return cross, diff, common, freq_error, diagonal.min(), diagonal.max()
+    return cross, diff, common, rotation, freq_error, diagonal.min(), diagonal.max()
 
 
 class Run:
-    def __init__(self, name, seed, watchdog_us=150):
+    def __init__(self, name, seed, watchdog_us=150, strict=True):
         self.name = name
+
+        # A run that is not strict was written from the specification ahead
+        # of the model: where the model misses one of its checks the
+        # generator prints it and goes on, and the bench fails there.
+        self.strict = strict
+        self.model_misses = 0
+        self.quiet_burst = None
         self.rng = np.random.default_rng(seed)
         self.model = acq.TyphoonAcq()
         self.ops = [(OP_HEADER, 0, watchdog_us * 1000, 0, 0)]
@@ -80,9 +149,10 @@ class Run:
         self.exp = []
         self.seeds = []
         self.dscs = []
-        self.truth = []
+        self.events = []
         self.truth_errors = []
         self.segments = []
+        self.bursts = 0
         self.steps = 0
         self.last = None
 
@@ -171,7 +241,7 @@ class Run:
         seg.state_stop = state_stop
         seg.quiet = quiet
         result = self.model.run(seg)
-        self.check_plan(plan, result)
+        found = self.check_plan(plan, result)
 
         length = seg.cycles if stop is None else stop + 1
         base = len(self.smp)
@@ -181,10 +251,9 @@ class Run:
         seed_base = len(self.seeds)
         for cycle, word in result["messages"]:
             if cycle < length:
-                index = len(self.seeds)
                 self.seeds.append((cycle, word))
-                if word >> 190 == acq.KIND_SEED:
-                    self.add_truth(index, word, result, cycle)
+        end = stop if stop is not None else (state_stop if state_stop is not None else length)
+        self.add_events(plan, found, result, d, end)
         dsc_base = len(self.dscs)
         for k, dsc in enumerate(seg.descriptors):
             deadline = result["windows"][k][0] - 1 if k < len(result["windows"]) else 0xFFFFFFFF
@@ -198,45 +267,91 @@ class Run:
         self.last = result
         return result
 
-    def add_truth(self, index, word, result, cycle):
-        for burst in result["found"]:
-            if burst.train_end_out == cycle:
-                break
-        else:
-            raise AssertionError("seed without a burst")
-        if burst.truth is None:
-            return
-        jones, phase, freq = burst.truth
-        channel_now = jones * np.exp(1j * phase)
+    def model_miss(self, text, update_of=None):
+        # Print the first update of each burst that misses, count the rest
+        assert not self.strict, f"{self.name}: {text}"
+        self.model_misses += 1
+        if update_of is not None:
+            if update_of == self.quiet_burst:
+                return
+            self.quiet_burst = update_of
+        print(f"  {self.name}: model misses the specification: {text}")
 
-        # Hold the model to the same physical truth as the RTL
-        errors = truth_errors(acq.seed_fields(word), channel_now, freq)
-        self.truth_errors.append(errors)
-        limits = (TOL_CROSS, TOL_DIFF_DEG, TOL_PHASE_DEG, TOL_FREQ)
-        assert all(e <= t for e, t in zip(errors, limits)) and GAIN_RANGE[0] <= errors[4] <= errors[5] <= GAIN_RANGE[1], \
-            f"{self.name}: model seed of ONU {burst.descriptor.onu} misses the channel: {errors}"
-        self.truth.append((index, acq.pack_matrix(channel_now), int(np.round(freq / (2 * np.pi) * 2 ** 32)) & 0xFFFFFFFF,
-                           int(TOL_CROSS * 256), int(TOL_DIFF_DEG), int(TOL_PHASE_DEG),
-                           int(TOL_FREQ / (2 * np.pi) * 2 ** 16)))
+    def add_events(self, plan, found, result, d, end):
+        """Seed, update and first-payload events that the specification fixes
+        for every burst that must be found, at their cycles in the segment,
+        with the channel truth. The model is held to the same checks."""
+        index = len(self.segments)
+        messages = dict(result["messages"])
+        for burst in plan.bursts:
+            if burst is None:
+                continue
+            number = self.bursts
+            self.bursts += 1
+            if plan.may_miss and id(burst) not in found:
+                continue
+
+            # A weak burst has no truth to meet: the loop cannot settle its
+            # gain within the training field.
+            truth = burst.channel.gain >= 0.5 and burst.truth_check
+            lane = (burst.phase_p + 1) % chan.LANES
+            events = [(burst.first_word, KIND_MARKER, lane, None),
+                      (burst.w0 + 63, acq.KIND_SEED, 0, burst.limits if truth else None)]
+            if burst.update_limits is not None:
+                for n in range(32, 4 * burst.pay_len + 1, 32):
+                    events.append((burst.w0 + 63 + n, acq.KIND_UPDATE, n,
+                                   burst.update_limits if n > SETTLE_WORDS else None))
+
+            for word, kind, detail, limits in events:
+                at = plan.schedule[word] + d
+                if at >= end:
+                    continue
+                what = f"burst {number} (ONU {burst.onu}) at cycle {at}"
+                record = [index, at, kind, burst.onu, number, detail, 0, 0, None]
+                if kind == KIND_MARKER:
+                    if not (result["first"][at] and result["lane"][at] == lane):
+                        self.model_miss(f"{what}: no first-payload marker at lane {lane}")
+                    self.events.append(record)
+                    continue
+                message = messages.get(at)
+                if message is None or message >> 190 != kind or (message >> 182) & 0xFF != burst.onu:
+                    self.model_miss(f"{what}: no {'seed' if kind == acq.KIND_SEED else 'update'}")
+                    message = None
+                if limits is not None:
+                    channel_now, freq = channel_at(burst, word)
+                    record[6:] = [acq.pack_matrix(channel_now), int(np.round(freq / (2 * np.pi) * 2 ** 32)) & 0xFFFFFFFF,
+                                  limits]
+                    if message is not None:
+                        errors = truth_errors(acq.seed_fields(message), channel_now, freq)
+                        self.truth_errors.append((kind, errors))
+                        misses = limits.misses(errors)
+                        if misses:
+                            label = "seed" if kind == acq.KIND_SEED else f"update at tracked word {detail}"
+                            self.model_miss(f"{what}, {label}: {', '.join(misses)}",
+                                            number if kind == acq.KIND_UPDATE else None)
+                self.events.append(record)
 
     def check_plan(self, plan, result):
-        # Every planned burst must be found at its own sync field, and the
-        # found bursts get their physical truth from the channel.
+        # Every planned burst must be found at its own sync field. Returns
+        # the model's burst for each planned burst that it found there.
         found = {b.descriptor: b for b in result["found"]}
+        matched = {}
         for dsc, burst in zip(plan.descriptors, plan.bursts):
             got = found.get(dsc)
             if burst is None:
-                assert got is None, f"{self.name}: silent window found a burst"
+                if got is not None:
+                    self.model_miss(f"silent window of ONU {dsc.onu} found a burst")
                 continue
-            if got is None and plan.may_miss:
+            if got is None:
+                if not plan.may_miss:
+                    self.model_miss(f"burst of ONU {dsc.onu} at word {burst.w0} not found")
                 continue
-            assert got is not None, f"{self.name}: burst of ONU {dsc.onu} not found"
-            assert got.w0 == burst.w0 and got.phase == burst.phase_p, \
-                f"{self.name}: burst of ONU {dsc.onu} found at word {got.w0} phase {got.phase}, sent at {burst.w0} phase {burst.phase_p}"
-            # A weak burst has no truth to meet: the loop cannot settle its gain
-            # within the training field.
-            lane0 = (burst.w0 + 63 - burst.start_word) * chan.LANES - burst.offset
-            got.truth = chan.seed_truth(burst, lane0) if burst.channel.gain >= 0.5 and burst.truth_check else None
+            if got.w0 != burst.w0 or got.phase != burst.phase_p:
+                self.model_miss(f"burst of ONU {dsc.onu} found at word {got.w0} phase {got.phase}, "
+                                f"sent at {burst.w0} phase {burst.phase_p}")
+                continue
+            matched[id(burst)] = got
+        return matched
 
     def wait_segment(self):
         self.op(OP_WAIT_SEGMENT)
@@ -270,10 +385,16 @@ class Run:
         dump("exp.hex", [f"{(r << 390) | (v << 389) | (f << 388) | (l << 384) | data:098x}" for r, v, f, l, data in self.exp] or ["0" * 98])
         dump("seed.hex", [f"{(c << 192) | w:056x}" for c, w in self.seeds] + ["f" * 56])
         dump("dsc.hex", [f"{(o << 64) | (d << 32) | w:024x}" for o, d, w in self.dscs] + ["f" * 24])
-        dump("truth.hex", [f"{(i << 192) | (m << 64) | (f << 32) | (x << 24) | (dp << 16) | (cp << 8) | t:056x}"
-                           for i, m, f, x, dp, cp, t in self.truth] + ["f" * 56])
+        truth = []
+        for segment, cycle, kind, onu, number, detail, matrix, freq, limits in sorted(self.events, key=lambda e: e[:3]):
+            flags = kind | (CHANNEL_CHECK if limits is not None else 0)
+            line = (cycle << 320) | (segment << 304) | (flags << 296) | (onu << 288) | (number << 272) | (detail << 256) \
+                | (matrix << 128) | (freq << 96) | (limits.word() if limits is not None else 0)
+            truth.append(f"{line:088x}")
+        dump("truth.hex", truth + ["f" * 88])
         dump("seg.hex", ["".join(f"{w & 0xFFFFFFFF:08x}" for w in reversed(s)) for s in self.segments] or ["0" * 80])
-        assert len(self.smp) <= 131072 and len(self.ops) <= 8192 and len(self.seeds) < 4096 and len(self.dscs) < 1024
+        assert len(self.smp) <= 131072 and len(self.ops) <= 8192 and len(self.seeds) < 4096 and len(self.dscs) < 1024 \
+            and len(truth) < 4096 and self.bursts < 65536
         return len(self.smp)
 
 
@@ -294,11 +415,13 @@ class Plan:
         self.steady = (0, 0)
 
     def add(self, onu, pay_len, chan_params=None, guard=chan.GUARD_MIN, offset=None, payload=None, truth=True,
-            shape=None):
+            shape=None, limits=LIMITS_BENCH, update_limits=None):
         channel = chan_params if chan_params is not None else random_channel(self.rng)
         offset = int(self.rng.integers(0, chan.LANES)) if offset is None else offset
         burst = chan.Burst(onu, pay_len, channel, offset, self.rng, payload)
         burst.truth_check = truth
+        burst.limits = limits
+        burst.update_limits = update_limits
 
         # Let a case edit the received samples before they enter the stream
         if shape is not None:
@@ -311,7 +434,7 @@ class Plan:
         self.bursts.append(None)
         self.silent_onu = (onu, pay_len)
 
-    def finish(self, gap_prob=0.0, gap_max=0, windows=None, offers=None, gap_at=None):
+    def finish(self, gap_prob=0.0, gap_max=0, offers=None, gap_at=None, descriptors=None):
         self.stream.guard(self.tail_words)
         self.words = self.stream.words
         self.schedule = chan.schedule(len(self.words), self.rng, gap_prob, gap_max, self.lead)
@@ -322,7 +445,10 @@ class Plan:
                 shift += gap_at.get(n, 0)
                 shifted.append(cycle + shift)
             self.schedule = shifted
-        self.make_descriptors(offers)
+        if descriptors is None:
+            self.make_descriptors(offers)
+        else:
+            self.descriptors = descriptors
 
     def make_descriptors(self, offers=None):
         previous = None
@@ -1015,13 +1141,18 @@ def build(name, out):
     print(f"gen_cases: building {name}", flush=True)
     run = RUNS[name]()
     cycles = run.save(out)
+    checked = sum(1 for event in run.events if event[8] is not None)
     lines = [f"gen_cases: {name}: {len(run.ops)} ops, {cycles} cycles, {len(run.seeds)} messages, "
-             f"{len(run.truth)} seeds against the channel"]
-    if run.truth_errors:
-        worst = np.max(np.array(run.truth_errors), axis=0)
-        lines.append(f"gen_cases: {name}: model seeds against the channel, worst crosstalk {worst[0]:.4f}, "
-                     f"differential phase {worst[1]:.2f} deg, common phase {worst[2]:.2f} deg, "
-                     f"frequency {worst[3]:.5f} rad per symbol")
+             f"{len(run.events)} events, {checked} against the channel"]
+    for kind, label in ((acq.KIND_SEED, "seeds"), (acq.KIND_UPDATE, "updates")):
+        errors = [e for k, e in run.truth_errors if k == kind]
+        if errors:
+            worst = np.max(np.array(errors), axis=0)
+            lines.append(f"gen_cases: {name}: model {label} against the channel, worst crosstalk {worst[0]:.4f}, "
+                         f"differential phase {worst[1]:.2f} deg, carrier phase {worst[2]:.2f} deg, "
+                         f"rotation {worst[3]:.2f} deg, frequency {worst[4]:.2e} rad per symbol")
+    if run.model_misses:
+        lines.append(f"gen_cases: {name}: the model misses {run.model_misses} checks of the specification")
     return "\n".join(lines)
 
 
