@@ -228,9 +228,9 @@ limit, rounded up                              1e-4
 =============================================  ===============
 
 The same limits hold the model: the generator stops when the model misses
-an event or the channel. A run that is written from the specification ahead
-of the model (``strict=False``) has the generator print each miss and go on
-instead, and the bench fails there. A weak burst (received at 0.12
+an event or the channel. ``missed_window`` and ``tracking`` are written from
+the specification ahead of the model, so for them the generator prints each
+miss and goes on, and the bench fails there. A weak burst (received at 0.12
 of the nominal scale) has its marker and seed checked but not the channel,
 because the loop cannot settle its gain within the training field.
 
@@ -324,6 +324,23 @@ Run                What it checks                                       Review
                    ``smp_out_valid`` and ``seed_valid`` stay 0;
                    counters and state after the flush; traffic
                    again
+``missed_window``  ten pairs of windows at D = 256, a silent window
+                   of ONU 7 and directly behind it the window of ONU
+                   8, whose hit word is sampled 0 to 7, 31 and 63
+                   edges into it (bursts 0 to 9); the seed and
+                   first-payload marker of every burst of ONU 8,
+                   ``CNT_DSC`` = 20, ``CNT_HIT``, ``CNT_MISS`` and
+                   ``CNT_SEED`` = 10, 10 bursts in the statistics of
+                   ONU 8 and no entry of ONU 7 written
+``tracking``       16 back-to-back bursts at D = 256 and 15 dB from
+                   random ONUs, payloads of 32 to 40 units, guards
+                   of 16 to 40 words, channels with offsets up to
+                   1e-3 rad a symbol, every seed held to 21 degrees
+                   of carrier phase and 11 of rotation; then BIST
+                   and 8 bursts of 4,092 payload words at D = 440
+                   and 25 dB with offsets up to 6e-3 rad a symbol,
+                   every update after 1,024 tracked words held to 10
+                   degrees and 1e-4 rad a symbol
 =================  ===================================================  ===========
 
 Hit stream
@@ -517,6 +534,24 @@ reset, but not of one whose ``reg_ack`` has risen while the host still holds
 core reset, as for every core reset, and that the next access is performed
 on the reset values.
 
+A window is searched only over the part that is left when its start has
+passed because the previous burst's training field was still being
+received or because its descriptor came late. A window behind a missed
+window is neither, so ``missed_window`` requires it to be searched whole.
+
+The seed bus gives the phase at lane 0 of the next word. The loop takes a
+word in the cycle after the message that rides with it, so the bench takes
+that to be the message's own word, w0 + 63 for a seed.
+
+The 21 degrees at w0 + 63 are derived for a seed whose frequency is 1e-4
+rad a symbol off, while the solver's own error at 15 dB is about 9e-3 rad a
+symbol rms (`Physical truth`_). ``tracking`` holds the block's own seeds to
+the 21 degrees, which needs the loop to take most of the solver's
+frequency error out within the training field. The integrator at the reset
+gains settles in about 170 words, so the loop arithmetic does not yet
+describe how. The specification gives no frequency limit for the payload,
+and the bench derives one (`Physical truth`_).
+
 ``MEM_CMD`` lists commands 1 and 2 and ``MEM_SEL`` memories 0 to 2. The
 bench holds the other values to be ignored: ``MEM_CMD`` reads 0 at once,
 ``MEM_RDATA`` keeps its value and no entry changes.
@@ -535,16 +570,39 @@ from the fifth ``clk_reg`` cycle after a register-port reset is asserted.
 Results
 -------
 
-On the RTL of the current checkout every run passes, both through
-``tb/run_bench.sh`` and through the sign-off bench check, which builds with
-``--x-initial unique``. The workload prints ``FIGURE symbols_per_cycle
-12.00``. The sign-off bench check gives a simulation time of 8.4 s for the
-twelve runs, and ``tb/run_bench.sh`` about 11 s, of which ``bist`` with its
-hit stream takes 6 s. Before the hit stream was added, the runs were also
-repeated from random flop, memory and bench variable states
-(``+verilator+rand+reset+2``, four seeds) with assertions off, and all
-passed; that repetition has not been made since. The gate-level checks of
-the netlist are described under `Gate-level checks`_.
+On the RTL of the current checkout every run passes but ``missed_window``
+and ``tracking``. The sign-off bench check, which builds with
+``--x-initial unique``, runs the other twelve and passes. The workload
+prints ``FIGURE symbols_per_cycle 12.00``. ``tb/run_bench.sh`` takes 4 s
+for its fourteen runs, of which ``bist`` with its hit stream takes 2.1 s
+and ``tracking`` 0.7 s. Before the hit stream was added, the runs were also repeated from random flop, memory and bench
+variable states (``+verilator+rand+reset+2``, four seeds) with assertions
+off, and all passed. That repetition has not been made since. The
+gate-level checks of the netlist are described under `Gate-level checks`_.
+
+``missed_window`` does not find the bursts whose hit word is sampled 0 to 4
+edges into the window behind a missed one (bursts 0 to 4), so their seeds
+and markers are missing and the counters read 5 hits and 15 misses. The
+model finds burst 4, since it starts the search of a late descriptor one
+word earlier than the control unit's section gives, so the RTL also differs
+from the model from there on. In ``tracking`` 10 of the 16 seeds at 15 dB
+miss the 21 degrees (29 to 163 degrees). Their seeds are 3.4e-3 to 1.6e-2
+rad a symbol off, and the loop keeps that error through the training field.
+Of the 8 long bursts, the 4 whose seeds are more than 1.6e-3 rad a symbol
+off miss in all 380 of their updates after 1,024 words, by up to 166 degrees
+of carrier phase, and three of them hold the seed's frequency through all
+127 updates. The other 4 stay within 1.6 degrees and 1.5e-5 rad a symbol.
+These are the first failing lines of each run:
+
+.. code-block:: text
+
+   BENCH FAIL seed of burst 0 (ONU 8) missing in cycle 451, seed_valid 0 kind 0 ONU 0
+   BENCH FAIL burst 0 (ONU 8): no first-payload marker at lane 7 in cycle 452, smp_out_valid 1 first 0 lane 0
+   BENCH FAIL read 0009 gave 00000005, expected 0000000a under mask ffffffff (step 3)
+   BENCH FAIL seed of burst 2 (ONU 200) against the channel: carrier phase 76.42 deg over 21.00
+   BENCH FAIL update of burst 17 (ONU 79) at tracked word 1056 against the channel: carrier phase
+              16.30 deg over 10.00, frequency 2.073e-03 rad a symbol over 1.000e-04
+   bench: tracking: 380 updates missed the channel, the first of each burst reported
 
 Coverage
 ~~~~~~~~
@@ -1278,7 +1336,8 @@ register access, so ``MEM_CMD`` written while busy cannot be reached from the
 register port. The bench does not check ``scan_out``, which only the netlist
 drives. The random-start repetition had to run with assertions off, because
 the latency-range assertion in ``acq_dly`` is not held off by the reset and
-fails at the first edge when ``run`` starts at 1.
+fails at the first edge when ``run`` starts at 1. ``missed_window`` and
+``tracking`` fail on the RTL as it stands (`Results`_).
 
 Gate-level checks
 -----------------

@@ -1121,6 +1121,121 @@ def run_disable():
     return run
 
 
+def read_entry(run, select, onu, value, mask):
+    # Read a state memory entry against a value from the specification
+    run.write(acq.A_MEM_SEL, (select << 8) | onu)
+    run.write(acq.A_MEM_CMD, 1)
+    run.poll(acq.A_MEM_CMD, 0, 1)
+    for k in range(acq.MEM_WIDTH[select] // 32):
+        run.read(acq.A_MEM_RDATA0 + k, (mask >> (32 * k)) & 0xFFFFFFFF, (value >> (32 * k)) & 0xFFFFFFFF)
+
+
+def read_counters(run, dsc, hit, miss, seed):
+    for addr, value in ((acq.A_CNT_DSC, dsc), (acq.A_CNT_HIT, hit), (acq.A_CNT_MISS, miss), (acq.A_CNT_SEED, seed)):
+        run.read(addr, expect=value)
+
+
+def run_missed_window():
+    run = Run("missed_window", 113, strict=False)
+    common_start(run, 256)
+    lags = (0, 1, 2, 3, 4, 5, 6, 7, 31, 63)
+    run.step(f"ONU 7 silent, ONU 8 in the window directly behind, its last sync word {', '.join(map(str, lags))} "
+             f"edges into that window")
+    plan = Plan(run.rng)
+    descriptors = []
+    start = 4 + 8 * 8
+    win_start = 8
+    for pair, lag in enumerate(lags):
+        # Put the next silent window a little after the last burst's end
+        if pair > 0:
+            last = plan.lead + len(plan.stream.words) + 8
+            win_start = -(-(last - (start + 64)) // 8)
+            start = start + 64 + 8 * win_start
+
+        # Place the sync of ONU 8 so that its hit word is sampled lag edges
+        # into the second window
+        offset = int(run.rng.integers(0, chan.LANES))
+        hit = start + 64 + lag - plan.lead
+        guard = hit - (offset + chan.SYNC_LEN - 1) // chan.LANES - len(plan.stream.words)
+        plan.bursts.append(None)
+        burst = plan.add(8, 32, guard=guard, offset=offset)
+        assert burst.w0 == hit
+        print(f"  {run.name}: burst {pair} of ONU 8 behind the window at cycle {start}, hit word "
+              f"sampled at cycle {start + 64 + lag}")
+        offer = 4 if pair == 0 else start - 160
+        descriptors.append(acq.Descriptor(7, 32, win_start, 8, offer))
+        descriptors.append(acq.Descriptor(8, 32, 8, 8, offer + 1))
+    plan.finish(descriptors=descriptors)
+    assert all(plan.schedule[b.w0] == plan.lead + b.w0 for b in plan.bursts if b is not None)
+    run.segment(plan)
+    run.wait_segment()
+
+    run.step("counters and the state of both ONUs")
+    count = len(lags)
+    read_counters(run, 2 * count, count, count, count)
+    read_entry(run, 2, 8, count << 16, 0xFFFFFFF0)
+    for select in range(3):
+        read_entry(run, select, 7, 0, (1 << acq.MEM_WIDTH[select]) - 1)
+    run.disable()
+    return run
+
+
+def seed_report(run, plan, result):
+    # Print each burst's seed errors and its worst update after the settling
+    # words, as the model gives them
+    messages = dict(result["messages"])
+    d = result["d"]
+    for burst in plan.bursts:
+        words = [burst.w0 + 63] + [burst.w0 + 63 + n for n in range(32, 4 * burst.pay_len + 1, 32)
+                                   if n > SETTLE_WORDS and burst.update_limits is not None]
+        figures = []
+        for word in words:
+            message = messages.get(plan.schedule[word] + d)
+            figures.append(None if message is None else truth_errors(acq.seed_fields(message), *channel_at(burst, word)))
+        text = f"ONU {burst.onu:3d}, channel {burst.channel.freq:+.5f} rad a symbol"
+        if figures[0] is not None:
+            text += f", seed frequency error {figures[0][4]:.2e}, carrier phase {figures[0][2]:6.2f} deg"
+        updates = [f for f in figures[1:] if f is not None]
+        if updates:
+            text += (f", updates after {SETTLE_WORDS} words: worst carrier phase {max(f[2] for f in updates):6.2f} deg,"
+                     f" frequency {max(f[4] for f in updates):.2e}")
+        print(f"  {run.name}: {text}")
+
+
+def run_tracking():
+    run = Run("tracking", 122, watchdog_us=200, strict=False)
+    common_start(run, 256)
+    run.step("16 bursts at 15 dB with frequency offsets up to 1e-3 rad a symbol, seeds held to the channel")
+    plan = Plan(run.rng)
+    for _ in range(16):
+        plan.add(int(run.rng.integers(0, 256)), int(run.rng.integers(32, 41)),
+                 random_channel(run.rng, noise_sigma(15), 1e-3), guard=int(run.rng.integers(16, 41)),
+                 limits=SEED_15DB)
+    plan.finish()
+    result = run.segment(plan)
+    run.wait_segment()
+    seed_report(run, plan, result)
+    run.disable()
+
+    delay = int(run.rng.integers(192, 513))
+    run.step(f"8 bursts of 4092 payload words at 25 dB, offsets up to 6e-3 rad a symbol, D = {delay}, "
+             f"updates after {SETTLE_WORDS} words held to the channel")
+    run.bist()
+    run.write(acq.A_DELAY, delay)
+    plan = Plan(run.rng)
+    for _ in range(8):
+        plan.add(int(run.rng.integers(0, 256)), chan.PAY_LEN_MAX, random_channel(run.rng, noise_sigma(25), 0.006),
+                 guard=int(run.rng.integers(16, 41)), limits=SEED_25DB, update_limits=UPDATE_25DB)
+    plan.finish()
+    result = run.segment(plan)
+    run.wait_segment()
+    seed_report(run, plan, result)
+    run.step("counters")
+    read_counters(run, 24, 24, 0, 24)
+    run.disable()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -1134,6 +1249,8 @@ RUNS = {
     "ordering": run_ordering,
     "delay": run_delay,
     "disable": run_disable,
+    "missed_window": run_missed_window,
+    "tracking": run_tracking,
 }
 
 
