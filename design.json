@@ -78,15 +78,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_min",
+      "+test=reset_reg+reset_min",
       "+test=registers",
       "+test=bist",
       "+test=polarization",
       "+test=onu_state",
       "+test=ordering",
       "+test=delay",
-      "+test=disable"
+      "+test=disable",
+      "+test=missed_window+tracking"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,7 +37,10 @@ run passes when its last line is ``BENCH PASS`` and no line holds
 goes.
 
 A run can join cases with ``+``, and the bench then runs them one after the
-other in one simulation, each from both resets.
+other in one simulation, each from both resets. Sign-off takes twelve runs
+at most, so design.json joins ``reset_reg`` with ``reset_min`` and
+``missed_window`` with ``tracking``. ``tb/run_bench.sh`` runs every case on
+its own.
 
 Case files
 ----------
@@ -571,14 +574,17 @@ Results
 -------
 
 On the RTL of the current checkout every run passes but ``missed_window``
-and ``tracking``. The sign-off bench check, which builds with
-``--x-initial unique``, runs the other twelve and passes. The workload
-prints ``FIGURE symbols_per_cycle 12.00``. ``tb/run_bench.sh`` takes 4 s
-for its fourteen runs, of which ``bist`` with its hit stream takes 2.1 s
-and ``tracking`` 0.7 s. Before the hit stream was added, the runs were also repeated from random flop, memory and bench
-variable states (``+verilator+rand+reset+2``, four seeds) with assertions
-off, and all passed. That repetition has not been made since. The
-gate-level checks of the netlist are described under `Gate-level checks`_.
+and ``tracking``, both through ``tb/run_bench.sh`` and through the sign-off
+bench check, which builds with ``--x-initial unique`` and fails its run
+``missed_window+tracking``. The workload prints ``FIGURE symbols_per_cycle
+12.00``. ``signoff run signoff/typhoon_acq.toml --only design,bench`` gives
+a simulation time of 4.3 s for its twelve runs, and ``tb/run_bench.sh``
+takes 4 s for its fourteen, of which ``bist`` with its hit stream takes
+2.1 s and ``tracking`` 0.7 s. Before the hit stream was added, the runs were
+also repeated from random flop, memory and bench variable states
+(``+verilator+rand+reset+2``, four seeds) with assertions off, and all
+passed. That repetition has not been made since. The gate-level checks of
+the netlist are described under `Gate-level checks`_.
 
 ``missed_window`` does not find the bursts whose hit word is sampled 0 to 4
 edges into the window behind a missed one (bursts 0 to 4), so their seeds
@@ -603,6 +609,10 @@ These are the first failing lines of each run:
    BENCH FAIL update of burst 17 (ONU 79) at tracked word 1056 against the channel: carrier phase
               16.30 deg over 10.00, frequency 2.073e-03 rad a symbol over 1.000e-04
    bench: tracking: 380 updates missed the channel, the first of each burst reported
+
+While ``missed_window+tracking`` fails, sign-off's coverage and mutant
+checks can't run, since both need every run to pass. Sign-off's pending
+list gives all three items.
 
 Coverage
 ~~~~~~~~
@@ -1337,7 +1347,7 @@ register port. The bench does not check ``scan_out``, which only the netlist
 drives. The random-start repetition had to run with assertions off, because
 the latency-range assertion in ``acq_dly`` is not held off by the reset and
 fails at the first edge when ``run`` starts at 1. ``missed_window`` and
-``tracking`` fail on the RTL as it stands (`Results`_).
+``tracking`` fail on the RTL as it stands, as the bench results above give.
 
 Gate-level checks
 -----------------
