@@ -124,6 +124,7 @@ class Track:
         self.acc_train = False
         self.pending = [0, 0]
         self.predict = 0
+        self.predict_raw = 0
         self.previous = None
         self.blocks = 0
         self.detect = None
@@ -305,12 +306,15 @@ class Track:
         gen = self.gen
         gen_valid = False
         predict = self.predict
+        predict_raw = self.predict_raw
         if self.scale_valid and flowing:
             a, b, cr, ci, _, _, enable = self.scale
             gen = (a, b, cr, ci, enable)
             gen_valid = True
             held = self.pending[0] + ((3 * self.pending[1]) >> 2)
-            predict = (held * 201) >> (mu_phase + 2)
+            predict_raw = held * 201
+        if self.gen_valid and flowing:
+            predict = self.predict_raw >> (mu_phase + 2)
 
         # frequency step of the detector
         fll_step = None
@@ -381,6 +385,7 @@ class Track:
         if start or not live:
             pending = [0, 0]
             predict = 0
+            predict_raw = 0
             previous = None
             detect = None
             fll_step = None
@@ -392,6 +397,7 @@ class Track:
         self.word_train, self.word_turn = word_train, word_turn
         self.acc_turn, self.acc_train = acc_turn, acc_train
         self.pending, self.predict = pending, predict
+        self.predict_raw = predict_raw
         self.previous, self.blocks = previous, blocks
         self.detect, self.fll_step = detect, fll_step
         self.pipe, self.word = pipe, word

@@ -135,6 +135,7 @@ module acq_track
   logic signed [Q_W-1:0]     q_step;
   logic signed [Q_W-1:0]     pending [2];
   logic signed [Q_W-1:0]     held;
+  logic signed [PRED_W-1:0]  predict_raw;
   logic signed [PRED_W-1:0]  predict;
   logic signed [BLK_W-1:0]   blk_i;
   logic signed [BLK_W-1:0]   blk_q;
@@ -508,6 +509,7 @@ module acq_track
     if (rst || !advance) begin
       pending[0] <= '0;
       pending[1] <= '0;
+      predict_raw <= '0;
       predict <= '0;
     end else begin
       if (done) begin
@@ -515,7 +517,10 @@ module acq_track
         pending[1] <= pending[0];
       end
       if (scale_valid) begin
-        predict <= (PRED_W'(held) * PRED_W'(201)) >>> (5'(mu_phase) + 5'd2);
+        predict_raw <= PRED_W'(held) * PRED_W'(201);
+      end
+      if (gen_valid) begin
+        predict <= predict_raw >>> (5'(mu_phase) + 5'd2);
       end
     end
   end

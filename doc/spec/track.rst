@@ -64,7 +64,8 @@ Register       Width   Content
 =============  ======  =======================================================
 ``m_state``    128     M, four complex entries of two signed 16-bit parts
 ``theta``      32      carrier phase of lane 0 of the next word, 2^32 = 2 pi
-``f_base``     32      seed frequency word, loaded at start
+``f_base``     32      seed frequency word, loaded at start and moved by the
+                       frequency detector
 ``freq``       32      F = f_base + integ, one cycle behind ``integ``
 ``f12``        32      12 F, one cycle behind ``freq``
 ``integ``      24      signed frequency integrator, saturating
@@ -179,7 +180,10 @@ In the cycle after a capture (U1), with Q_FAR = 4 T 128 = 1024:
   beyond 90 degrees, because then Re(v conj(sd)) sums to a negative value.
 * q = sign(quad) Q_FAR when far (with sign(0) = +1), else quad clamped to
   [-Q_FAR, Q_FAR].
-* lock = not far and \|quad\| <= Q_FAR / 8.
+* q_step = q in the payload. In a training block (its last word is a
+  training word) q_step = sat(2 q' - P, Q_FAR), where q' is q with the far
+  value doubled to 2 Q_FAR, and P is the part of the last two steps that
+  has not yet reached the block (see `Training step`_).
 * a = G(gamma, mu_rot + 3), b = G(eta, mu_rot + 1),
   c_re = G(kappa_re, mu_rot + 1) and c_im = G(kappa_im, mu_rot + 1), where
   G(x, s) = ((4x >> (s - 1)) + 1) >> 1 saturated to [-511, 511].
@@ -194,19 +198,64 @@ which is a real gain plus a traceless anti-Hermitian rotation, so an
 update never changes the common phase of M. The common phase is left to
 theta.
 
-The phase and frequency steps are formed from q and registered in U1:
+The phase and frequency steps are registered in U1:
 
-    phase step = (q << 24) >> mu_phase     (modulo 2^32)
+    phase step = (q_step << 24) >> mu_phase     (modulo 2^32)
     freq step  = (q << 12) >> mu_freq
 
 In the next cycle (U2) the phase and the integrator take the step:
 
     theta += phase step
-    integ = sat24(integ + freq step)    (only when lock)
+    integ = sat24(integ + freq step)    (when not far)
 
 ``freq`` follows ``integ`` one cycle later and ``f12`` one cycle after
-that. The integrator is held while the phase error is large, so that a
-pull-in transient does not wind it up.
+that.
+
+Training step
+~~~~~~~~~~~~~
+
+The step of a block reaches the words two blocks later (see `Phase
+pull-in`_), so a larger gain would ring. In training the loop therefore
+subtracts the steps that are still on their way. With q1 and q2 the
+q_step values of the last two blocks, registered in U1 and cleared with the
+pipeline,
+
+    P = ((q1 + floor(3 q2 / 4)) x 201) >> (mu_phase + 2)
+
+is registered in U2 and used by the next block. 201 / 256 is pi/4 to
+0.1 %, so P is twice the phase that those steps still owe the block, in
+units of q. The doubled step with this prediction settles the phase about
+twice as fast as the plain step and does not ring.
+
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+A block's phasor is I + jQ with I = sat12(Q_FAR - gamma) and Q =
+sat12(quad), which is Q_FAR times the block's mean v conj(sd) / 64. The
+loop keeps the phasor of the previous block and forms in U1
+
+    C = Q I_prev - I Q_prev
+
+which is |P|^2 sin d, with d the turn of the phasor from one block to the
+next. Every word also carries the turn of lane 0's derotation since the
+word four words earlier, less 48 F:
+
+    turn = ((index - index_4) << 12) - (F[26:7] + F[27:8])    (20 bits)
+
+with index = ``theta[31:24]`` as the word is taken and F the ``freq``
+register in that cycle. The block accumulator sums the four turns into a
+22-bit register. d plus a quarter of that sum is 48 (omega - F), the
+frequency error over the 48 symbols between the blocks. The step is
+registered in U2,
+
+    f step = ((869 C + 1365 S) >> 6) >> g
+
+where S is the turn sum, 869 / 64 = 2^32 / (2 pi 48 2^20) and 1365 / 64 =
+2^10 / 48, and g is 1 for the first three blocks of a burst, 2 up to block
+5, 3 up to block 15, 4 up to block 31, 5 up to block 63 and 6 from then on.
+In U3 ``f_base`` takes the step, so ``freq`` follows at capture + 4. The
+first block of a burst and the first block after ``trk_run`` was 0 have no
+previous phasor and give no step.
 
 The matrix update is M += (g M) >> 10 with rounding, one entry a cycle in
 the order m00, m10, m01, m11. The products use the top 8 bits of each part
@@ -291,7 +340,8 @@ count and every pending update are cleared. The load happens whatever
 While ``trk_run`` is 0 no word is taken, the pipeline, the accumulator and
 the pending updates are cleared, and ``theta``, ``integ`` and M hold.
 ``freq`` and ``f12`` keep following ``integ``, so they hold as well once
-settled.
+settled. The frequency detector, the training prediction and the previous
+phasor are cleared, so the detector starts again after a pause.
 
 ``rst`` clears every valid bit and sets every state register to 0.
 

@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--gains", default="4,6,5")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--snr", type=float, default=15.0)
+    parser.add_argument("--freq-rms", type=float, default=9.3e-3,
+                        help="rms of the seed's frequency error, rad a symbol")
     parser.add_argument("--sweep", type=int, default=0,
                         help="run this many bursts with start errors spread over the circle")
     parser.add_argument("--only", type=int, default=None,
@@ -106,6 +108,7 @@ def main():
     args = parser.parse_args()
     gains = tuple(int(x) for x in args.gains.split(","))
     rng = np.random.default_rng(args.seed)
+    freq_rng = np.random.default_rng(args.seed + 1000)
 
     # one burst with a 100 degree seed offset and no gaps, then random offsets
     cases = [(100.0, 3.0, None, 0.0)] + [(rng.uniform(-180, 180), rng.uniform(0, 5), None, 0.2)
@@ -128,7 +131,7 @@ def main():
     worst_seed = 0.0
     turns = []
     for n, (phase_err, rot_err, start_error, gap) in enumerate(cases):
-        freq_err = 1e-4 * (1 if n % 2 == 0 else -1)
+        freq_err = float(freq_rng.normal(0.0, args.freq_rms))
         if args.only is not None and n < args.only:
             run_burst(rng, phase_err, rot_err, freq_err, args.payload, gap, gains,
                       snr_db=args.snr, start_error=start_error, judge=False)
@@ -144,9 +147,9 @@ def main():
         failures += not ok
         worst_seed = max(worst_seed, abs(at_seed[0]))
         turns.append(at_seed[1])
-        print("burst %2d  offset %7.1f deg start %7.1f deg rot %4.1f deg  ->  at seed phase %6.2f"
+        print("burst %2d  freq error %7.4f  offset %7.1f deg start %7.1f deg rot %4.1f deg  ->  at seed phase %6.2f"
               " rot %5.2f  payload worst phase %5.2f rot %5.2f  integ %6d  %s"
-              % (n, phase_err, start, rot_err, at_seed[0], at_seed[1], worst, worst_turn,
+              % (n, freq_err, phase_err, start, rot_err, at_seed[0], at_seed[1], worst, worst_turn,
                  integ, "ok" if ok else "FAIL"), flush=True)
     print("worst phase at w0 + 63: %.2f deg" % worst_seed)
     print("rotation at w0 + 63: worst %.2f deg, rms %.2f deg"
