@@ -222,7 +222,8 @@ pipeline,
 
     P = ((q1 + floor(3 q2 / 4)) x 201) >> (mu_phase + 2)
 
-is registered in U2 and used by the next block. 201 / 256 is pi/4 to
+is registered in two steps, the product in U2 and the shift in U3, and is
+used by the next block. 201 / 256 is pi/4 to
 0.1 %, so P is twice the phase that those steps still owe the block, in
 units of q. The doubled step with this prediction settles the phase about
 twice as fast as the plain step and does not ring.
@@ -308,6 +309,7 @@ theta, integ written     t + 7      capture + 2
 generator registered     t + 7      U2
 m00 written              t + 10     capture + 5
 m10, m01, m11 written    t + 11-13  capture + 6 to capture + 8
+f_base written            t + 8      capture + 3, frequency detector
 freq, f12                t + 8, 9   follow ``integ``
 =======================  =========  ============================================
 
@@ -358,6 +360,10 @@ At the reset gains (4, 6, 5) and full blocks:
 * The integrator takes 2^(12 - mu_freq) per unit of q, about 0.0023 rad
   per word per radian of phase error, and settles with a time constant of
   about 170 words.
+* The frequency detector moves ``f_base`` by half the measured frequency
+  error a block at the start of a burst, and by 1/64 from block 64 on. It
+  takes out most of the seed's error within the first six blocks, so the
+  integrator only follows what is left.
 
 Phase pull-in
 ~~~~~~~~~~~~~
@@ -380,32 +386,44 @@ pole outside the unit circle (0.778 +- 0.675j).
 The solver leaves the common phase of M arbitrary, so the loop can start
 from any phase error up to 180 degrees. Beyond 90 degrees the step is the
 full pi/8 (22.5 degrees a block) in the direction of the sign of ``quad``,
-so the loop pulls in from every start error. The first step reaches word
-w0 + 12, and a start error of 180 degrees is below 90 degrees from word
-w0 + 24. From there on the detector is in its range, and the error falls
-from at most 90 degrees with the time constant above. The phase error at
-word w0 + 63 is therefore bounded as follows for the test conditions of
-the convergence check.
+so the loop pulls in from every start error.
 
-=============================================  =======
-Term                                           Degrees
-=============================================  =======
-pull-in, 90 x 0.836^((63 - 24) / 4)            15.6
-noise at 15 dB, 3 sigma                        3.8
-lag from a seed frequency error of 1e-4 rad    0.7
-a symbol, 48e-4 / K rad
-sine table, half a bin                         0.7
-limit, rounded up                              21
-=============================================  =======
+The solver's frequency word is off by 9.3e-3 rad a symbol rms at 15 dB
+with two estimator lanes (Solver arithmetic, section Accuracy). Such an
+error turns the phase by 0.45 rad a block, more than the full step, so the
+phase loop alone cannot follow it. The frequency detector takes out half
+of it a block from the second block on, and its own error is that of the
+block phasors, about 0.044 rad a block at 15 dB, or 0.9e-3 rad a symbol
+before the step size falls. While the detector pulls in, the phase runs
+away by up to 180 degrees, so the training step then has to pull in from
+any start error within about 40 words. With the prediction its step is
+twice the plain step and settles without a ring, so the phase error at
+w0 + 63 depends mainly on how far the frequency pull-in turned the phase
+before the step size fell. There is no closed bound for that transient, so
+the figure below is measured with the bit-exact model.
 
-The noise term follows from the phase detector. In half B a block sums 16
-samples, which gives 0.031 rad rms at 15 dB, and the loop passes 0.50 of
-that variance, or 1.28 degrees rms. The lag holds until the integrator
-takes over, which needs the lock condition and takes about 170 words.
+``converge.py --payload 300 --seed N`` for N = 1 to 12 (40 bursts each, 480
+in all, seed frequency errors drawn with 9.3e-3 rms, up to 28.9e-3) gives
+these phase errors at w0 + 63:
 
-A phase error under 5 degrees at word w0 + 63 is reached only from start
-errors up to about 85 degrees (``converge.py --sweep 72 --snr 60``). That
-is the pull-in range for 5 degrees within the training field.
+==========  =======
+Statistic   Degrees
+==========  =======
+median      4.3
+95 %        16.0
+99 %        20.6
+worst       36.5
+==========  =======
+
+The limit of 21 degrees holds for 476 of the 480 bursts, so it is a 99 %
+figure at 15 dB rather than a bound on every burst. The 4 bursts above it
+(21.4 to 36.5 degrees) have seed frequency errors of 8.6e-3 to 28.9e-3 rad
+a symbol. The phase through the payload stays under 10 degrees in 477 of
+the 480, and the other 3 reach 10.3 to 12.1 degrees. Bursts without gaps
+do worse, because the loop's delay is then longest in words. The sweeps
+over the start error (``--sweep 72``, no gaps) miss the limits in 6 of 72
+bursts at 15 dB and 6 of 72 at 60 dB, with phase errors at w0 + 63 up to
+27.5 degrees and payload errors up to 15.3 degrees.
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
