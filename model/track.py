@@ -73,7 +73,7 @@ def unpack_matrix(value):
 
 def gear(blocks):
     """Right shift of the frequency detector's step after this many blocks."""
-    for shift, limit in enumerate((3, 6, 16, 32, 64), start=1):
+    for shift, limit in enumerate((2, 7, 16, 32, 64), start=1):
         if blocks < limit:
             return shift
     return 6

@@ -532,9 +532,9 @@ module acq_track
   assign blk_q = sat_block(acc_quad);
 
   always_comb begin
-    if (blocks < 7'd3) begin
+    if (blocks < 7'd2) begin
       gear = 3'd1;
-    end else if (blocks < 7'd6) begin
+    end else if (blocks < 7'd7) begin
       gear = 3'd2;
     end else if (blocks < 7'd16) begin
       gear = 3'd3;
