@@ -17,12 +17,10 @@ top_supply_layer = "M9"
 # per SRAM at full access rate. The SRAM views already charge 1.345 pJ on each
 # clock edge, 2.86 mW at 1.0625 GHz before any data pin, and this figure is
 # added to that. A 256x128 therefore gets the 0.14 mW that brings it to 3 mW at
-# full rate, and the 256x64 and 256x32 get nothing, since their views already
-# exceed 2 and 1.5 mW there.
+# full rate. The 256x64 and 256x32 are not listed, since their views already
+# exceed 2 and 1.5 mW there and sign-off takes only figures above zero.
 [power.macro_mw]
 fakeram_256x128 = 0.14
-fakeram_256x64 = 0.0
-fakeram7_256x32 = 0.0
 
 # core clock, 1.0625 GHz
 [[timing.clock]]
