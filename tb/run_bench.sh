@@ -48,7 +48,7 @@ for run in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   # Verilator's own report follows $finish; its lines start with "- ".
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  figure=$(grep -h '^FIGURE' "$log" | head -1)
+  figure=$(grep -h '^FIGURE' "$log" | sed 's/^FIGURE //' | paste -sd ',' | sed 's/,/, /g')
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
     printf 'run_bench: %-12s PASS  %6.2f s  %s\n' "$run" "$seconds" "$figure"

@@ -164,6 +164,8 @@ module typhoon_acq_tb;
   int     fig_start;
   int     fig_len;
   int     fig_words;
+  real    fig_from_ns;
+  real    fig_to_ns;
   int     end_mode;
   int     truth_ptr = 0;
   int     truth_count = 0;
@@ -350,6 +352,8 @@ module typhoon_acq_tb;
       if (fig_len > 0 && cycle >= fig_start && cycle < fig_start + fig_len && smp_out_valid) begin
         fig_words++;
       end
+      if (fig_len > 0 && cycle == fig_start) fig_from_ns = $realtime;
+      if (fig_len > 0 && cycle == fig_start + fig_len) fig_to_ns = $realtime;
 
       // Offer the next descriptor, holding it until it transfers
       if (mode == MODE_SEGMENT && dsc_ptr < dsc_end && int'(dsc_mem[dsc_ptr][95:64]) <= cycle) begin
@@ -693,6 +697,8 @@ module typhoon_acq_tb;
     fig_start = word32(line, 6);
     fig_len = word32(line, 7);
     fig_words = 0;
+    fig_from_ns = 0.0;
+    fig_to_ns = 0.0;
     end_mode = word32(line, 8);
     armed = 1'b1;
   endtask
@@ -779,6 +785,8 @@ module typhoon_acq_tb;
         OP_STEP: $display("bench: step %0d of %s at %0t ps", data, test_name, $time);
         OP_FIGURE: begin
           $display("FIGURE symbols_per_cycle %0.2f", 12.0 * real'(fig_words) / real'(fig_len));
+          $display("FIGURE steady_from_ns %0.3f", fig_from_ns);
+          $display("FIGURE steady_to_ns %0.3f", fig_to_ns);
         end
         default: fail($sformatf("unknown script op %h", code));
       endcase
