@@ -37,7 +37,7 @@ export ECO_DELAY_CELLS ?= 1
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
 .PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-map ir-map-case ir-picture ir-picture-case grid-table pin-map
 .PHONY: prove-mutants prove-mutants-case
-.PHONY: held-wires held-wires-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
+.PHONY: held-wires held-wires-case power-span power-span-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
 
 all: place
 
@@ -432,6 +432,19 @@ layout-picture: $(RESULTS)/6_final.gds
 # top-level testbench on the RTL, outside sign-off
 bench:
 	tb/run_bench.sh
+
+# the power window of the sign-off configuration against the ends of the
+# steady traffic that the workload run prints
+power-span:
+	tb/run_bench.sh workload
+	python3 scripts/power_span.py --config signoff/typhoon_acq.toml --log build/verif/workload.log
+
+power-span-case:
+	tb/run_bench.sh workload
+	@echo "make: comparing tests/cases/power_span_bad.toml, a window one cycle short, which must fail"
+	@if python3 scripts/power_span.py --config tests/cases/power_span_bad.toml --log build/verif/workload.log; then \
+	  echo "make: the power window check passed the bad case"; exit 1; \
+	else echo "make: the power window check failed the bad case, as it must"; fi
 
 # Formal proofs that surviving mutants change no output (doc/verification.rst,
 # section Mutants). Each proof must report PASS within PROOF_SECONDS, and

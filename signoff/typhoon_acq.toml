@@ -40,9 +40,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement in the flow, so the RTL and the synthesized netlist have no chains"
 
+# Power is averaged over the steady back-to-back traffic of the workload run,
+# whose ends the run prints as FIGURE steady_from_ns and steady_to_ns (make
+# power-span compares them with these).
+[power]
+from_ns = 3248.802
+to_ns = 9256.146
+
 # Bump feed points, eight along each M9 strap under a 16 um pad, copied from
 # build/flow/reports/power_sources.toml of the power grid stage
-[power]
 sources.VDD = [["M9", 41.592, 16.280], ["M9", 41.592, 18.280], ["M9", 41.592, 20.280], ["M9", 41.592, 22.280], ["M9", 41.592, 24.280], ["M9", 41.592, 26.280], ["M9", 41.592, 28.280], ["M9", 41.592, 30.280], ["M9", 41.592, 116.280], ["M9", 41.592, 118.280], ["M9", 41.592, 120.280], ["M9", 41.592, 122.280], ["M9", 41.592, 124.280], ["M9", 41.592, 126.280], ["M9", 41.592, 128.280], ["M9", 41.592, 130.280], ["M9", 95.352, 66.280], ["M9", 95.352, 68.280], ["M9", 95.352, 70.280], ["M9", 95.352, 72.280], ["M9", 95.352, 74.280], ["M9", 95.352, 76.280], ["M9", 95.352, 78.280], ["M9", 95.352, 80.280], ["M9", 95.352, 166.280], ["M9", 95.352, 168.280], ["M9", 95.352, 170.280], ["M9", 95.352, 172.280], ["M9", 95.352, 174.280], ["M9", 95.352, 176.280], ["M9", 95.352, 178.280], ["M9", 95.352, 180.280], ["M9", 149.112, 16.280], ["M9", 149.112, 18.280], ["M9", 149.112, 20.280], ["M9", 149.112, 22.280], ["M9", 149.112, 24.280], ["M9", 149.112, 26.280], ["M9", 149.112, 28.280], ["M9", 149.112, 30.280], ["M9", 138.360, 16.280], ["M9", 138.360, 18.280], ["M9", 138.360, 20.280], ["M9", 138.360, 22.280], ["M9", 138.360, 24.280], ["M9", 138.360, 26.280], ["M9", 138.360, 28.280], ["M9", 138.360, 30.280], ["M9", 149.112, 116.280], ["M9", 149.112, 118.280], ["M9", 149.112, 120.280], ["M9", 149.112, 122.280], ["M9", 149.112, 124.280], ["M9", 149.112, 126.280], ["M9", 149.112, 128.280], ["M9", 149.112, 130.280], ["M9", 138.360, 116.280], ["M9", 138.360, 118.280], ["M9", 138.360, 120.280], ["M9", 138.360, 122.280], ["M9", 138.360, 124.280], ["M9", 138.360, 126.280], ["M9", 138.360, 128.280], ["M9", 138.360, 130.280], ["M9", 192.120, 66.280], ["M9", 192.120, 68.280], ["M9", 192.120, 70.280], ["M9", 192.120, 72.280], ["M9", 192.120, 74.280], ["M9", 192.120, 76.280], ["M9", 192.120, 78.280], ["M9", 192.120, 80.280], ["M9", 192.120, 166.280], ["M9", 192.120, 168.280], ["M9", 192.120, 170.280], ["M9", 192.120, 172.280], ["M9", 192.120, 174.280], ["M9", 192.120, 176.280], ["M9", 192.120, 178.280], ["M9", 192.120, 180.280]]
 sources.VSS = [["M9", 46.968, 66.280], ["M9", 46.968, 68.280], ["M9", 46.968, 70.280], ["M9", 46.968, 72.280], ["M9", 46.968, 74.280], ["M9", 46.968, 76.280], ["M9", 46.968, 78.280], ["M9", 46.968, 80.280], ["M9", 36.216, 66.280], ["M9", 36.216, 68.280], ["M9", 36.216, 70.280], ["M9", 36.216, 72.280], ["M9", 36.216, 74.280], ["M9", 36.216, 76.280], ["M9", 36.216, 78.280], ["M9", 36.216, 80.280], ["M9", 46.968, 166.280], ["M9", 46.968, 168.280], ["M9", 46.968, 170.280], ["M9", 46.968, 172.280], ["M9", 46.968, 174.280], ["M9", 46.968, 176.280], ["M9", 46.968, 178.280], ["M9", 46.968, 180.280], ["M9", 36.216, 166.280], ["M9", 36.216, 168.280], ["M9", 36.216, 170.280], ["M9", 36.216, 172.280], ["M9", 36.216, 174.280], ["M9", 36.216, 176.280], ["M9", 36.216, 178.280], ["M9", 36.216, 180.280], ["M9", 89.976, 16.280], ["M9", 89.976, 18.280], ["M9", 89.976, 20.280], ["M9", 89.976, 22.280], ["M9", 89.976, 24.280], ["M9", 89.976, 26.280], ["M9", 89.976, 28.280], ["M9", 89.976, 30.280], ["M9", 89.976, 116.280], ["M9", 89.976, 118.280], ["M9", 89.976, 120.280], ["M9", 89.976, 122.280], ["M9", 89.976, 124.280], ["M9", 89.976, 126.280], ["M9", 89.976, 128.280], ["M9", 89.976, 130.280], ["M9", 143.736, 66.280], ["M9", 143.736, 68.280], ["M9", 143.736, 70.280], ["M9", 143.736, 72.280], ["M9", 143.736, 74.280], ["M9", 143.736, 76.280], ["M9", 143.736, 78.280], ["M9", 143.736, 80.280], ["M9", 143.736, 166.280], ["M9", 143.736, 168.280], ["M9", 143.736, 170.280], ["M9", 143.736, 172.280], ["M9", 143.736, 174.280], ["M9", 143.736, 176.280], ["M9", 143.736, 178.280], ["M9", 143.736, 180.280], ["M9", 197.496, 16.280], ["M9", 197.496, 18.280], ["M9", 197.496, 20.280], ["M9", 197.496, 22.280], ["M9", 197.496, 24.280], ["M9", 197.496, 26.280], ["M9", 197.496, 28.280], ["M9", 197.496, 30.280], ["M9", 186.744, 16.280], ["M9", 186.744, 18.280], ["M9", 186.744, 20.280], ["M9", 186.744, 22.280], ["M9", 186.744, 24.280], ["M9", 186.744, 26.280], ["M9", 186.744, 28.280], ["M9", 186.744, 30.280], ["M9", 197.496, 116.280], ["M9", 197.496, 118.280], ["M9", 197.496, 120.280], ["M9", 197.496, 122.280], ["M9", 197.496, 124.280], ["M9", 197.496, 126.280], ["M9", 197.496, 128.280], ["M9", 197.496, 130.280], ["M9", 186.744, 116.280], ["M9", 186.744, 118.280], ["M9", 186.744, 120.280], ["M9", 186.744, 122.280], ["M9", 186.744, 124.280], ["M9", 186.744, 126.280], ["M9", 186.744, 128.280], ["M9", 186.744, 130.280]]
 
