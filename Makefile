@@ -35,7 +35,7 @@ export ECO_DELAY_CELLS ?= 1
 
 .PHONY: all synth floorplan pdn scan place cts grt route finish eco
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
-.PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-map ir-map-case ir-picture ir-picture-case grid-table pin-map
+.PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-picture ir-picture-case grid-table pin-map
 .PHONY: prove-mutants prove-mutants-case
 .PHONY: held-wires held-wires-case power-span power-span-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
 
@@ -345,32 +345,16 @@ measure-clocks-case: $(RESULTS)/4_cts.odb
 	  echo "make: the bad case failed the port-register spread, as it must"; \
 	else echo "make: the clock measurement passed the bad case"; exit 1; fi
 
-# static drop of both rails at 1.25 times the workload's power, by the project's
-# own solver, while sign-off's ir check can't run (README)
-ir-map: $(MEASURE_ODB)
-	@mkdir -p $(MEASURE)
-	IR_DEVELOPMENT=$(IR_DEVELOPMENT) MEASURE_DATABASE=$(MEASURE_ODB) $(OPENROAD) scripts/ir_map.tcl 2>&1 | tee $(MEASURE)/ir_map.log
-
-ir-map-case: $(RESULTS)/4_cts.odb
-	@mkdir -p $(MEASURE)
-	@echo "make: mapping the drop with one bump a rail, which must fail"
-	@IR_DEVELOPMENT=1 IR_SOURCES=tests/cases/ir_one_bump.toml MEASURE_DATABASE=$(RESULTS)/4_cts.odb MEASURE_OUTPUT=$(MEASURE)/ir_case \
-	  $(OPENROAD) scripts/ir_map.tcl 2>&1 | tee $(MEASURE)/ir_case.log || true
-	@echo "make: mapping the drop without a workload, which must fail"
-	@IR_WORKLOAD=$(MEASURE)/no_workload.tsv MEASURE_DATABASE=$(RESULTS)/4_cts.odb MEASURE_OUTPUT=$(MEASURE)/ir_case \
-	  $(OPENROAD) scripts/ir_map.tcl 2>&1 | tee $(MEASURE)/ir_case_workload.log || true
-	@if grep -q "FAIL  VDD worst drop" $(MEASURE)/ir_case.log && grep -q "FAIL  VSS worst drop" $(MEASURE)/ir_case.log && \
-	  grep -q "FAIL  .*no_workload.tsv does not exist" $(MEASURE)/ir_case_workload.log; then \
-	  echo "make: both bad cases failed the IR map, as they must"; \
-	else echo "make: the IR map passed a bad case"; exit 1; fi
-
-# pictures of the static drop from sign-off's own solution of the final run
-IR_SOLUTION ?= build/signoff/typhoon_acq/ir
-IR_RUN ?= route-a
+# pictures of the static drop at 1.25 times the workload's power, scaled from
+# the voltages that sign-off's ir check solved at that power; IR_SIGNOFF is
+# the run's --out folder and IR_RUN names the layout's run for the titles
+IR_SIGNOFF ?= build/signoff/typhoon_acq
+IR_PICTURES ?= doc/images
 
 ir-picture:
-	python3 scripts/ir_picture.py --vdd $(IR_SOLUTION)/VDD.voltage.csv --vss $(IR_SOLUTION)/VSS.voltage.csv \
-	  --run $(IR_RUN) --out doc/images
+	@if [ -z "$(IR_RUN)" ]; then echo "make: name the layout's run with IR_RUN=NAME"; exit 1; fi
+	python3 scripts/ir_picture.py --vdd $(IR_SIGNOFF)/ir/VDD.voltage.csv --vss $(IR_SIGNOFF)/ir/VSS.voltage.csv \
+	  --scale 1.25 --run $(IR_RUN) --out $(IR_PICTURES)
 
 # A voltage file with a cut-off line, an empty one and a missing one must each fail.
 ir-picture-case:
@@ -378,11 +362,11 @@ ir-picture-case:
 	@: > $(MEASURE)/ir_picture_case/empty.csv
 	@echo "make: drawing from tests/cases/ir_bad_line.csv, an empty file and a missing file, which must fail"
 	@python3 scripts/ir_picture.py --vdd tests/cases/ir_bad_line.csv --vss tests/cases/ir_bad_line.csv \
-	  --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/bad_line.log 2>&1 || true
+	  --run case --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/bad_line.log 2>&1 || true
 	@python3 scripts/ir_picture.py --vdd $(MEASURE)/ir_picture_case/empty.csv --vss $(MEASURE)/ir_picture_case/empty.csv \
-	  --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/empty.log 2>&1 || true
+	  --run case --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/empty.log 2>&1 || true
 	@python3 scripts/ir_picture.py --vdd $(MEASURE)/ir_picture_case/missing.csv --vss $(MEASURE)/ir_picture_case/missing.csv \
-	  --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/missing.log 2>&1 || true
+	  --run case --out $(MEASURE)/ir_picture_case > $(MEASURE)/ir_picture_case/missing.log 2>&1 || true
 	@cat $(MEASURE)/ir_picture_case/bad_line.log $(MEASURE)/ir_picture_case/empty.log $(MEASURE)/ir_picture_case/missing.log
 	@if grep -q "FAIL: .*ir_bad_line.csv:5: unparsed line" $(MEASURE)/ir_picture_case/bad_line.log \
 	    && grep -q "FAIL: .*empty.csv:1: header" $(MEASURE)/ir_picture_case/empty.log \

@@ -119,11 +119,9 @@ def main():
     parser.add_argument("--vdd", default="build/signoff/typhoon_acq/ir/VDD.voltage.csv")
     parser.add_argument("--vss", default="build/signoff/typhoon_acq/ir/VSS.voltage.csv")
     parser.add_argument("--out", default="doc/images", help="folder of ir_vdd.png and ir_vss.png")
-    parser.add_argument("--run", default="route-a", help="run that made the layout, for the titles")
+    parser.add_argument("--run", required=True, help="run that made the layout, for the titles")
     parser.add_argument("--supply", type=float, default=0.7, help="supply in V")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the solved workload's")
-    parser.add_argument("--solved-at", type=float, default=1.0,
-                        help="power of the solution over the workload's, 1.25 for the own map")
     arguments = parser.parse_args()
 
     try:
@@ -140,10 +138,9 @@ def main():
             volts = points[:, 2]
             drop_mv = 1000 * ((arguments.supply - volts) if rail == "VDD" else volts) * arguments.scale
             path = os.path.join(arguments.out, f"ir_{rail.lower()}.png")
-            worst_mv, worst_x, worst_y = draw(rail, points, drop_mv, arguments.supply, arguments.scale * arguments.solved_at,
-                                              arguments.run, path)
+            worst_mv, worst_x, worst_y = draw(rail, points, drop_mv, arguments.supply, arguments.scale, arguments.run, path)
             log(f"{rail}: worst drop {worst_mv:.2f} mV ({100 * worst_mv / (1000 * arguments.supply):.2f}%) at "
-                f"{arguments.scale * arguments.solved_at:g} times, at ({worst_x:.2f}, {worst_y:.2f}) um; solved {worst_mv / arguments.scale:.2f} mV")
+                f"{arguments.scale:g} times, at ({worst_x:.2f}, {worst_y:.2f}) um; solved {worst_mv / arguments.scale:.2f} mV")
             log(f"wrote {path}")
     except (PictureError, OSError) as error:
         log(f"FAIL: {error}")

@@ -44,7 +44,8 @@ step "utilization and free M7 tracks" make measure-layout
 step "clock arrivals at SS" make measure-clocks CORNER=ss
 step "clock arrivals at FF" make measure-clocks CORNER=ff
 step "SLVT share of the final cells" env COUNT_STAGE=6_final make counts
-step "IR map at 1.25 times the workload power" make ir-map
+step "power window against the workload's steady traffic" make power-span
+step "IR pictures at 1.25 times from sign-off's solution" make ir-picture IR_RUN="$(git rev-parse --short HEAD)" IR_PICTURES=build/measure/ir_pictures
 step "scan shift through every chain" make scan-shift
 step "four-state reset simulation" make reset-sim
 step "memory BIST on the final netlist" make bist-final
@@ -54,7 +55,8 @@ step "held-wire check bad case" make held-wires-case
 step "layout measurement bad case" make measure-layout-case
 step "clock measurement bad case" make measure-clocks-case
 step "SLVT count fails on a 1% limit" bash -c '! COUNT_STAGE=6_final SLVT_LIMIT=0.01 make counts'
-step "IR map bad cases" make ir-map-case
+step "power window bad case" make power-span-case
+step "IR picture bad inputs" make ir-picture-case
 step "scan shift bad netlists" make scan-shift-case
 step "reset simulation bad netlist" make reset-sim-case
 step "memory BIST bad netlist" make bist-final-case
