@@ -82,3 +82,6 @@ drc-s28,e8bbfa7,drc,2,97113,not run,not run,not run,not run,0,15302,59.35,signof
 ci-a,97fbef6,ci,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,.ci/run with the CI groups side by side (CI_JOBS=6) beside the clock tree and global route of route-d: 9 of 9 steps passed in 1802 s against 3739 s one after another; function checks 349 s; 42 mutant proofs three at a time 896 s and their cases 170 s; flow through placement 1487 s with placement figures equal place-h's; the tree differed from the commit only in the wording of the proof script's summary line
 route-d,164aba0,route,2,97122,-5.1,-0.032,4.5,0,0,not recorded,not recorded,SIGNOFF_RECORD=1 make signoff from an empty build folder in a bare environment on a replaced machine; stopped during the ECO for time; synthesis placement clock tree global route and detailed route give the figures of place-h cts-h grt-e and route-c (27642 violations after the first pass and 0 at the end); detailed route 131 min at 8 threads against 69 min in signoff-m; no GDS so no views sign-off own checks or deck draws
 ci-b,0437dec,ci,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,.ci/run in a fresh clone with an empty build folder on an otherwise idle machine at CI_JOBS=8 and PROOF_JOBS=3: 9 of 9 steps passed in 1748 s; function checks 281 s; 47 mutant proofs three at a time 839 s and 15 cases 192 s; flow through placement 1414 s with placement figures equal place-h's; floorplan targets 168 s; early check 149 s
+cts-i,e088fde,cts,2,97122,-8.7,not recorded,9.2,not run,not run,not recorded,not recorded,make cts from an empty build folder for the power and ir smoke tests at 4 threads: placement done after 14 min and the tree after 25; setup WNS -8.7 ps hold WNS 9.2 ps and 562 hold buffers as cts-h; placement setup WNS -35.7 ps TNS -1.28 ns as place-h
+power-a,8855e6d,signoff,2,97122,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=4_cts --only power -j 4 on cts-i with the limits that leave out the 0 mW SRAM entries and the window 3248.802 to 9256.146 ns: the netlist's workload run printed the same window; then 'error run: extraction found no routed net'; no power figure; 245 s
+ir-a,8855e6d,signoff,2,97122,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=4_cts --only ir -j 4 on cts-i as power-a: 'error run: extraction found no routed net' before it solves; no drop figure; 248 s
