@@ -47,11 +47,10 @@ R12    Per-unit clock gates break the port-        serious   Every ``clk_core`` 
        register window                                       synchronizers aside                             on eco-n: within 18.4 ps
                                                                                                              of the mean at SS, 17.9
                                                                                                              ps at FF
-R13    Bump array centred on the die fails the     serious   Array half a pitch off the centre lines, 16     own map (``make ir-map``)
-       drop budget                                           bumps; each SRAM joined to M8 by its own via    on eco-n: 2.03% VDD,
-                                                             stacks; a stack at every same-net M5 and M8     1.65% VSS at 1.25 times;
-                                                             crossing, counted by the grid stage             sign-off ir can't run
-                                                                                                             (open)
+R13    Bump array centred on the die fails the     serious   Array half a pitch off the centre lines, 16     sign-off's ir check, not
+       drop budget                                           bumps; each SRAM joined to M8 by its own via    yet run on the final
+                                                             stacks; a stack at every same-net M5 and M8     layout (open)
+                                                             crossing, counted by the grid stage
 R14    Search windows without a time reference:    serious   Window starts chained from the previous         ``ordering`` (one
        a silent ONU loses the bursts queued                  descriptor's window start, the first from its   silent ONU among
        behind it                                             acceptance; the chain runs on after a miss      queued descriptors)

@@ -725,49 +725,44 @@ mean arrival of all port registers of its clock. The measurement fails when any
 port register of ``clk_core`` lies more than 47 ps from that mean, or any of
 ``clk_reg`` more than 400 ps, which is 5% of each period.
 
-Static IR drop
-~~~~~~~~~~~~~~
+Power and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ir check can't run with the specification's current limits. The
-limits give the 256x64 and 256x32 SRAMs 0 mW of added power, because their
-views already draw more than the specification's figure, and the check
-refuses any added power that is not above zero. Its power check stops the
-same way, after it has written the workload power of every instance to
-``power/instances.tsv``. Both are listed in signoff/pending, and the
-project's own map stands in until the check can run.
+Sign-off's ir check judges the drop at the power that its power check finds
+for the workload run. The specification allows 3% of the supply at 1.25 times
+the peak workload's power, and since a static drop is linear in the current,
+the limits set sign-off's bar at 2.4% of the supply at the workload's power.
+The limits' ``[power.macro_mw]`` table adds 0.14 mW to each 256x128 SRAM.
+It lists neither the 256x64 nor the 256x32, because their views already draw
+more than the specification's figures and sign-off takes only figures above
+zero.
 
-``make ir-map`` runs ``scripts/ir_map.tcl`` on the final database. It takes
-each instance's workload power from sign-off's ``power/instances.tsv`` of
-the last whole run, adds the SRAM power of the limits' ``[power.macro_mw]``
-table, scales it all by 1.25, and solves each rail with OpenROAD's
-``analyze_power_grid``. The rails are fed at sign-off's own feed points (the
-``[power]`` table of signoff/typhoon_acq.toml), each a square as wide as the
-M9 strap, with layer and cut resistances as the platform gives them. The map
-fails when either rail drops more than 3% of 0.7 V. It writes the solved
-voltage of every supply pin, the grid's widths and pitches per layer, and
-the pictures ``ir_VDD.png`` and ``ir_VSS.png`` under ``build/measure/ir``.
-``make ir-map-case`` must fail twice: with one bump a rail
-(``tests/cases/ir_one_bump.toml``) and with no workload file.
+The power is averaged over the steady back-to-back traffic of the workload
+run, not over the whole 11,136 ns, whose power-up, BIST, set-up and register
+reads carry no traffic. The run prints the ends of that span as
+``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, which are the ends of
+its throughput window (3248.802 and 9256.146 ns), and the ``[power]`` table
+of signoff/typhoon_acq.toml sets ``from_ns`` and ``to_ns`` to them. The
+window follows the bursts' words at ``smp_out``, so the samples stop
+arriving at ``smp_in`` D cycles (482 ns) before it ends.
+``make power-span`` runs the workload on the RTL and fails when the table's
+ends differ from the printed ones by more than 0.5 ps, or when the run fails
+or does not print them.
 
-Before the feed points were spread along the pad, sign-off fed each strap at
-one 1.6 um square and read 6.02% on VDD for route-a, while this map, which
-then fed each point over the whole 16 um pad, read 2.59% at 1.25 times. With
-the same feed points both read the same kind of grid, and run route-a gave
-2.71% on VDD at 1.25 times here, with ten feed points a strap.
+Both checks need a routed database. On the clock-tree database they stop
+with "extraction found no routed net" after about 250 s, most of it the
+workload run on the netlist (``signoff run signoff/typhoon_acq.toml -D
+final=4_cts --only power``, and ``--only ir``, runs power-a and ir-a).
 
-The pictures doc/images/ir_vdd.png and ir_vss.png are the own map of eco-n,
-drawn by ``python3 scripts/ir_picture.py --vdd build/measure/ir/voltage_VDD.csv
---vss build/measure/ir/voltage_VSS.csv --scale 1 --solved-at 1.25 --run eco-n
---out doc/images``, since the map's voltages are already at 1.25 times the
-power.
-
-``make ir-picture`` draws sign-off's own solution, once its ir check runs,
-with ``scripts/ir_picture.py``. It reads the solved voltage of every supply
-pin from ``build/signoff/typhoon_acq/ir/VDD.voltage.csv`` and
-``VSS.voltage.csv`` and scales the drop by 1.25, since a static drop is
-linear in the current. The script exits with 1 on a missing or empty file, a
-header other than sign-off's, or any line that does not parse, and
-``make ir-picture-case`` shows it on ``tests/cases/ir_bad_line.csv``.
+``make ir-picture IR_RUN=NAME`` draws both rails with
+``scripts/ir_picture.py``. It reads the solved voltage of every supply pin
+from ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in the output folder
+of a sign-off run (``IR_SIGNOFF``, by default build/signoff/typhoon_acq),
+scales each drop by 1.25, and writes ``ir_vdd.png`` and ``ir_vss.png`` into
+doc/images (``IR_PICTURES``). The pictures include the pins of taps and fill,
+which sign-off's figure leaves out, so their worst point can lie above 1.25
+times sign-off's ``ir_drop_mv``. The script exits with 1 on a missing or
+empty file, a header other than sign-off's, or any line that does not parse.
 
 Power grid table
 ~~~~~~~~~~~~~~~~
@@ -796,8 +791,8 @@ Target                    Bad input                                    Failure
 ``measure-clocks-case``   ``tests/cases/clocks_bad.tcl`` on the        one samples-out register more
                           clock-tree database: four buffers before     than 47 ps from the mean
                           one samples-out register's clock pin
-``ir-map-case``           ``tests/cases/ir_one_bump.toml`` (one bump   both rails over 3%, and the
-                          a rail), and a missing workload file         missing workload
+``power-span-case``       ``tests/cases/power_span_bad.toml``, a       ``to_ns`` one cycle short
+                          power window one cycle short
 ``ir-picture-case``       ``tests/cases/ir_bad_line.csv`` with one     the cut-off line, the empty
                           line cut off, an empty file and a missing    file's header and the missing
                           file                                         file, and no picture written

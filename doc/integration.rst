@@ -280,45 +280,34 @@ Liberty files. The supplies are ideal at the feed points, so the block's
 figure is its own share of the budget, and the package and your bump
 distribution must fit in the rest.
 
-Sign-off's ir check can't run with the specification's current limits. It
-stops with ``power.macro_mw: fakeram_256x64 must be a macro of the layout,
-with a power above zero``, because the limits give the 256x64 and 256x32
-SRAMs 0 mW of added power. The block's drop is therefore taken from the
-project's own map (``make ir-map``), which solves both rails with OpenROAD's
-``analyze_power_grid`` at 1.25 times the workload power of every instance,
-fed at the same points.
+The block's drop is judged by sign-off's ir check, at the workload's power
+against 2.4% of the supply, which is the specification's 3% at 1.25 times
+that power. ``make ir-picture`` draws the check's solution at 1.25 times.
 
 ==============================================  =============  =============
 Figure                                          VDD            VSS
 ==============================================  =============  =============
 Specification's limit, 1.25 times peak power    3% (21 mV)     3% (21 mV)
-Own map, 1.25 times, run eco-n                  2.03%          1.65%
-Sign-off's ir check                             not run        not run
+Sign-off's ir check, 1.25 times                 not yet run    not yet run
+                                                on the final   on the final
+                                                layout         layout
 ==============================================  =============  =============
-
-Both rails meet the limit on the own map. The worst VDD point lies at the
-north edge of the delay line, between two SRAMs (125.3, 86.1 um). Up to
-eco-c the grid had lost most of VDD's M5 to M8 stacks north of the delay
-line and read 10.04% on VDD; the grid stage now counts the stacks at every
-crossing and stops on a shortfall. The map is drawn in
-doc/images/ir_vdd.png and ir_vss.png.
 
 Power
 -----
 
-Sign-off's power check stops at the same limits as its ir check, so the
-power of one copy at the peak workload is not available from sign-off for
-the final database. The check writes each instance's workload power before
-it stops; on eco-n those powers and the limits' SRAM additions sum to
-70.1 mW, which is the power that the own drop map scales by 1.25. That sum
-is a reading of sign-off's intermediate file, not a sign-off figure.
+The power of one copy at the peak workload is the figure of sign-off's
+power check, which has not yet run on the final layout.
 
 The workload is the testbench run ``workload``: 30 back-to-back minimum
-bursts from two alternating ONUs at D = 512, with ``smp_in_valid`` in every
-cycle, over 11,136 ns. The SRAM power is an estimate in every case, because
-the SRAM views are typical only (see `Estimates from typical-only SRAM
-views`_). Glitch power is left out, because the activity comes from a
-simulation without cell delays.
+bursts from two alternating ONUs at D = 512. The power is averaged over its
+steady traffic at ``smp_out``, from 3248.802 to 9256.146 ns of the
+11,136 ns run, which leaves out power-up, BIST, set-up and the register
+reads at the end (implementation flow, section Power and static IR drop).
+The SRAM power is an estimate in every case, because the SRAM views are
+typical only (see `Estimates from typical-only SRAM views`_). Glitch power
+is left out, because the activity comes from a simulation without cell
+delays.
 
 Scan
 ----
@@ -424,12 +413,11 @@ Command                                      Figures
 ``CORNER=ff``
 ``make scan-shift``                          the chain lengths and polarities
 ``signoff run signoff/typhoon_acq.toml``     the mean clock arrivals, the slack at the
-                                             ports and, once its power and ir checks
-                                             can run, the power and the drop
+                                             ports, the power and the drop
                                              (``report.json``)
-``make ir-map``                              the drop of both rails at 1.25 times the
-                                             workload power, from the instance powers
-                                             of the last sign-off run
+``make ir-picture IR_RUN=NAME``              the drop of both rails at 1.25 times the
+                                             workload power, drawn from the solution
+                                             of sign-off's ir check
 ===========================================  ==============================================
 
 ``scripts/pin_map.tcl`` stops without writing when a pin does not reach the

@@ -123,6 +123,9 @@ valid words at ``smp_out`` over the steady part of the workload, divided by
 its length in cycles. The steady part runs from the first to the last input
 word of the back-to-back bursts, shifted by D, with ``smp_in_valid`` high in
 every cycle. The goal is at least 12.
+It also prints the simulation times of the steady part's ends as
+``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, which sign-off's power
+window must equal (``make power-span``).
 
 Physical truth
 --------------

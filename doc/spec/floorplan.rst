@@ -199,9 +199,8 @@ The estimate leaves about 11 mV of the 16.8 mV budget for what a uniform
 sheet does not show: the die's edges, where a share has a bump on one side
 only, and the channels between macros, where the core straps stop at the
 macro halo. Those are the hot spots of the measured map, which is the
-figure that counts. The own map of run eco-n reads 14.2 mV on VDD and
-11.5 mV on VSS at 1.25 times the power (2.03% and 1.65%), its worst VDD
-point at the north edge of the delay line between two SRAMs.
+figure that counts. It comes from sign-off's ir check, which has not yet
+run on the final layout.
 
 
 M7 bands

@@ -18,14 +18,16 @@ delay line along the south edge, per-ONU state in the north; the GDS holds
 the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
-The block is **not signed off**, and only because sign-off's power and drop
-checks can't run. The whole sign-off run on this layout (signoff-l, commit
-5909c66, recorded in runs/signoff.csv) ends SIGNOFF OPEN: 26 checks pass,
-among them lock, setup, hold, clock slew, DRC, LVS and routing, and the two
-open items are power and ir. Both stop on the specification's SRAM power entries
-of 0 mW, which the command refuses; they are listed in signoff/pending with
-a reason that starts with "tool:", and the project's own drop map stands in
-(2.03% on VDD at 1.25 times the power, limit 3%).
+The block is **not signed off**, because sign-off's power and ir checks
+have not yet run on the final layout. The whole sign-off run on this layout
+(signoff-l, commit 5909c66, recorded in runs/signoff.csv) ends SIGNOFF OPEN:
+26 checks pass, among them lock, setup, hold, clock slew, DRC, LVS and
+routing, and the two open items are power and ir. Both stopped there on the
+specification's SRAM power entries of 0 mW, which the command refuses. The
+specification's limits now leave those entries out, and the power is
+averaged over the workload's steady traffic, but neither check has run on a
+routed layout since. On the clock-tree database (runs power-a and ir-a) both
+stop with "extraction found no routed net".
 
 The final ECO (run eco-n) swaps cell flavours and then puts 309 delay cells
 ahead of the hold endpoints left under 12 ps, whose nets are routed with
@@ -65,8 +67,8 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-l and signoff-m goals |
 | M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-n, `make measure-layout` |
 | SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
-| Static IR drop | 3% at 1.25 times peak power | 2.03% VDD, 1.65% VSS at 1.25 times (own map); sign-off's ir check can't run | eco-n, `make ir-map` |
-| Power at the workload | reported | not given by sign-off, whose power check can't run; the instance powers that it writes before it stops sum to 70.1 mW with the limits' SRAM additions (read by the own map) | signoff-l, `make ir-map` |
+| Static IR drop | 3% at 1.25 times peak power | not yet run on the final layout | sign-off's ir check |
+| Power at the workload | reported | not yet run on the final layout | sign-off's power check, over the workload's steady traffic (3248.802 to 9256.146 ns) |
 | DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 298 other windows of 26 further draws of the same layout (394 of 480 in all; 73 of the 86 left lie at least half over an SRAM, and the other 13 along the die's edges) | signoff-l and signoff-m on eco-n; drc-s2 to drc-s24 and drc-s26 to drc-s28 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l and signoff-m on eco-n |
 | Routing | no marker, no open or short | no marker, open or short | signoff-l and signoff-m on eco-n |
@@ -115,11 +117,9 @@ shapes of the kit's LEF and are no longer drawn into the GDS.
 
 Open:
 
-- Sign-off's power and ir checks can't run. The specification's limits give
-  two SRAM types 0 mW of added power, and the checks refuse any figure that
-  is not above zero. They are listed with a reason that starts with "tool:",
-  and `make ir-map` stands in for the drop. No power figure of sign-off is
-  available for the final database.
+- Sign-off's power and ir checks have not yet run on the final layout
+  since the specification's limits left out the 0 mW entries, so no power
+  or drop figure is given. They stay in signoff/pending until they run.
 - Hold at FF is +11.7 ps, on a scan hop that was above the ECO's delay
   margin of 12 ps before the ECO and got no delay cell, and the next
   endpoints sit at 12.0 ps. Flat timing at a top can read a block's
@@ -176,7 +176,7 @@ tool that the project needs and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group, so CI took 29 min in a fresh clone (run ci-b), against an aim of 20 min, since synthesis and placement alone take 24 min |
+| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks, and the power window check with its bad case; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group, so CI took 29 min in a fresh clone (run ci-b), against an aim of 20 min, since synthesis and placement alone take 24 min |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
 | `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, three side by side (`PROOF_JOBS`), and fifteen cases that break them and must fail (tests/formal/, about 36 min and 3 min when run one after another) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
@@ -187,8 +187,8 @@ tool that the project needs and is not part of this repository.
 | `make measure-layout` | utilization and the free M7 tracks of the final layout |
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
-| `make ir-map` | static drop of both rails at 1.25 times the workload's power, the project's own solver with sign-off's feed points and instance powers, while sign-off's ir check can't run |
-| `make ir-picture` | pictures of the static drop from sign-off's own solution, once its ir check runs (doc/images/ir_vdd.png and ir_vss.png show the own map of eco-n, drawn as doc/flow.rst says) |
+| `make ir-picture IR_RUN=NAME` | pictures of both rails' static drop at 1.25 times the workload's power, scaled from the voltages that sign-off's ir check solved (`IR_SIGNOFF` names the run's output folder), into doc/images/ir_vdd.png and ir_vss.png |
+| `make power-span`, `make power-span-case` | sign-off's power window against the ends of the steady traffic that the workload run prints, and a window one cycle short that must fail |
 | `make grid-table` | the power grid table in doc/plan.rst, from the final database |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make bist-final` | the memory BIST on the final netlist, one pass or fail line for each of the nine SRAMs |
