@@ -410,21 +410,21 @@ these phase errors at w0 + 63:
 ==========  =======
 Statistic   Degrees
 ==========  =======
-median      4.3
-95 %        16.0
-99 %        20.6
-worst       36.5
+median      3.3
+95 %        10.8
+99 %        14.3
+worst       25.2
 ==========  =======
 
-The limit of 21 degrees holds for 476 of the 480 bursts, so it is a 99 %
-figure at 15 dB rather than a bound on every burst. The 4 bursts above it
-(21.4 to 36.5 degrees) have seed frequency errors of 8.6e-3 to 28.9e-3 rad
-a symbol. The phase through the payload stays under 10 degrees in 477 of
-the 480, and the other 3 reach 10.3 to 12.1 degrees. Bursts without gaps
-do worse, because the loop's delay is then longest in words. The sweeps
-over the start error (``--sweep 72``, no gaps) miss the limits in 6 of 72
-bursts at 15 dB and 6 of 72 at 60 dB, with phase errors at w0 + 63 up to
-27.5 degrees and payload errors up to 15.3 degrees.
+The limit of 21 degrees holds for 479 of the 480 bursts, so it is a 99 %
+figure at 15 dB rather than a bound on every burst. The burst above it
+(25.2 degrees) has a seed frequency error of 28.9e-3 rad a symbol. The
+phase through the payload stays under 10 degrees in 479 of the 480, and the
+other reaches 14.2 degrees. Bursts without gaps do worse, because the
+loop's delay is then longest in words. The sweeps over the start error
+(``--sweep 72``, no gaps) miss in 2 of 72 bursts at 15 dB (59.9 degrees at
+w0 + 63 from a start of 150 degrees, and a payload error of 10.3 degrees)
+and in 1 of 72 at 60 dB (a payload error of 19.5 degrees).
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,16 +18,19 @@ delay line along the south edge, per-ONU state in the north; the GDS holds
 the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
-The block is **not signed off**, because sign-off's power and ir checks
-have not yet run on the final layout. The whole sign-off run on this layout
-(signoff-l, commit 5909c66, recorded in runs/signoff.csv) ends SIGNOFF OPEN:
-26 checks pass, among them lock, setup, hold, clock slew, DRC, LVS and
-routing, and the two open items are power and ir. Both stopped there on the
-specification's SRAM power entries of 0 mW, which the command refuses. The
-specification's limits now leave those entries out, and the power is
-averaged over the workload's steady traffic, but neither check has run on a
-routed layout since. On the clock-tree database (runs power-a and ir-a) both
-stop with "extraction found no routed net".
+The block is **not signed off**. The layout above is that of the RTL
+before three repairs (runs/18_search_loop_power_repairs.rst): the search
+after a missed window, the loop's frequency tracking, and the window of the
+power and drop checks. The RTL and model on main carry the repairs, and no
+layout of them has been built yet, so every layout figure below is of
+eco-n and of the RTL at commit 534d6e6. The testbench on the repaired RTL
+passes 12 of its 14 runs. The two misses are loop misses that the repairs
+left: one seed of the tracking case at 27.1 degrees (limit 21) and one
+partial start of the delay case at 66.8 degrees (limit 60). While runs
+fail, sign-off's coverage and mutant checks cannot run. Sign-off's power
+and ir checks have not run on a routed layout with the specification's
+present limits, which leave out the 0 mW SRAM entries that stopped them on
+eco-n.
 
 The final ECO (run eco-n) swaps cell flavours and then puts 309 delay cells
 ahead of the hold endpoints left under 12 ps, whose nets are routed with
