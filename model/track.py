@@ -161,7 +161,7 @@ class Track:
         history = self.history
         if take:
             index = (theta_sel >> 24) & 0xFF
-            advance = ((self.freq >> 7) & 0xFFFFF) + ((self.freq >> 8) & 0xFFFFF)
+            advance = ((freq_sel >> 7) & 0xFFFFF) + ((freq_sel >> 8) & 0xFFFFF)
             turn = wrap(((index - history[3]) << 12) - advance, TURN_W)
             history = [index] + history[:3]
             items = []
@@ -254,7 +254,8 @@ class Track:
         if self.word is not None:
             acc = [wrap(x + y, ACC_W) for x, y in zip(acc, self.word)]
             acc_turn = wrap(acc_turn + self.word_turn, TURN_W + 2)
-            acc_train = self.word_train
+            if live and not start:
+                acc_train = self.word_train
             done = count == self.block - 1
             count = (count + 1) % self.block
         if start or not live:

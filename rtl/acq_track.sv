@@ -135,6 +135,7 @@ module acq_track
   logic signed [Q_W-1:0]     q_step;
   logic signed [Q_W-1:0]     pending [2];
   logic signed [Q_W-1:0]     held;
+  logic signed [PRED_W-1:0]  predict_product;
   logic signed [PRED_W-1:0]  predict_raw;
   logic signed [PRED_W-1:0]  predict;
   logic signed [BLK_W-1:0]   blk_i;
@@ -145,6 +146,7 @@ module acq_track
   logic [6:0]                blocks;
   logic [2:0]                gear;
   logic                      detect_valid;
+  logic signed [2*BLK_W:0]   phasor_cross;
   logic signed [2*BLK_W:0]   detect_cross;
   logic signed [SUM_W-1:0]   detect_turn;
   logic [2:0]                detect_shift;
@@ -232,7 +234,7 @@ module acq_track
 
   // turn of lane 0's derotation over the last four words, less 48 F
   assign turn_index = theta_sel[11:4];
-  assign turn_advance = freq[26:7] + freq[27:8];
+  assign turn_advance = freq_sel[26:7] + freq_sel[27:8];
   assign turn_in = {turn_index - turn_history[3], 12'd0} - turn_advance;
 
   always_ff @(posedge clk) begin
@@ -414,7 +416,7 @@ module acq_track
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_train <= 1'b0;
-    end else if (word_valid) begin
+    end else if (word_valid && advance) begin
       acc_train <= word_train;
     end
   end
@@ -504,6 +506,7 @@ module acq_track
   end
 
   assign held = pending[0] + ((pending[1] + (pending[1] <<< 1)) >>> 2);
+  assign predict_product = PRED_W'(held) * PRED_W'(201);
 
   always_ff @(posedge clk) begin
     if (rst || !advance) begin
@@ -517,7 +520,7 @@ module acq_track
         pending[1] <= pending[0];
       end
       if (scale_valid) begin
-        predict_raw <= PRED_W'(held) * PRED_W'(201);
+        predict_raw <= predict_product;
       end
       if (gen_valid) begin
         predict <= predict_raw >>> (5'(mu_phase) + 5'd2);
@@ -530,6 +533,7 @@ module acq_track
   // block count.
   assign blk_i = sat_block(ACC_W'(Q_FAR) - acc_gamma);
   assign blk_q = sat_block(acc_quad);
+  assign phasor_cross = (2*BLK_W+1)'(blk_q) * (2*BLK_W+1)'(prev_i) - (2*BLK_W+1)'(blk_i) * (2*BLK_W+1)'(prev_q);
 
   always_comb begin
     if (blocks < 7'd2) begin
@@ -573,7 +577,7 @@ module acq_track
     if (done) begin
       prev_i <= blk_i;
       prev_q <= blk_q;
-      detect_cross <= (2*BLK_W+1)'(blk_q) * (2*BLK_W+1)'(prev_i) - (2*BLK_W+1)'(blk_i) * (2*BLK_W+1)'(prev_q);
+      detect_cross <= phasor_cross;
       detect_turn <= acc_turn;
       detect_shift <= gear;
     end

@@ -244,8 +244,8 @@ word four words earlier, less 48 F:
 
     turn = ((index - index_4) << 12) - (F[26:7] + F[27:8])    (20 bits)
 
-with index = ``theta[31:24]`` as the word is taken and F the ``freq``
-register in that cycle. The block accumulator sums the four turns into a
+with index and F those of lane 0's phase lookup for the word (``theta[31:24]``
+and ``freq``, or 0 and ``trk_f0`` on a start). The block accumulator sums the four turns into a
 22-bit register. d plus a quarter of that sum is 48 (omega - F), the
 frequency error over the 48 symbols between the blocks. The step is
 registered in U2,

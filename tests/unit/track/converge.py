@@ -33,7 +33,7 @@ def rotate_seed(m0, degrees):
 
 
 def run_burst(rng, phase_err, rot_err, freq_err, payload, gap, gains, p=None, log=None,
-              snr_db=15.0, start_error=None, judge=True):
+              snr_db=15.0, start_error=None, judge=True, first_word=1):
     p = int(rng.integers(0, 12)) if p is None else p
     omega = rng.uniform(-0.2, 0.2)
     burst = channel.Burst(rng, p, 63 + payload, omega, rng.uniform(-math.pi, math.pi),
@@ -51,14 +51,14 @@ def run_burst(rng, phase_err, rot_err, freq_err, payload, gap, gains, p=None, lo
 
     # turn the seed so that word w0 + 1 starts at the requested phase error
     if start_error is not None:
-        m0 = rotate_seed(m0, start_error - burst.error(channel.matrix(m0), 0.0, 1)[0])
+        m0 = rotate_seed(m0, start_error - burst.error(channel.matrix(m0), 0.0, first_word)[0])
     model = Track()
     mu_rot, mu_phase, mu_freq = gains
     worst_payload = 0.0
     worst_turn = 0.0
     at_seed = None
     start = None
-    j = 1
+    j = first_word
     first = True
     while j <= 63 + payload:
         valid = rng.random() >= gap
@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--gains", default="4,6,5")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--snr", type=float, default=15.0)
+    parser.add_argument("--first-word", type=int, default=1,
+                        help="training word on which the loop starts, 1 or a partial start")
     parser.add_argument("--freq-rms", type=float, default=9.3e-3,
                         help="rms of the seed's frequency error, rad a symbol")
     parser.add_argument("--sweep", type=int, default=0,
@@ -141,7 +143,7 @@ def main():
         log = sys.stdout if args.verbose else None
         start, at_seed, worst, worst_turn, integ = run_burst(
             rng, phase_err, rot_err, freq_err, args.payload, gap, gains, log=log,
-            snr_db=args.snr, start_error=start_error)
+            snr_db=args.snr, start_error=start_error, first_word=args.first_word)
         ok = (abs(at_seed[0]) < LIMIT_SEED_PHASE and at_seed[1] < LIMIT_ROTATION
               and worst < LIMIT_PAYLOAD)
         failures += not ok
