@@ -12,8 +12,8 @@ GEN_MAX = 511
 LANE_DROP = 6
 UPDATE_DROP = 8
 DEPTH = 4
-BLOCK_W = 12
-TURN_W = 20
+BLOCK_W = 8
+TURN_W = 12
 TABLE = [int(math.floor(127.0 * math.sin(2.0 * math.pi * (k + 0.5) / 256.0) + 0.5))
          for k in range(64)]
 
@@ -161,8 +161,8 @@ class Track:
         history = self.history
         if take:
             index = (theta_sel >> 24) & 0xFF
-            advance = ((freq_sel >> 7) & 0xFFFFF) + ((freq_sel >> 8) & 0xFFFFF)
-            turn = wrap(((index - history[3]) << 12) - advance, TURN_W)
+            advance = ((freq_sel >> 15) & 0xFFF) + ((freq_sel >> 16) & 0xFFF)
+            turn = wrap(((index - history[3]) << 4) - advance, TURN_W)
             history = [index] + history[:3]
             items = []
             for lane in range(self.lanes):
@@ -289,11 +289,11 @@ class Track:
             pending = [q_step, self.pending[0]]
 
             # turn of the block phasor since the previous block
-            blk_i = sat(self.q_far - gamma, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
-            blk_q = sat(quad, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
+            blk_i = sat((self.q_far - gamma) >> 4, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
+            blk_q = sat(quad >> 4, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
             if self.previous is not None:
                 prev_i, prev_q = self.previous
-                detect = (blk_q * prev_i - blk_i * prev_q, self.acc_turn, gear(self.blocks))
+                detect = (blk_q * prev_i - blk_i * prev_q, self.acc_turn * 341, gear(self.blocks))
             previous = (blk_i, blk_q)
             blocks = min(self.blocks + 1, 64)
             a = sat(round_shift(gamma << GEN_FRAC, mu_rot + 3), -GEN_MAX, GEN_MAX)
@@ -321,7 +321,7 @@ class Track:
         fll_step = None
         if self.detect is not None and flowing:
             cross, turn, shift = self.detect
-            fll_step = ((cross * 869 + turn * 1365) >> 6) >> shift
+            fll_step = ((cross * 217 + turn) << 4) >> shift
 
         # matrix update operands, one entry a cycle in the order 00, 10, 01, 11
         issue = [self.gen_valid] + self.tokens

@@ -33,8 +33,8 @@ module acq_track
   localparam int MAX_AGE = 8;
   localparam int DEPTH = 4;
   localparam int UPD_W = 20;
-  localparam int BLK_W = 12;
-  localparam int TURN_W = 20;
+  localparam int BLK_W = 8;
+  localparam int TURN_W = 12;
   localparam int SUM_W = TURN_W + 2;
   localparam int PRED_W = 20;
 
@@ -148,9 +148,10 @@ module acq_track
   logic                      detect_valid;
   logic signed [2*BLK_W:0]   phasor_cross;
   logic signed [2*BLK_W:0]   detect_cross;
-  logic signed [SUM_W-1:0]   detect_turn;
+  logic signed [SUM_W+8:0]   turn_scaled;
+  logic signed [SUM_W+8:0]   detect_turn;
   logic [2:0]                detect_shift;
-  logic signed [2*BLK_W+11:0] detect_sum;
+  logic signed [2*BLK_W+15:0] detect_sum;
   logic                      fll_valid;
   logic [31:0]               fll_step;
 
@@ -234,8 +235,8 @@ module acq_track
 
   // turn of lane 0's derotation over the last four words, less 48 F
   assign turn_index = theta_sel[11:4];
-  assign turn_advance = freq_sel[26:7] + freq_sel[27:8];
-  assign turn_in = {turn_index - turn_history[3], 12'd0} - turn_advance;
+  assign turn_advance = freq_sel[26:15] + freq_sel[27:16];
+  assign turn_in = {turn_index - turn_history[3], 4'd0} - turn_advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -531,8 +532,8 @@ module acq_track
   // Turn of the block phasor since the previous block, with the turn of the
   // derotation added back, as a frequency error. The step shrinks with the
   // block count.
-  assign blk_i = sat_block(ACC_W'(Q_FAR) - acc_gamma);
-  assign blk_q = sat_block(acc_quad);
+  assign blk_i = sat_block((ACC_W'(Q_FAR) - acc_gamma) >>> 4);
+  assign blk_q = sat_block(acc_quad >>> 4);
   assign phasor_cross = (2*BLK_W+1)'(blk_q) * (2*BLK_W+1)'(prev_i) - (2*BLK_W+1)'(blk_i) * (2*BLK_W+1)'(prev_q);
 
   always_comb begin
@@ -578,16 +579,17 @@ module acq_track
       prev_i <= blk_i;
       prev_q <= blk_q;
       detect_cross <= phasor_cross;
-      detect_turn <= acc_turn;
+      detect_turn <= turn_scaled;
       detect_shift <= gear;
     end
   end
 
-  assign detect_sum = (2*BLK_W+12)'(detect_cross) * (2*BLK_W+12)'(869) + (2*BLK_W+12)'(detect_turn) * (2*BLK_W+12)'(1365);
+  assign turn_scaled = (SUM_W+9)'(acc_turn) * (SUM_W+9)'(341);
+  assign detect_sum = ((2*BLK_W+16)'(detect_cross) * (2*BLK_W+16)'(217) + (2*BLK_W+16)'(detect_turn)) <<< 4;
 
   always_ff @(posedge clk) begin
     if (detect_valid) begin
-      fll_step <= 32'((detect_sum >>> 6) >>> detect_shift);
+      fll_step <= 32'(detect_sum >>> detect_shift);
     end
   end
 

@@ -232,29 +232,30 @@ twice as fast as the plain step and does not ring.
 Frequency detector
 ~~~~~~~~~~~~~~~~~~
 
-A block's phasor is I + jQ with I = sat12(Q_FAR - gamma) and Q =
-sat12(quad), which is Q_FAR times the block's mean v conj(sd) / 64. The
+A block's phasor is I + jQ with I = sat8((Q_FAR - gamma) >> 4) and Q =
+sat8(quad >> 4), which is 64 times the block's mean v conj(sd) / 64. The
 loop keeps the phasor of the previous block and forms in U1
 
     C = Q I_prev - I Q_prev
 
-which is |P|^2 sin d, with d the turn of the phasor from one block to the
-next. Every word also carries the turn of lane 0's derotation since the
+which is about 4096 sin d, with d the turn of the phasor from one block to
+the next. Every word also carries the turn of lane 0's derotation since the
 word four words earlier, less 48 F:
 
-    turn = ((index - index_4) << 12) - (F[26:7] + F[27:8])    (20 bits)
+    turn = ((index - index_4) << 4) - (F[26:15] + F[27:16])    (12 bits)
 
 with index and F those of lane 0's phase lookup for the word (``theta[31:24]``
 and ``freq``, or 0 and ``trk_f0`` on a start). The block accumulator sums the four turns into a
-22-bit register. d plus a quarter of that sum is 48 (omega - F), the
+14-bit register S, in units of 2^20 of the phase. d plus a quarter of that sum is 48 (omega - F), the
 frequency error over the 48 symbols between the blocks. The step is
 registered in U2,
 
-    f step = ((869 C + 1365 S) >> 6) >> g
+    f step = ((217 C + 341 S) << 4) >> g
 
-where S is the turn sum, 869 / 64 = 2^32 / (2 pi 48 2^20) and 1365 / 64 =
-2^10 / 48, and g is 1 for the first three blocks of a burst, 2 up to block
-5, 3 up to block 15, 4 up to block 31, 5 up to block 63 and 6 from then on.
+where 16 x 217 is 2^32 / (2 pi 48 4096) and 16 x 341 is 2^18 / 48, both to
+0.1 %. 341 S is registered in U1 beside C. g counts the blocks since the
+start: 1 for block 1, 2 up to block 6, 3 up to block 15, 4 up to block 31,
+5 up to block 63 and 6 from then on.
 In U3 ``f_base`` takes the step, so ``freq`` follows at capture + 4. The
 first block of a burst and the first block after ``trk_run`` was 0 have no
 previous phasor and give no step.

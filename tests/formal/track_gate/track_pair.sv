@@ -156,6 +156,9 @@ module track_pair
     if (`SAME(detect_cross) && `SAME(detect_turn)) begin
       assume (`SAME(detect_sum));
     end
+    if (`SAME(acc_turn)) begin
+      assume (`SAME(turn_scaled));
+    end
     if (`SAME(held)) begin
       assume (`SAME(predict_product));
     end
