@@ -26,8 +26,9 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # Flow settings that a stage reads; each is part of its stage's stamp.
-export UTILIZATION ?= 0.53
-export ASPECT ?= 1.2
+# core of the outline fixed at RTL freeze (53 % and 1.2:1 of that synthesis)
+export CORE_WIDTH ?= 231.12
+export CORE_HEIGHT ?= 192.24
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS ?= 16
 export PLACE_REPAIR_TIMING ?= 1
@@ -82,7 +83,7 @@ synth: $(RESULTS)/1_synth.v
 
 # floorplan: outline, macros, pins, blockages, taps
 $(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
-	$(call stamp,$(RESULTS)/1_synth.v $(SETUP) flow/floorplan.tcl $(FUNC_SDC),$(UTILIZATION) $(ASPECT))
+	$(call stamp,$(RESULTS)/1_synth.v $(SETUP) flow/floorplan.tcl $(FUNC_SDC),$(CORE_WIDTH) $(CORE_HEIGHT))
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call openroad_stage,floorplan,2_1_floorplan)

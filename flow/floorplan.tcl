@@ -27,21 +27,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the synthesized area. Both sides are multiples of 2.16 um,
-# which is 8 rows, 40 sites and 45 M4 tracks, so that macros flush with any core
-# edge keep their M4 pins on the track grid.
-set utilization $::env(UTILIZATION)
-set aspect $::env(ASPECT)
-set grid 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$grid * round(sqrt($core_target / $aspect) / $grid)}]
-set core_width [expr {$grid * round($core_height * $aspect / $grid)}]
+# Keep the core that was sized at RTL freeze from the synthesized area at the
+# planned utilization and aspect, since the top level has fixed the outline.
+# Both sides are multiples of 2.16 um, which is 8 rows, 40 sites and 45 M4
+# tracks, so that macros flush with any core edge keep their M4 pins on the
+# track grid.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 odb::dbDoubleProperty_create $block synthesized_area_um2 [expr {$cell_area + $macro_area}]
-puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

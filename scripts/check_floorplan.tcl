@@ -54,7 +54,8 @@ set core_height [expr {$core_top - $core_bottom}]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $target_aspect) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 
-# The floorplan stored the synthesized area, from which the core was sized.
+# The floorplan stored the synthesized area, which must fill the frozen core
+# to the planned utilization.
 set property [odb::dbDoubleProperty_find $block synthesized_area_um2]
 if {$property eq "NULL"} {
   verdict 0 "the floorplan recorded no synthesized area"
