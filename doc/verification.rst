@@ -187,13 +187,14 @@ and Q against a nominal point of 32. With E = 2 the differential estimator
 sums 124 symbol pairs of power 2048 to 4096, which gives a frequency error
 of about 0.002 sigma rad per symbol, or 0.001 rad per symbol here. The loop
 starts from the solver's M, whose common phase is arbitrary, and pulls the
-carrier phase in over the 63 training words. It rings after a large
-pull-in, so the phase error at the seed does not depend on the noise. Over
-180 random channels in the model, the worst errors were 0.011 crosstalk,
-0.7 degrees between the diagonals, 25 degrees of carrier phase (8 degrees
-rms), 0.0029 rad per symbol of frequency (0.001 rms), and gains of 1.00 to
-1.11. An earlier loop revision rang up to 41 degrees at the seed, which the
-60-degree limit still covers. The rotation limit is the specification's 11
+carrier phase in over the 63 training words, so the phase error at the
+seed depends mainly on its start and hardly on the noise. The limit of 60
+degrees was set on the loop before its frequency detector, whose worst
+seed over 180 random channels in the model was 25 degrees. With the
+detector the generated cases stay within it except the delay case's
+partial start from w0 + 21 (burst 4, 67.3 degrees), which is a listed miss
+(the loop's pull-in from a late start, Loop arithmetic, section Phase
+pull-in). The rotation limit is the specification's 11
 degrees at w0 + 63, which the other two limits already imply here.
 
 The runs at 15 dB and 25 dB take noise of 5.69 and 1.80 LSB on each of I and
@@ -408,109 +409,48 @@ Loop convergence
 
 The unit check ``tests/unit/track/converge.py`` runs the loop model alone
 through bursts from the channel generator of the unit tests and judges the
-phase and rotation at word w0 + 63 and the phase through the payload. The
-model is held to the RTL in every cycle by ``tests/unit/track/run_unit.py``,
-so the figures below hold for the RTL as well.
-
-The check used to require a phase error under 5 degrees at word w0 + 63 and
-failed burst 0. That burst adds 100 degrees to the seed's common phase, but
-the burst's own carrier phase adds to that, so the loop starts 140.8 degrees
-off. The burst also has no gaps, which makes the loop's delay longest in
-words. With ``--verbose`` the check shows the loop step 22.5 degrees a block
-while it is far, overshoot to -17.7 degrees at word w0 + 40 and ring back to
-8.6 degrees at w0 + 63. That is the ring of the loop at its reset gain, with
-the decay of 0.836 a block and the period of 45 words that the specification
-derives (Loop arithmetic, section Phase pull-in). The arithmetic matches the
-specification (a step of pi/8 sin e a block, 0.393 per radian), and neither
-neighbouring gain does better: ``mu_phase`` = 7 cannot pull in from 180
-degrees within the training field and ``mu_phase`` = 5 is unstable. The
-5-degree limit is met only from start errors up to about 85 degrees, while
-the solver's common phase, and with it the start error, can take any value.
-The loop pulls in from every start error, and the same section bounds its
-error at w0 + 63 to 21 degrees for a start of 180 degrees under the check's
-noise and seed frequency error. The check now judges every burst against
-that limit, and burst 0 stays in it unchanged.
-
-The rotation limit at w0 + 63 used to be 5 degrees, which was never
-derived, and the 15 dB sweep failed on it once. The burst that starts 150
-degrees off (burst 66 of ``--sweep 72``) met the phase limit (4.69 degrees)
-but ended training with 5.48 degrees of rotation. The runs below take that
-burst alone (``converge.py --sweep 72 --only 66`` with the options shown).
-Its seed carries 3.0 degrees of rotation, of which 2.64 lie on S2.
-
-==========================================  ========  ==================
-Options                                     Rotation  S1, S2, S3
-==========================================  ========  ==================
-(none, 15 dB)                               5.48      0.64, -4.53, 3.07
-``--snr 60``                                2.03      -0.29, -1.79, 0.89
-``--rot-error 0``                           3.40      0.86, -2.67, 1.91
-``--start-error 0``                         3.56      0.51, -1.82, 3.02
-``--start-error 0 --rot-error 0``           3.13      0.78, -1.17, 2.83
-``--snr 60 --rot-error 0``                  0.31      -0.29, -0.04, 0.12
-``--snr 60 --start-error 0``                0.71      0.03, -0.68, -0.39
-``--snr 60 --start-error 0 --rot-error 0``  0.98      0.73, -0.15, -0.64
-==========================================  ========  ==================
-
-Rotations are in degrees at w0 + 63. The seed part (``--snr 60``) and the
-noise part (``--rot-error 0``) add as vectors to the 15 dB figure (0.57,
--4.46, 2.80 against 0.64, -4.53, 3.07). With ``--verbose`` the log shows the
-rotation unchanged through word w0 + 32 while the loop pulls in, so only the
-last blocks of half A correct S2. From there on S2 holds near -1.8 degrees
-at 60 dB and near -4.6 degrees at 15 dB. From a start error of 0 the same
-seed ends at 0.71 degrees at 60 dB. The pull-in adds no rotation of its own (0.31 degrees with ``--rot-error 0`` at 60 dB). The
-5.48 degrees are therefore 2.03 of seed error, which the training field
-shows on S2 only in half A while that half was spent on the pull-in, and
-3.40 of noise at 15 dB. The noise part alone reaches 3.13 degrees from a
-start of 0, so the 5-degree limit sat near the noise of the loop at its
-reset gain. The specification now derives the limit from these terms (Loop
-arithmetic, section Rotation at the end of training) and gives 11 degrees.
-No gain, stimulus or burst of the check changed.
+phase and rotation at word w0 + 63 and the phase through the payload from
+word w0 + 80. The model is held to the RTL in every cycle by
+``tests/unit/track/run_unit.py``, so the figures below hold for the RTL as
+well. Each seed's frequency error is drawn with the solver's rms at 15 dB
+(9.3e-3 rad a symbol, ``--freq-rms``), and ``--first-word`` starts the loop
+late as a partial start does. The limits are the specification's 21
+degrees of phase and 11 degrees of rotation at w0 + 63 and 10 degrees of
+phase through the payload.
 
 =====================================================  ======  ========  ==============
 Run                                                    Phase   Rotation  Result
 =====================================================  ======  ========  ==============
-``converge.py``, phase limit 5                         8.59    4.54      19 of 20
-``converge.py``, phase limit 21                        8.59    4.54      20 of 20, PASS
-``converge.py --sweep 72 --snr 60``                    13.81   2.52      72 of 72, PASS
-``converge.py --sweep 72``, rotation limit 5           13.43   5.48      71 of 72, FAIL
-``converge.py --sweep 72``, rotation limit 11          13.43   5.48      72 of 72, PASS
-``--sweep 72 --start-error 0 --rot-error 0``           4.27    4.83      72 of 72, PASS
-``--sweep 72 --rot-error 0``                           12.52   4.22      72 of 72, PASS
-``--sweep 72 --snr 60 --rot-error 0``                  12.75   1.35      72 of 72, PASS
-``--sweep 72 --snr 60 --start-error 0 --rot-error 0``  2.05    1.61      72 of 72, PASS
-``converge.py --gains 4,15,5``                         168.77  5.13      0 of 20, FAIL
-``converge.py --gains 4,5,5``                          57.56   3.86      0 of 20, FAIL
-``--gains 4,7,5 --sweep 72 --snr 60``                  49.63   3.00      69 of 72, FAIL
-``converge.py --gains 0,6,5``                          64.01   141.22    0 of 20, FAIL
-``converge.py --gains 15,6,5``                         6.95    4.90      0 of 20, FAIL
+``converge.py``                                        14.62   4.65      20 of 20, PASS
+``converge.py --sweep 72 --snr 60``                    18.12   2.92      71 of 72, FAIL
+``converge.py --sweep 72``                             61.46   4.66      71 of 72, FAIL
+``--sweep 72 --start-error 0 --rot-error 0``           21.49   4.22      71 of 72, FAIL
+``--first-word 21 --sweep 72 --snr 60 --freq-rms 0``   29.80   3.04      63 of 72, FAIL
+``--first-word 21 --sweep 72``                         74.60   4.48      36 of 72, FAIL
+``converge.py --gains 4,15,5``                         175.42  7.77      0 of 20, FAIL
+``converge.py --gains 4,5,5``                          25.29   4.83      0 of 20, FAIL
+``--gains 4,7,5 --sweep 72 --snr 60``                  160.65  3.10      51 of 72, FAIL
+``converge.py --gains 0,6,5``                          155.58  159.14    0 of 20, FAIL
+``converge.py --gains 15,6,5``                         14.67   4.90      0 of 20, FAIL
 =====================================================  ======  ========  ==============
 
 Phase and rotation errors are in degrees at w0 + 63 and the worst of the
-run. The limits are those of the specification (21 and 11 degrees) unless
-the row names an earlier one. The sweeps run bursts without gaps whose
-start errors step by 5 degrees over the circle. At 60 dB, in effect without
-noise, every start error up to 85 degrees ends under 5 degrees of phase.
-The rms rotation at w0 + 63 is 2.47 degrees for ``converge.py``, 2.36 for
-the 15 dB sweep and 2.21 for the sweep with ``--start-error 0 --rot-error
-0``, which is the noise term of the derivation.
+run. The sweeps run bursts without gaps whose start errors step by 5
+degrees over the circle. The misses of the sweeps and of the partial
+starts are those of the loop and are discussed under Loop arithmetic,
+section Phase pull-in, with the distribution over 480 random bursts
+(``--payload 300 --seed 1`` to ``12``, 479 within each limit). The check
+is not run in CI.
 
 The runs with ``--gains 4,15,5`` (the phase step at 1/512 of its reset
-size, so the phase is in effect frozen) and ``--gains 4,5,5`` are the bad
-inputs of the check, and both must fail, as must ``--gains 4,7,5`` in the
-60 dB sweep. All three fail on the phase. ``--gains 0,6,5`` (rotation step
-16 times its reset size) fails on the rotation at w0 + 63. ``--gains
-15,6,5`` freezes the rotation, so a burst ends training with its seed error
-of up to 5 degrees and meets the rotation limit. That run fails on the
-payload instead, where the drift turns the polarization by about 90
+size) and ``--gains 4,5,5`` are the bad inputs of the check, and both must
+fail, as must ``--gains 4,7,5`` in the 60 dB sweep. ``--gains 0,6,5``
+(rotation step 16 times its reset size) fails on the rotation at w0 + 63.
+``--gains 15,6,5`` freezes the rotation, so a burst ends training with its
+seed error of up to 5 degrees and meets the rotation limit. That run fails
+on the payload instead, where the drift turns the polarization by about 90
 degrees. Note that the rotation limit at w0 + 63 cannot detect a frozen
-rotation loop, whatever its value above the seed error, so the payload
-phase is the check that covers it.
-
-The bench sees larger errors at the seed (25 degrees worst, see `Physical
-truth`_) because its seeds carry frequency errors of up to 0.0029 rad a
-symbol. The loop lags such an error by 0.0029 x 48 / 0.393 rad, or 20
-degrees, until the integrator takes over, which adds to the pull-in term of
-the derivation.
+rotation loop, so the payload phase is the check that covers it.
 
 Decisions where the specification is open
 -----------------------------------------
@@ -549,14 +489,12 @@ The seed bus gives the phase at lane 0 of the next word. The loop takes a
 word in the cycle after the message that rides with it, so the bench takes
 that to be the message's own word, w0 + 63 for a seed.
 
-The 21 degrees at w0 + 63 are derived for a seed whose frequency is 1e-4
-rad a symbol off, while the solver's own error at 15 dB is about 9e-3 rad a
-symbol rms (`Physical truth`_). ``tracking`` holds the block's own seeds to
-the 21 degrees, which needs the loop to take most of the solver's
-frequency error out within the training field. The integrator at the reset
-gains settles in about 170 words, so the loop arithmetic does not yet
-describe how. The specification gives no frequency limit for the payload,
-and the bench derives one (`Physical truth`_).
+``tracking`` holds the block's own seeds, whose frequency is about 9e-3 rad
+a symbol rms off at 15 dB (`Physical truth`_), to the 21 degrees at
+w0 + 63. The loop's frequency detector takes that error out within the
+training field for 99 % of bursts (Loop arithmetic, section Phase pull-in).
+The specification gives no frequency limit for the payload, and the bench
+derives one (`Physical truth`_).
 
 ``MEM_CMD`` lists commands 1 and 2 and ``MEM_SEL`` memories 0 to 2. The
 bench holds the other values to be ignored: ``MEM_CMD`` reads 0 at once,
@@ -576,10 +514,15 @@ from the fifth ``clk_reg`` cycle after a register-port reset is asserted.
 Results
 -------
 
-On the RTL of the current checkout every run passes but ``missed_window``
-and ``tracking``, both through ``tb/run_bench.sh`` and through the sign-off
-bench check, which builds with ``--x-initial unique`` and fails its run
-``missed_window+tracking``. The workload prints ``FIGURE symbols_per_cycle
+On the RTL of the current checkout every run passes but ``delay`` and
+``tracking``, both through ``tb/run_bench.sh`` and through the sign-off
+bench check, which builds with ``--x-initial unique`` and fails its runs
+``delay`` and ``missed_window+tracking``. ``tracking`` misses one seed
+(burst 8, 26.6 degrees against 21, its frequency still 1.85e-3 rad a symbol
+off) and ``delay`` the partial start of burst 4 (67.3 degrees against 60).
+Both are misses of the loop, and sign-off's coverage and mutant checks
+cannot run while they fail. ``missed_window`` passes, and it fails on the
+sequencer before its repair. The workload prints ``FIGURE symbols_per_cycle
 12.00``. ``signoff run signoff/typhoon_acq.toml --only design,bench`` gives
 a simulation time of 4.3 s for its twelve runs, and ``tb/run_bench.sh``
 takes 4 s for its fourteen, of which ``bist`` with its hit stream takes

@@ -50,37 +50,54 @@ mismatches and fails on one-unit changes of the step and of the detector's
 scale.
 
 ``converge.py`` now draws each seed's frequency error with the solver's
-rms. Over 480 bursts (``--payload 300 --seed 1`` to ``12``), against the same
-draw of seed errors on the loop before the repair:
+rms, and it can start the loop late (``--first-word``). Over 480 bursts
+(``--payload 300 --seed 1`` to ``12``), against the same draw of seed
+errors on the loop before the repair:
 
 =======================================  ==============  ==============
 Figure                                   Before          After
 =======================================  ==============  ==============
-phase at w0 + 63 over 21 degrees         most bursts     1 of 480
-worst phase at w0 + 63                   near 180        25.2 degrees
-payload phase over 10 degrees            most bursts     1 of 480
+phase at w0 + 63 over 21 degrees         337 of 480      1 of 480
+median phase at w0 + 63                  40.7 degrees    3.3 degrees
+worst phase at w0 + 63                   179.3 degrees   25.2 degrees
+payload phase over 10 degrees            429 of 480      1 of 480
 =======================================  ==============  ==============
 
-The figures after the repair are those of the committed model (gear limits
-2, 7, 16, 32, 64). The gear limits were chosen among four candidates on
-the same 480 bursts and the two sweeps over the start error. Bursts without
-gaps are the hardest case, because the loop's delay is then longest in
-words. The bench's ``tracking`` run passes its 8 long bursts at 25 dB
-(every update within 10 degrees and 1e-4 rad a symbol after 1,024 words),
-and 15 of its 16 seeds at 15 dB. Burst 8 ends training 27.1 degrees off,
-with its frequency still 1.9e-3 rad a symbol off. The ``delay`` run's
-partial start (loop from w0 + 21) ends 66.8 degrees off against the case's
-60, where the old loop stayed inside. Both stay in the bench as misses and
-are listed in signoff/pending.
+Three versions of the detector were modelled before this one. One scaled
+the turn by the seed frequency instead of the present F, one rotated the
+previous phasor by the turn before the product, and one moved ``f_base``
+toward an absolute estimate. All three did worse on the same bursts (5 to
+32 of 480 over 21 degrees, depending on the gear limits). Each extra cycle between the capture and
+``f_base`` let the next blocks see the old F and count the same error
+again. The gear limits (2, 7, 16, 32, 64) were chosen among four candidates
+on the same bursts and on the two sweeps over the start error. A
+normalization of the product by the phasors' power, modelled with a
+128-entry table, cured the partial starts without frequency error but not
+the two bench misses below, so it was left out.
 
-The loop grows in synthesis: the unit's synthesis (``synth_track.sh``)
-gives 34,994 cells against 30,202, and its slack before placement is
--323.7 ps against -207.4 ps. The new worst paths are the detector's
-product and step (``detect_cross``, ``fll_step``), ``f_base`` and the
-training step into ``phase_step``. The training prediction was split into
-two registers after the first synthesis, which moved it off the top of the
-list. Whether the flow closes these paths is not known until the next
-layout.
+The bench's ``tracking`` run passes its 8 long bursts at 25 dB (every
+update within 10 degrees and 1e-4 rad a symbol after 1,024 words), and 15
+of its 16 seeds at 15 dB. Burst 8 ends training 26.6 degrees off, with its
+frequency still 1.85e-3 rad a symbol off. The ``delay`` run's partial start
+(loop from w0 + 21) ends 67.3 degrees off against the case's 60, where the
+old loop stayed inside. The product reads the sine of the turn times the
+phasors' power, so while the phase loop pulls in with large steps the
+detector sees a share of those steps as frequency, and a late start leaves
+too few blocks to take it out again. Both misses stay in the bench and are
+listed in signoff/pending.
+
+The first version of the detector worked on 12-bit phasors and a 20-bit
+turn. In CI's flow through placement (run ci-s) it grew the die by one
+grid step on each side, because the floorplan sized the core from each
+synthesis, and setup at placement fell to -137.7 ps (``detect_cross``,
+``fll_step``, ``predict_raw``, ``f_base``, and the older paths around
+them). The detector now works on 8-bit phasors and a 12-bit turn, and the
+scale of the turn is registered beside the product. In the unit's
+synthesis (``synth_track.sh``) the loop takes 4,316 um2 against 3,881 before
+the repair (33,581 cells against 30,202), and its worst slack before
+placement is -207.4 ps, the same path as before the repair
+(``u_lane.rot``). The floorplan now keeps the core of the outline fixed at
+RTL freeze (231.12 x 192.24 um) instead of sizing it again.
 
 Power window and the specification's limits
 -------------------------------------------
@@ -115,4 +132,4 @@ Not run
   have therefore not run on a routed database with the new limits.
 - Gate-level simulation of the new RTL, and sign-off's coverage and mutant
   checks, which cannot run while bench runs fail.
-- The timing of the new loop paths beyond the unit's synthesis.
+- The timing of the repaired RTL beyond placement (CI's flow stops there).

@@ -411,8 +411,8 @@ these phase errors at w0 + 63:
 ==========  =======
 Statistic   Degrees
 ==========  =======
-median      3.3
-95 %        10.8
+median      3.4
+95 %        11.2
 99 %        14.3
 worst       25.2
 ==========  =======
@@ -421,11 +421,19 @@ The limit of 21 degrees holds for 479 of the 480 bursts, so it is a 99 %
 figure at 15 dB rather than a bound on every burst. The burst above it
 (25.2 degrees) has a seed frequency error of 28.9e-3 rad a symbol. The
 phase through the payload stays under 10 degrees in 479 of the 480, and the
-other reaches 14.2 degrees. Bursts without gaps do worse, because the
+other reaches 10.1 degrees. Bursts without gaps do worse, because the
 loop's delay is then longest in words. The sweeps over the start error
-(``--sweep 72``, no gaps) miss in 2 of 72 bursts at 15 dB (59.9 degrees at
-w0 + 63 from a start of 150 degrees, and a payload error of 10.3 degrees)
-and in 1 of 72 at 60 dB (a payload error of 19.5 degrees).
+(``--sweep 72``, no gaps) miss in 1 of 72 bursts at 15 dB (61.5 degrees at
+w0 + 63 from a start of 150 degrees) and in 1 of 72 at 60 dB (20.3 degrees
+in the payload).
+
+A loop that starts late has fewer blocks for both pull-ins. From word
+w0 + 21 (``--first-word 21 --sweep 72``) 36 of 72 bursts miss at 15 dB, and
+at 60 dB without a seed frequency error 9 of 72 miss, up to 29.8 degrees.
+The product C reads the sine of the turn times the phasors' power, so
+while the phase loop pulls in with large steps part of those steps reads as
+frequency, and a late start leaves too few blocks to take it out again.
+The seed bus marks such a start with ``partial``.
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
