@@ -19,18 +19,18 @@ the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
 The block is **not signed off**. The layout above is that of the RTL
-before three repairs (runs/18_search_loop_power_repairs.rst): the search
-after a missed window, the loop's frequency tracking, and the window of the
-power and drop checks. The RTL and model on main carry the repairs, and no
-layout of them has been built yet, so every layout figure below is of
-eco-n and of the RTL at commit 534d6e6. The testbench on the repaired RTL
-passes 12 of its 14 runs. The two misses are loop misses that the repairs
-left: one seed of the tracking case at 26.6 degrees (limit 21) and one
-partial start of the delay case at 67.3 degrees (limit 60). While runs
-fail, sign-off's coverage and mutant checks cannot run. Sign-off's power
-and ir checks have not run on a routed layout with the specification's
-present limits, which leave out the 0 mW SRAM entries that stopped them on
-eco-n.
+before the repairs of runs/18_search_loop_power_repairs.rst. The search
+after a missed window and the window of the power and drop checks are
+mended. The tracking loop still holds the seed's frequency error: its
+repair, a frequency detector, works in the model (1 of 480 seeds at 15 dB
+above the limit of 21 degrees, against 337 of 480 now), but it adds 430
+um2 to the loop and raises the starting utilization of the frozen core to
+54.6 %, so it is kept as a patch beside that record and is not in the RTL.
+The testbench passes 13 of its 14 runs, and the tracking case fails on the
+loop. While it fails, sign-off's coverage and mutant checks cannot run.
+Sign-off's power and ir checks have not run on a routed layout with the
+specification's present limits, which leave out the 0 mW SRAM entries
+that stopped them on eco-n.
 
 The final ECO (run eco-n) swaps cell flavours and then puts 309 delay cells
 ahead of the hold endpoints left under 12 ps, whose nets are routed with
@@ -75,10 +75,10 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 298 other windows of 26 further draws of the same layout (394 of 480 in all; 73 of the 86 left lie at least half over an SRAM, and the other 13 along the die's edges) | signoff-l and signoff-m on eco-n; drc-s2 to drc-s24 and drc-s26 to drc-s28 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l and signoff-m on eco-n |
 | Routing | no marker, no open or short | no marker, open or short | signoff-l and signoff-m on eco-n |
-| Testbench, RTL | every run passes | 14 of 16 items on the repaired RTL: `delay` and `missed_window+tracking` fail on two loop misses (16 of 16 on the RTL of eco-n) | ci-t bench; signoff-l and signoff-m bench |
+| Testbench, RTL | every run passes | 15 of 16 items: `missed_window+tracking` fails on the loop's frequency tracking (16 of 16 on the RTL of eco-n, before the two new runs) | ci-u bench; signoff-l and signoff-m bench |
 | Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l and signoff-m gatesim |
-| Mutants | 85% of 30, 70% of 20 | cannot run on the repaired RTL while bench runs fail; 28 of 30 and 19 of 20 on the RTL of eco-n | ci-t; signoff-l and signoff-m mutants |
-| Coverage | 90% of lines and branches | cannot run on the repaired RTL while bench runs fail; 100% and 100% on the RTL of eco-n | ci-t; signoff-l and signoff-m coverage |
+| Mutants | 85% of 30, 70% of 20 | cannot run while the tracking case fails; 28 of 30 and 19 of 20 on the RTL of eco-n | ci-u; signoff-l and signoff-m mutants |
+| Coverage | 90% of lines and branches | cannot run while the tracking case fails; 100% and 100% on the RTL of eco-n | ci-u; signoff-l and signoff-m coverage |
 | Equivalence and RTL match of the final netlist | proved | pass | signoff-l and signoff-m equiv, rtl |
 | Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-n, `make scan-shift` |
 | Four-state reset | every output known after reset | pass | eco-n, `make reset-sim` |
@@ -120,16 +120,14 @@ shapes of the kit's LEF and are no longer drawn into the GDS.
 
 Open:
 
-- The three repairs of runs/18_search_loop_power_repairs.rst are in the RTL
-  but not yet laid out, so every layout figure is still that of eco-n. CI's
-  flow through placement (run ci-t) is the only layout step run on the
-  repaired RTL.
-- The loop with its new frequency detector misses two bench checks: one
-  seed of the tracking case at 26.6 degrees (limit 21) and the delay case's
-  partial start at 67.3 degrees (limit 60). Over 480 random bursts at
-  15 dB one seed in 480 ends above 21 degrees, and starts after w0 + 1 miss
-  far more often (Loop arithmetic, section Phase pull-in). While the bench
-  fails, sign-off's coverage and mutant checks cannot run.
+- The search repair of runs/18_search_loop_power_repairs.rst is in the RTL
+  but not yet laid out, so every layout figure is still that of eco-n.
+- The tracking loop does not take out the seed's frequency error (337 of
+  480 seeds at 15 dB miss 21 degrees in `converge.py --payload 300`). The
+  frequency detector that mends it (runs/18_loop_frequency_detector.patch,
+  with its model and proof) needs 430 um2 that the frozen core does not
+  have at 53 % starting utilization, and its first placement (run ci-t)
+  ended at -141.8 ps of setup. The tracking case fails until it lands.
 - Sign-off's power and ir checks have not yet run on the final layout
   since the specification's limits left out the 0 mW entries, so no power
   or drop figure is given. They stay in signoff/pending until they run.
