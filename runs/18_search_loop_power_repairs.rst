@@ -1,10 +1,14 @@
 Search after a missed window, loop frequency tracking and the power window
 ==========================================================================
 
-Three defects were mended in the RTL, the model and sign-off's
-configuration. No layout of the repaired RTL was built: on this machine the
-flow from synthesis to sign-off takes about eight hours (run record 17), so
-the layout figures of the README remain those of eco-n.
+Two of three defects were mended in the RTL, the model and sign-off's
+configuration: the search after a missed window and the window of the
+power and drop checks. The third, the loop's frequency tracking, has a
+repair that works in the model but does not fit the frozen core, so it is
+kept as a patch (18_loop_frequency_detector.patch) and the RTL still has
+the defect. No layout of the RTL was built beyond CI's placement: on this
+machine the flow from synthesis to sign-off takes about eight hours (run
+record 17), so the layout figures of the README remain those of eco-n.
 
 Search after a missed window
 ----------------------------
@@ -27,77 +31,73 @@ passes. The unit bench's new chain fails with 618 errors on the old RTL and
 passes 71,925 checks on the new. The sequencer's pair proof (``ctl_pair``)
 needed invariants for the staging registers before it closed again.
 
-Loop frequency tracking
------------------------
+Loop frequency tracking (not in the RTL)
+----------------------------------------
 
-The loop moved its integrator only under lock (phase error under about 7
+The loop moves its integrator only under lock (phase error under about 7
 degrees), and the phase loop alone follows a frequency error dF with a lag
-of 48 dF / K. For seed errors above about 1.2e-3 rad a symbol the lag kept
-the loop out of lock, so the error stayed for the whole burst. The solver's
+of 48 dF / K. For seed errors above about 1.2e-3 rad a symbol the lag keeps
+the loop out of lock, so the error stays for the whole burst. The solver's
 frequency word is off by 9.3e-3 rad a symbol rms at 15 dB with two
-estimator lanes, so this was the common case.
+estimator lanes, so this is the common case.
 
-The loop now has a frequency detector. It compares each block's phasor
-with the previous block's, adds back the turn of its own derotation over
+The patch adds a frequency detector. It compares each block's phasor with
+the previous block's, adds back the turn of the loop's own derotation over
 the four words between them, and moves ``f_base`` by that error, with a
 step of 1/2 at the first block and down to 1/64 from block 64 on. In
 training the phase step is doubled and the steps still on their way to the
-block are taken off it, and the integrator now moves whenever the block is
-not far. ``f_base`` is written three cycles after the capture, inside the
-bound of 8 (Loop arithmetic, sections Training step and Frequency
-detector). The unit check ``run_unit.py`` holds the RTL to the model with 0
+block are taken off it, and the integrator moves whenever the block is not
+far. ``f_base`` is written three cycles after the capture, inside the bound
+of 8. The patch carries the RTL, the bit-exact model, the loop's pair proof,
+the mutant table's line for the loop and the Loop arithmetic sections
+(Training step, Frequency detector, Phase pull-in). It applies with ``git
+apply`` to the commit that adds this record, after which the cases must be
+generated again (``tests/cases/gen_cases.py``). With it, ``run_unit.py`` holds the RTL to the model with 0
 mismatches and fails on one-unit changes of the step and of the detector's
-scale.
+scale, and ``track_pair`` passes in 74 s.
 
 ``converge.py`` now draws each seed's frequency error with the solver's
 rms, and it can start the loop late (``--first-word``). Over 480 bursts
-(``--payload 300 --seed 1`` to ``12``), against the same draw of seed
-errors on the loop before the repair:
+(``--payload 300 --seed 1`` to ``12``):
 
 =======================================  ==============  ==============
-Figure                                   Before          After
+Figure                                   RTL             With the patch
 =======================================  ==============  ==============
 phase at w0 + 63 over 21 degrees         337 of 480      1 of 480
-median phase at w0 + 63                  40.7 degrees    3.3 degrees
+median phase at w0 + 63                  40.7 degrees    3.4 degrees
 worst phase at w0 + 63                   179.3 degrees   25.2 degrees
 payload phase over 10 degrees            429 of 480      1 of 480
 =======================================  ==============  ==============
 
-Three versions of the detector were modelled before this one. One scaled
-the turn by the seed frequency instead of the present F, one rotated the
-previous phasor by the turn before the product, and one moved ``f_base``
-toward an absolute estimate. All three did worse on the same bursts (5 to
-32 of 480 over 21 degrees, depending on the gear limits). Each extra cycle between the capture and
-``f_base`` let the next blocks see the old F and count the same error
-again. The gear limits (2, 7, 16, 32, 64) were chosen among four candidates
-on the same bursts and on the two sweeps over the start error. A
-normalization of the product by the phasors' power, modelled with a
-128-entry table, cured the partial starts without frequency error but not
-the two bench misses below, so it was left out.
+With the patch the bench passes 12 of its 14 runs. ``tracking`` keeps one
+seed at 26.6 degrees (limit 21), and the ``delay`` case's partial start
+from w0 + 21 ends 67.3 degrees off against its limit of 60, which the RTL
+meets. The detector's product reads the sine of the turn times the
+phasors' power, so while the phase loop pulls in with large steps part of
+those steps reads as frequency, and a late start leaves too few blocks to
+take it out. Three other forms of the detector were modelled and did worse
+on the same bursts (5 to 32 of 480 over 21 degrees). A normalization of the
+product by the phasors' power mended the partial starts without frequency
+error but not the two bench misses.
 
-The bench's ``tracking`` run passes its 8 long bursts at 25 dB (every
-update within 10 degrees and 1e-4 rad a symbol after 1,024 words), and 15
-of its 16 seeds at 15 dB. Burst 8 ends training 26.6 degrees off, with its
-frequency still 1.85e-3 rad a symbol off. The ``delay`` run's partial start
-(loop from w0 + 21) ends 67.3 degrees off against the case's 60, where the
-old loop stayed inside. The product reads the sine of the turn times the
-phasors' power, so while the phase loop pulls in with large steps the
-detector sees a share of those steps as frequency, and a late start leaves
-too few blocks to take it out again. Both misses stay in the bench and are
-listed in signoff/pending.
+The patch does not fit the floorplan. Its first form, on 12-bit phasors,
+grew the die by one grid step each way in CI's flow (run ci-s), because
+the floorplan sized the core again from each synthesis, and setup at
+placement fell from -35.7 to -137.7 ps. The floorplan now keeps the core of
+the outline fixed at RTL freeze, and the detector works on 8-bit phasors.
+The unit's synthesis then gives the loop 4,316 um2 against 3,881 and the
+same worst slack as before (-207.4 ps, ``u_lane.rot``), but the whole
+design synthesizes to 24,249 um2 with the SRAMs, 54.6 % of the frozen
+core against 53 % planned, and setup at placement is -141.8 ps (run ci-t):
 
-The first version of the detector worked on 12-bit phasors and a 20-bit
-turn. In CI's flow through placement (run ci-s) it grew the die by one
-grid step on each side, because the floorplan sized the core from each
-synthesis, and setup at placement fell to -137.7 ps (``detect_cross``,
-``fll_step``, ``predict_raw``, ``f_base``, and the older paths around
-them). The detector now works on 8-bit phasors and a 12-bit turn, and the
-scale of the turn is registered beside the product. In the unit's
-synthesis (``synth_track.sh``) the loop takes 4,316 um2 against 3,881 before
-the repair (33,581 cells against 30,202), and its worst slack before
-placement is -207.4 ps, the same path as before the repair
-(``u_lane.rot``). The floorplan now keeps the core of the outline fixed at
-RTL freeze (231.12 x 192.24 um) instead of sizing it again.
+.. code-block:: text
+
+   flow: cells 13364 um2, macros 10885 um2, core 231.12 x 192.24 um, die 235.44 x 196.56 um, utilization 54.6%
+   check: FAIL  starting utilization 54.6% of the synthesized 24249 um2
+   flow: setup WNS -141.8 ps, TNS -24463.9 ps
+
+The RTL without the patch synthesizes to 23,540 um2 (53.0 %). Landing the
+detector needs about 256 um2 less of it, or a new plan for the outline.
 
 Power window and the specification's limits
 -------------------------------------------
@@ -127,9 +127,9 @@ has stopped. The window over which both sides carry traffic would end at
 Not run
 -------
 
-- No layout of the repaired RTL: synthesis, placement, routing, the ECO,
-  the views and the whole sign-off run. Sign-off's power and ir checks
+- No layout of the repaired RTL beyond CI's placement: clock tree,
+  routing, the ECO, the views and the whole sign-off run. Sign-off's power and ir checks
   have therefore not run on a routed database with the new limits.
 - Gate-level simulation of the new RTL, and sign-off's coverage and mutant
   checks, which cannot run while bench runs fail.
-- The timing of the repaired RTL beyond placement (CI's flow stops there).
+- The loop's repair in the RTL (see above).
