@@ -354,6 +354,16 @@ samples, which gives 0.031 rad rms at 15 dB, and the loop passes 0.50 of
 that variance, or 1.28 degrees rms. The lag holds until the integrator
 takes over, which needs the lock condition and takes about 170 words.
 
+The solver's frequency word is off by 9.3e-3 rad a symbol rms at 15 dB
+with two estimator lanes (Solver arithmetic, section Accuracy), not 1e-4.
+The lag 48 dF / K then exceeds the lock condition's 7 degrees for dF above
+about 1.0e-3, so the integrator never moves and the lag stays, and for dF
+above 8.2e-3 the phase step cannot follow at all. The bound above
+therefore holds only for seeds within about 1e-3 of the channel. With the
+solver's error the convergence check leaves 337 of 480 bursts above 21
+degrees at w0 + 63 (``converge.py --payload 300 --seed 1`` to ``12``, median
+40.7 degrees). This is a known defect of the loop (run record 18).
+
 A phase error under 5 degrees at word w0 + 63 is reached only from start
 errors up to about 85 degrees (``converge.py --sweep 72 --snr 60``). That
 is the pull-in range for 5 degrees within the training field.
