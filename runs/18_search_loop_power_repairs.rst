@@ -51,8 +51,8 @@ far. ``f_base`` is written three cycles after the capture, inside the bound
 of 8. The patch carries the RTL, the bit-exact model, the loop's pair proof,
 the mutant table's line for the loop and the Loop arithmetic sections
 (Training step, Frequency detector, Phase pull-in). It applies with ``git
-apply`` to the commit that adds this record, after which the cases must be
-generated again (``tests/cases/gen_cases.py``). With it, ``run_unit.py`` holds the RTL to the model with 0
+apply`` to the tree in which it was committed, after which the cases must
+be generated again (``tests/cases/gen_cases.py``). With it, ``run_unit.py`` holds the RTL to the model with 0
 mismatches and fails on one-unit changes of the step and of the detector's
 scale, and ``track_pair`` passes in 74 s.
 
