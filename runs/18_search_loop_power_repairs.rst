@@ -124,6 +124,21 @@ Note that the window includes the last D cycles of output after the input
 has stopped. The window over which both sides carry traffic would end at
 8774.354 ns.
 
+CI of the landed tree
+---------------------
+
+``.ci/run`` in a fresh clone of the landed tree (run ci-u) passed 11 of 11
+steps in 998 s. The sign-off function group ends PARTIAL with bench,
+coverage and mutants open on their pending rows, the 47 mutant proofs pass
+and their 15 bad cases fail, and the flow through placement keeps the
+frozen outline at a starting utilization of 53.6 %:
+
+.. code-block:: text
+
+   flow: cells 12932 um2, macros 10885 um2, core 231.12 x 192.24 um, die 235.44 x 196.56 um, utilization 53.6%
+   flow: setup WNS -21.9 ps, TNS -108.3 ps
+   ci: 11 passed, 0 failed in 998 s
+
 Not run
 -------
 

@@ -85,3 +85,6 @@ ci-b,0437dec,ci,2,97122,-35.7,-1.28,not run,not run,not run,25634,58,.ci/run in 
 cts-i,e088fde,cts,2,97122,-8.7,not recorded,9.2,not run,not run,not recorded,not recorded,make cts from an empty build folder for the power and ir smoke tests at 4 threads: placement done after 14 min and the tree after 25; setup WNS -8.7 ps hold WNS 9.2 ps and 562 hold buffers as cts-h; placement setup WNS -35.7 ps TNS -1.28 ns as place-h
 power-a,8855e6d,signoff,2,97122,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=4_cts --only power -j 4 on cts-i with the limits that leave out the 0 mW SRAM entries and the window 3248.802 to 9256.146 ns: the netlist's workload run printed the same window; then 'error run: extraction found no routed net'; no power figure; 245 s
 ir-a,8855e6d,signoff,2,97122,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=4_cts --only ir -j 4 on cts-i as power-a: 'error run: extraction found no routed net' before it solves; no drop figure; 248 s
+ci-s,769bd20,ci,2,not recorded,-137.7,-37.08,not run,not run,not run,15446,57.3,.ci/run in a fresh clone with the search repair the power window and the first loop frequency detector (12-bit phasors): 8 of 11 steps passed in 1190 s; the floorplan sized from that synthesis grew the die to 239.76 x 200.88 um and the floorplan check failed on a macro in the east half; placement setup WNS -137.7 ps (u_track.detect_cross); the mutant proofs failed on the loop pair harness; bench 14 of 16 (delay and tracking)
+ci-t,60286d8,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,15197,59.1,.ci/run in a fresh clone with the frozen core and the loop frequency detector on 8-bit phasors: the floorplan check failed on a starting utilization of 54.6% of the frozen core (24249 um2 with the SRAMs); placement setup WNS -141.8 ps; the mutant proofs' bad cases failed on a moved line of the loop mutant; the detector was then kept out of the RTL
+ci-u,fb6d346,ci,2,not recorded,-21.9,-0.108,not run,not run,not run,14657,57.9,.ci/run in a fresh clone with the search repair the power window and the frozen core and without the loop detector: 11 of 11 steps passed in 998 s; starting utilization 53.6% of the frozen core; placement setup WNS -21.9 ps; bench 15 of 16 (tracking fails on the loop) so coverage and mutants are open; 47 mutant proofs pass and their 15 bad cases fail

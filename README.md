@@ -97,7 +97,8 @@ the run of the final ECO scripts and the sign-off and release of its
 layout, runs/16_final_clean_rebuild.rst for the whole flow rebuilt from an
 empty build folder on the final commit, runs/17_replaced_machine_rebuild.rst
 for the rebuild up to the detailed route on a replaced machine and CI in
-groups side by side). runs/signoff.csv keeps the main
+groups side by side, runs/18_search_loop_power_repairs.rst for the repairs
+of the search, the loop and the power window). runs/signoff.csv keeps the main
 figures of signoff-l, which signoff-m wrote again unchanged. The ECO of
 eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit
 5909c66, whose ECO scripts are those of e8bbfa7; signoff-m ran every stage
@@ -187,7 +188,7 @@ tool that the project needs and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks, and the power window check with its bad case; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group, so CI took 29 min in a fresh clone (run ci-b), against an aim of 20 min, since synthesis and placement alone take 24 min |
+| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks, and the power window check with its bad case; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group; CI took 17 min in a fresh clone (run ci-u) |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
 | `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, three side by side (`PROOF_JOBS`), and fifteen cases that break them and must fail (tests/formal/, about 36 min and 3 min when run one after another) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
