@@ -188,8 +188,9 @@ sums 124 symbol pairs of power 2048 to 4096, which gives a frequency error
 of about 0.002 sigma rad per symbol, or 0.001 rad per symbol here. The loop
 starts from the solver's M, whose common phase is arbitrary, and pulls the
 carrier phase in over the 63 training words, so the phase error at the
-seed depends mainly on its start and hardly on the noise. Over 180 random channels in
-the model the worst seed was 25 degrees off, and the limit of 60 degrees
+seed depends mainly on its start and hardly on the noise. Before the
+loop had its frequency detector, over 180 random channels in the model the
+worst seed was 25 degrees off, and the limit of 60 degrees
 covers the ring after a large pull-in. The rotation limit is the specification's 11
 degrees at w0 + 63, which the other two limits already imply here.
 
@@ -414,29 +415,39 @@ late as a partial start does. The limits are the specification's 21
 degrees of phase and 11 degrees of rotation at w0 + 63 and 10 degrees of
 phase through the payload.
 
-=====================================================  ======  ========  ==============
+=====================================================  ======  ========  ================
 Run                                                    Phase   Rotation  Result
-=====================================================  ======  ========  ==============
-``converge.py``                                        179.96  6.44      3 of 20, FAIL
-``converge.py --freq-rms 1e-4``                        8.70    4.51      20 of 20, PASS
-``converge.py --sweep 72 --snr 60``                    178.78  3.14      6 of 72, FAIL
-``converge.py --sweep 72``                             178.31  6.20      5 of 72, FAIL
-``--sweep 72 --start-error 0 --rot-error 0``           179.94  4.54      6 of 72, FAIL
-``converge.py --gains 4,15,5``                         160.92  6.07      0 of 20, FAIL
-``converge.py --gains 4,5,5``                          71.29   5.67      0 of 20, FAIL
-``--gains 4,7,5 --sweep 72 --snr 60``                  178.96  3.72      4 of 72, FAIL
-``converge.py --gains 0,6,5``                          176.64  177.66    0 of 20, FAIL
-``converge.py --gains 15,6,5``                         179.40  4.90      0 of 20, FAIL
-=====================================================  ======  ========  ==============
+=====================================================  ======  ========  ================
+``converge.py``                                        14.62   4.65      20 of 20, PASS
+``converge.py --freq-rms 1e-4``                        13.12   4.77      20 of 20, PASS
+``converge.py --sweep 72 --snr 60``                    18.12   2.92      71 of 72, FAIL
+``converge.py --sweep 72``                             61.46   4.66      71 of 72, FAIL
+``--sweep 72 --start-error 0 --rot-error 0``           21.49   4.22      71 of 72, FAIL
+``converge.py --gains 4,15,5``                         175.42  7.77      0 of 20, FAIL
+``converge.py --gains 4,5,5``                          25.29   4.83      0 of 20, FAIL
+``--gains 4,7,5 --sweep 72 --snr 60``                  160.65  3.10      51 of 72, FAIL
+``converge.py --gains 0,6,5``                          155.58  159.14    0 of 20, FAIL
+``converge.py --gains 15,6,5``                         14.67   4.90      0 of 20, FAIL
+=====================================================  ======  ========  ================
 
 Phase and rotation errors are in degrees at w0 + 63 and the worst of the
 run. The sweeps run bursts without gaps whose start errors step by 5
-degrees over the circle. With the solver's frequency error the check fails
-on the loop as it stands: the loop holds that error through the training
-field and the payload, since its integrator moves only under lock (run
-record 18). With a seed frequency error of 1e-4 rad a symbol, the case for
-which the limit of 21 degrees was derived, it passes. The check is not run
-in CI.
+degrees over the circle. The loop with its frequency detector passes the
+default run with the solver's frequency error. Each sweep misses one burst
+of 72, and these are listed misses of the check:
+
+- ``--sweep 72 --snr 60``: burst 66 (start 150 degrees, seed 5.5e-3 rad a
+  symbol off) is 2.86 degrees off at w0 + 63 but reaches 20.29 degrees in
+  the payload.
+- ``--sweep 72``: the same burst ends training 61.46 degrees off and
+  reaches 29.00 degrees in the payload.
+- ``--sweep 72 --start-error 0 --rot-error 0``: burst 29 (seed 16.8e-3 rad
+  a symbol off) ends training 21.49 degrees off.
+
+A start error near 150 degrees with a frequency error makes the phase loop
+and the frequency detector pull against each other for the first blocks,
+and bursts without gaps give the loop its longest delay in words. The check
+is not run in CI.
 
 The runs with ``--gains 4,15,5`` (the phase step at 1/512 of its reset
 size) and ``--gains 4,5,5`` are the bad inputs of the check, and both must
@@ -488,8 +499,8 @@ that to be the message's own word, w0 + 63 for a seed.
 
 ``tracking`` holds the block's own seeds, whose frequency is about 9e-3 rad
 a symbol rms off at 15 dB (`Physical truth`_), to the 21 degrees at
-w0 + 63. The loop as it stands does not take that error out (run record
-18), so the run fails. The specification gives no frequency limit for the payload, and the bench
+w0 + 63. The loop's frequency detector takes most of that error out within
+the training field, and one of the 16 seeds still misses (see Results). The specification gives no frequency limit for the payload, and the bench
 derives one (`Physical truth`_).
 
 ``MEM_CMD`` lists commands 1 and 2 and ``MEM_SEL`` memories 0 to 2. The
@@ -510,13 +521,16 @@ from the fifth ``clk_reg`` cycle after a register-port reset is asserted.
 Results
 -------
 
-On the RTL of the current checkout every run passes but ``tracking``, both
-through ``tb/run_bench.sh`` and through the sign-off bench check, which
-builds with ``--x-initial unique`` and fails its run
-``missed_window+tracking``. ``tracking`` fails on 10 of its 16 seeds and on
-the updates of 4 of its 8 long bursts, because the loop holds the seed's
-frequency error. Sign-off's coverage and mutant checks cannot run while it
-fails. ``missed_window`` passes, and it fails on the sequencer before its
+On the RTL of the current checkout every run passes but ``tracking`` and
+``delay``, both through ``tb/run_bench.sh`` and through the sign-off bench
+check, which builds with ``--x-initial unique`` and fails its runs
+``missed_window+tracking`` and ``delay``. Both are misses of the loop with
+its frequency detector, which the generator prints against the model as
+well: in ``tracking`` burst 8 (ONU 219) ends training 26.6 degrees off the
+channel's carrier phase against 21, and in ``delay`` the partial start of
+burst 4 (ONU 61, loop started at w0 + 21) ends 67.3 degrees off against the
+case's 60. Sign-off's coverage and mutant checks cannot run while they
+fail. ``missed_window`` passes, and it fails on the sequencer before its
 repair. The workload prints ``FIGURE symbols_per_cycle
 12.00``. ``signoff run signoff/typhoon_acq.toml --only design,bench`` gives
 a simulation time of 4.3 s for its twelve runs, and ``tb/run_bench.sh``

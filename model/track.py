@@ -12,6 +12,8 @@ GEN_MAX = 511
 LANE_DROP = 6
 UPDATE_DROP = 8
 DEPTH = 4
+BLOCK_W = 8
+TURN_W = 12
 TABLE = [int(math.floor(127.0 * math.sin(2.0 * math.pi * (k + 0.5) / 256.0) + 0.5))
          for k in range(64)]
 
@@ -69,6 +71,14 @@ def unpack_matrix(value):
     return m
 
 
+def gear(blocks):
+    """Right shift of the frequency detector's step after this many blocks."""
+    for shift, limit in enumerate((2, 7, 16, 32, 64), start=1):
+        if blocks < limit:
+            return shift
+    return 6
+
+
 def training_reference(j, p, lane):
     """Return (x sign re, x sign im, half B) of the training symbol on a lane."""
     k = 12 * j + lane - (p + 1)
@@ -106,6 +116,18 @@ class Track:
         self.tokens = [False, False, False]
         self.operand = None
         self.rows = None
+        self.history = [0, 0, 0, 0]
+        self.fll_step = None
+        self.word_train = False
+        self.word_turn = 0
+        self.acc_turn = 0
+        self.acc_train = False
+        self.pending = [0, 0]
+        self.predict = 0
+        self.predict_raw = 0
+        self.previous = None
+        self.blocks = 0
+        self.detect = None
 
     # registered outputs
     @property
@@ -136,7 +158,12 @@ class Track:
         theta_sel = 0 if start else self.theta
         freq_sel = f0 if start else self.freq
         pipe = [None] * DEPTH
+        history = self.history
         if take:
+            index = (theta_sel >> 24) & 0xFF
+            advance = ((freq_sel >> 15) & 0xFFF) + ((freq_sel >> 16) & 0xFFF)
+            turn = wrap(((index - history[3]) << 4) - advance, TURN_W)
+            history = [index] + history[:3]
             items = []
             for lane in range(self.lanes):
                 offset = ((lane * freq_sel) & M32) >> 20
@@ -144,12 +171,12 @@ class Track:
                 c, s = cos_sin(index)
                 ref = training_reference(j, p, lane)
                 items.append((lane_fields(lanes >> (32 * lane)), c, s, ref))
-            pipe[0] = (bool(train), items)
+            pipe[0] = (bool(train), items, turn)
         flowing = live and not start
 
         # derotate by the carrier phase, rounded to 8 bits
         if self.pipe[0] is not None and flowing:
-            train_reg, items = self.pipe[0]
+            train_reg, items, turn = self.pipe[0]
             out = []
             for (xi, xq, yi, yq), c, s, ref in items:
                 xr = (xi * c + xq * s + 128) >> 8
@@ -157,11 +184,11 @@ class Track:
                 yr = (yi * c + yq * s + 128) >> 8
                 ym = (yq * c - yi * s + 128) >> 8
                 out.append(((xr, xm, yr, ym), ref))
-            pipe[1] = (train_reg, out)
+            pipe[1] = (train_reg, out, turn)
 
         # matrix products on the top 10 bits of M
         if self.pipe[1] is not None and flowing:
-            train_reg, items = self.pipe[1]
+            train_reg, items, turn = self.pipe[1]
             m = [(re >> LANE_DROP, im >> LANE_DROP) for re, im in self.m]
             out = []
             for (xr, xm, yr, ym), ref in items:
@@ -173,14 +200,17 @@ class Track:
                     im = a_re * xm + a_im * xr + b_re * ym + b_im * yr
                     v.append(((re + 64) >> 7, (im + 64) >> 7))
                 out.append((v, ref))
-            pipe[2] = (train_reg, out)
+            pipe[2] = (train_reg, out, turn)
         if self.pipe[2] is not None and flowing:
             pipe[3] = self.pipe[2]
 
         # decisions, errors and the word's error terms
         word = None
+        word_train = self.word_train
+        word_turn = self.word_turn
         if self.pipe[DEPTH - 1] is not None and flowing:
-            train_reg, items = self.pipe[DEPTH - 1]
+            train_reg, items, word_turn = self.pipe[DEPTH - 1]
+            word_train = bool(train_reg)
             total = [0] * 5
             for v, (neg_re, neg_im, half_b) in items:
                 refs = []
@@ -217,20 +247,30 @@ class Track:
 
         # block accumulator
         acc = [0 if self.done else x for x in self.acc]
+        acc_turn = 0 if self.done else self.acc_turn
+        acc_train = self.acc_train
         count = self.count
         done = False
         if self.word is not None:
             acc = [wrap(x + y, ACC_W) for x, y in zip(acc, self.word)]
+            acc_turn = wrap(acc_turn + self.word_turn, TURN_W + 2)
+            if live and not start:
+                acc_train = self.word_train
             done = count == self.block - 1
             count = (count + 1) % self.block
         if start or not live:
             acc = [0] * 5
+            acc_turn = 0
             count = 0
             done = False
 
         # steps and scaled generator of a finished block, then the rounding
         scale = self.scale
         scale_valid = False
+        pending = self.pending
+        previous = self.previous
+        blocks = self.blocks
+        detect = None
         if self.done and flowing:
             gamma, eta, kappa_re, kappa_im, quad = self.acc
             far = gamma > self.q_far
@@ -238,21 +278,50 @@ class Track:
                 q_eff = -self.q_far if quad < 0 else self.q_far
             else:
                 q_eff = sat(quad, -self.q_far, self.q_far)
+
+            # In training, double the step and take off the steps that have
+            # not reached the block yet.
+            if self.acc_train:
+                q_in = 2 * q_eff if far else q_eff
+                q_step = sat(2 * q_in - self.predict, -self.q_far, self.q_far)
+            else:
+                q_step = q_eff
+            pending = [q_step, self.pending[0]]
+
+            # turn of the block phasor since the previous block
+            blk_i = sat((self.q_far - gamma) >> 4, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
+            blk_q = sat(quad >> 4, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
+            if self.previous is not None:
+                prev_i, prev_q = self.previous
+                detect = (blk_q * prev_i - blk_i * prev_q, self.acc_turn * 341, gear(self.blocks))
+            previous = (blk_i, blk_q)
+            blocks = min(self.blocks + 1, 64)
             a = sat(round_shift(gamma << GEN_FRAC, mu_rot + 3), -GEN_MAX, GEN_MAX)
             b = sat(round_shift(eta << GEN_FRAC, mu_rot + 1), -GEN_MAX, GEN_MAX)
             cr = sat(round_shift(kappa_re << GEN_FRAC, mu_rot + 1), -GEN_MAX, GEN_MAX)
             ci = sat(round_shift(kappa_im << GEN_FRAC, mu_rot + 1), -GEN_MAX, GEN_MAX)
-            lock = not far and abs(quad) <= self.q_far // 8
-            phase_step = ((q_eff << 24) >> mu_phase) & M32
+            phase_step = ((q_step << 24) >> mu_phase) & M32
             freq_step = (q_eff << 12) >> mu_freq
-            scale = (a, b, cr, ci, phase_step, freq_step, not far, lock)
+            scale = (a, b, cr, ci, phase_step, freq_step, not far)
             scale_valid = True
         gen = self.gen
         gen_valid = False
+        predict = self.predict
+        predict_raw = self.predict_raw
         if self.scale_valid and flowing:
-            a, b, cr, ci, _, _, enable, _ = self.scale
+            a, b, cr, ci, _, _, enable = self.scale
             gen = (a, b, cr, ci, enable)
             gen_valid = True
+            held = self.pending[0] + ((3 * self.pending[1]) >> 2)
+            predict_raw = held * 201
+        if self.gen_valid and flowing:
+            predict = self.predict_raw >> (mu_phase + 2)
+
+        # frequency step of the detector
+        fll_step = None
+        if self.detect is not None and flowing:
+            cross, turn, shift = self.detect
+            fll_step = ((cross * 217 + turn) << 4) >> shift
 
         # matrix update operands, one entry a cycle in the order 00, 10, 01, 11
         issue = [self.gen_valid] + self.tokens
@@ -301,8 +370,10 @@ class Track:
                     theta = (theta + self.f12) & M32
                 if self.scale_valid:
                     theta = (theta + self.scale[4]) & M32
-                    if self.scale[7]:
+                    if self.scale[6]:
                         integ = sat(integ + self.scale[5], -(1 << 23), (1 << 23) - 1)
+                if self.fll_step is not None:
+                    f_base = (f_base + self.fll_step) & M32
                 if self.rows is not None:
                     index, enable, re, im = self.rows
                     if enable:
@@ -311,7 +382,25 @@ class Track:
                         new_im = sat((4 * old_im + im + 2) >> 2, -32768, 32767)
                         m[index] = (new_re, new_im)
 
+        # The detector restarts with every burst, and after a gap in the run.
+        if start or not live:
+            pending = [0, 0]
+            predict = 0
+            predict_raw = 0
+            previous = None
+            detect = None
+            fll_step = None
+        if start:
+            blocks = 0
+
         # commit
+        self.history = history
+        self.word_train, self.word_turn = word_train, word_turn
+        self.acc_turn, self.acc_train = acc_turn, acc_train
+        self.pending, self.predict = pending, predict
+        self.predict_raw = predict_raw
+        self.previous, self.blocks = previous, blocks
+        self.detect, self.fll_step = detect, fll_step
         self.pipe, self.word = pipe, word
         self.acc, self.count, self.done = acc, count, done
         self.scale, self.scale_valid = scale, scale_valid

@@ -30,10 +30,13 @@ module acq_track
   localparam int GEN_MAX = 511;
   localparam int SCALED_W = ACC_W + 3;
   localparam int Q_FAR = BLOCK * T * 128;
-  localparam int Q_LOCK = Q_FAR / 8;
   localparam int MAX_AGE = 8;
   localparam int DEPTH = 4;
   localparam int UPD_W = 20;
+  localparam int BLK_W = 8;
+  localparam int TURN_W = 12;
+  localparam int SUM_W = TURN_W + 2;
+  localparam int PRED_W = 20;
 
   // loop state
   logic [127:0]              m_state;
@@ -73,6 +76,12 @@ module acq_track
   logic signed [ACC_W-1:0]   sum_kappa_re;
   logic signed [ACC_W-1:0]   sum_kappa_im;
   logic signed [ACC_W-1:0]   sum_quad;
+  logic [7:0]                turn_history [4];
+  logic [7:0]                turn_index;
+  logic [TURN_W-1:0]         turn_advance;
+  logic [TURN_W-1:0]         turn_in;
+  logic [TURN_W-1:0]         stage_turn [DEPTH-1];
+  logic [TURN_W-1:0]         term_turn;
 
   // block accumulator
   logic                      word_valid;
@@ -93,10 +102,14 @@ module acq_track
   logic signed [ACC_W-1:0]   base_quad;
   logic [1:0]                count;
   logic                      done;
+  logic                      word_train;
+  logic signed [TURN_W-1:0]  word_turn;
+  logic signed [SUM_W-1:0]   base_turn;
+  logic signed [SUM_W-1:0]   acc_turn;
+  logic                      acc_train;
 
   // update generator
   logic                      far;
-  logic                      lock;
   logic signed [Q_W-1:0]     q_eff;
   logic [4:0]                shift_rot;
   logic [4:0]                shift_gain;
@@ -106,7 +119,6 @@ module acq_track
   logic signed [SCALED_W-1:0] scaled_cr;
   logic signed [SCALED_W-1:0] scaled_ci;
   logic                      scale_enable;
-  logic                      scale_lock;
   logic                      gen_valid;
   logic signed [GEN_W-1:0]   gen_a;
   logic signed [GEN_W-1:0]   gen_b;
@@ -116,6 +128,32 @@ module acq_track
   logic signed [24:0]        freq_step;
   logic                      gen_enable;
   logic [2:0]                token;
+
+  // training step and frequency detector
+  logic signed [PRED_W-1:0]  q_in;
+  logic signed [PRED_W-1:0]  q_aided;
+  logic signed [Q_W-1:0]     q_step;
+  logic signed [Q_W-1:0]     pending [2];
+  logic signed [Q_W-1:0]     held;
+  logic signed [PRED_W-1:0]  predict_product;
+  logic signed [PRED_W-1:0]  predict_raw;
+  logic signed [PRED_W-1:0]  predict;
+  logic signed [BLK_W-1:0]   blk_i;
+  logic signed [BLK_W-1:0]   blk_q;
+  logic signed [BLK_W-1:0]   prev_i;
+  logic signed [BLK_W-1:0]   prev_q;
+  logic                      prev_valid;
+  logic [6:0]                blocks;
+  logic [2:0]                gear;
+  logic                      detect_valid;
+  logic signed [2*BLK_W:0]   phasor_cross;
+  logic signed [2*BLK_W:0]   detect_cross;
+  logic signed [SUM_W+8:0]   turn_scaled;
+  logic signed [SUM_W+8:0]   detect_turn;
+  logic [2:0]                detect_shift;
+  logic signed [2*BLK_W+15:0] detect_sum;
+  logic                      fll_valid;
+  logic [31:0]               fll_step;
 
   // phase and frequency corrections
   logic [31:0]               phase_add;
@@ -195,6 +233,24 @@ module acq_track
   assign theta_sel = trk_start ? 12'd0 : theta[31:20];
   assign freq_sel = trk_start ? trk_f0 : freq;
 
+  // turn of lane 0's derotation over the last four words, less 48 F
+  assign turn_index = theta_sel[11:4];
+  assign turn_advance = freq_sel[26:15] + freq_sel[27:16];
+  assign turn_in = {turn_index - turn_history[3], 4'd0} - turn_advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < 4; n++) begin
+        turn_history[n] <= '0;
+      end
+    end else if (take) begin
+      turn_history[0] <= turn_index;
+      for (int n = 1; n < 4; n++) begin
+        turn_history[n] <= turn_history[n-1];
+      end
+    end
+  end
+
   // matrix seen by the lanes, top 10 bits of each part
   for (genvar n = 0; n < 8; n++) begin : g_m_lane
     assign m_lane[10*n +: 10] = m_state[16*n+6 +: 10];
@@ -259,7 +315,9 @@ module acq_track
     stage_neg_re[0] <= ref_neg_re;
     stage_neg_im[0] <= ref_neg_im;
     stage_half_b[0] <= ref_half_b;
+    stage_turn[0] <= turn_in;
     for (int n = 1; n < DEPTH - 1; n++) begin
+      stage_turn[n] <= stage_turn[n-1];
       stage_train[n] <= stage_train[n-1];
       stage_neg_re[n] <= stage_neg_re[n-1];
       stage_neg_im[n] <= stage_neg_im[n-1];
@@ -280,6 +338,7 @@ module acq_track
       term_x_double[2*lane] <= stage_train[DEPTH-2] && !stage_half_b[DEPTH-2][lane];
     end
     term_train[0] <= stage_train[DEPTH-2];
+    term_turn <= stage_turn[DEPTH-2];
   end
 
   always_ff @(posedge clk) begin
@@ -312,6 +371,8 @@ module acq_track
     word_kappa_re <= sum_kappa_re;
     word_kappa_im <= sum_kappa_im;
     word_quad <= sum_quad;
+    word_train <= term_train[0];
+    word_turn <= term_turn;
   end
 
   // accumulate a block of words
@@ -320,6 +381,7 @@ module acq_track
   assign base_kappa_re = done ? '0 : acc_kappa_re;
   assign base_kappa_im = done ? '0 : acc_kappa_im;
   assign base_quad = done ? '0 : acc_quad;
+  assign base_turn = done ? '0 : acc_turn;
 
   always_ff @(posedge clk) begin
     if (rst || !advance) begin
@@ -328,6 +390,7 @@ module acq_track
       acc_kappa_re <= '0;
       acc_kappa_im <= '0;
       acc_quad <= '0;
+      acc_turn <= '0;
       count <= '0;
       done <= 1'b0;
     end else if (word_valid) begin
@@ -336,6 +399,7 @@ module acq_track
       acc_kappa_re <= base_kappa_re + word_kappa_re;
       acc_kappa_im <= base_kappa_im + word_kappa_im;
       acc_quad <= base_quad + word_quad;
+      acc_turn <= base_turn + SUM_W'(word_turn);
       count <= count + 2'd1;
       done <= count == 2'(BLOCK - 1);
     end else begin
@@ -344,7 +408,17 @@ module acq_track
       acc_kappa_re <= base_kappa_re;
       acc_kappa_im <= base_kappa_im;
       acc_quad <= base_quad;
+      acc_turn <= base_turn;
       done <= 1'b0;
+    end
+  end
+
+  // a block is a training block when its last word is
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_train <= 1'b0;
+    end else if (word_valid && advance) begin
+      acc_train <= word_train;
     end
   end
 
@@ -371,9 +445,21 @@ module acq_track
     end
   endfunction
 
+  // saturate a block sum to a phasor part
+  function automatic logic signed [BLK_W-1:0] sat_block(
+    input logic signed [ACC_W-1:0] value
+  );
+    if (value > ACC_W'(2**(BLK_W-1) - 1)) begin
+      sat_block = BLK_W'(2**(BLK_W-1) - 1);
+    end else if (value < -ACC_W'(2**(BLK_W-1))) begin
+      sat_block = BLK_W'(-(2**(BLK_W-1)));
+    end else begin
+      sat_block = BLK_W'(value);
+    end
+  endfunction
+
   // judge the phase error of the block
   assign far = acc_gamma > ACC_W'(Q_FAR);
-  assign lock = !far && acc_quad <= ACC_W'(Q_LOCK) && acc_quad >= -ACC_W'(Q_LOCK);
   assign shift_rot = 5'(mu_rot);
   assign shift_gain = 5'(mu_rot) + 5'd2;
 
@@ -403,6 +489,110 @@ module acq_track
     end
   end
 
+  // In training, double the phase step and take off the steps that have not
+  // reached the block yet, so that the delay of two blocks does not ring.
+  assign q_in = far ? PRED_W'(q_eff) <<< 1 : PRED_W'(q_eff);
+  assign q_aided = (q_in <<< 1) - predict;
+
+  always_comb begin
+    if (!acc_train) begin
+      q_step = q_eff;
+    end else if (q_aided > PRED_W'(Q_FAR)) begin
+      q_step = Q_W'(Q_FAR);
+    end else if (q_aided < -PRED_W'(Q_FAR)) begin
+      q_step = -Q_W'(Q_FAR);
+    end else begin
+      q_step = Q_W'(q_aided);
+    end
+  end
+
+  assign held = pending[0] + ((pending[1] + (pending[1] <<< 1)) >>> 2);
+  assign predict_product = PRED_W'(held) * PRED_W'(201);
+
+  always_ff @(posedge clk) begin
+    if (rst || !advance) begin
+      pending[0] <= '0;
+      pending[1] <= '0;
+      predict_raw <= '0;
+      predict <= '0;
+    end else begin
+      if (done) begin
+        pending[0] <= q_step;
+        pending[1] <= pending[0];
+      end
+      if (scale_valid) begin
+        predict_raw <= predict_product;
+      end
+      if (gen_valid) begin
+        predict <= predict_raw >>> (5'(mu_phase) + 5'd2);
+      end
+    end
+  end
+
+  // Turn of the block phasor since the previous block, with the turn of the
+  // derotation added back, as a frequency error. The step shrinks with the
+  // block count.
+  assign blk_i = sat_block((ACC_W'(Q_FAR) - acc_gamma) >>> 4);
+  assign blk_q = sat_block(acc_quad >>> 4);
+  assign phasor_cross = (2*BLK_W+1)'(blk_q) * (2*BLK_W+1)'(prev_i) - (2*BLK_W+1)'(blk_i) * (2*BLK_W+1)'(prev_q);
+
+  always_comb begin
+    if (blocks < 7'd2) begin
+      gear = 3'd1;
+    end else if (blocks < 7'd7) begin
+      gear = 3'd2;
+    end else if (blocks < 7'd16) begin
+      gear = 3'd3;
+    end else if (blocks < 7'd32) begin
+      gear = 3'd4;
+    end else if (blocks < 7'd64) begin
+      gear = 3'd5;
+    end else begin
+      gear = 3'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || trk_start) begin
+      blocks <= '0;
+    end else if (done && advance && blocks != 7'd64) begin
+      blocks <= blocks + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !advance) begin
+      prev_valid <= 1'b0;
+      detect_valid <= 1'b0;
+      fll_valid <= 1'b0;
+    end else begin
+      if (done) begin
+        prev_valid <= 1'b1;
+      end
+      detect_valid <= done && prev_valid;
+      fll_valid <= detect_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      prev_i <= blk_i;
+      prev_q <= blk_q;
+      detect_cross <= phasor_cross;
+      detect_turn <= turn_scaled;
+      detect_shift <= gear;
+    end
+  end
+
+  assign turn_scaled = (SUM_W+9)'(acc_turn) * (SUM_W+9)'(341);
+  assign detect_sum = ((2*BLK_W+16)'(detect_cross) * (2*BLK_W+16)'(217) + (2*BLK_W+16)'(detect_turn)) <<< 4;
+
+  always_ff @(posedge clk) begin
+    if (detect_valid) begin
+      fll_step <= 32'(detect_sum >>> detect_shift);
+    end
+  end
+
   // Shift the block terms and form the phase and frequency steps in U1. The
   // rounding of the generator waits for U2, because only the matrix uses it.
   always_ff @(posedge clk) begin
@@ -411,10 +601,9 @@ module acq_track
       scaled_b <= scale(acc_eta, shift_rot);
       scaled_cr <= scale(acc_kappa_re, shift_rot);
       scaled_ci <= scale(acc_kappa_im, shift_rot);
-      phase_step <= 32'(q_eff) <<< (5'd24 - 5'(mu_phase));
+      phase_step <= 32'(q_step) <<< (5'd24 - 5'(mu_phase));
       freq_step <= (25'(q_eff) <<< 12) >>> mu_freq;
       scale_enable <= !far;
-      scale_lock <= lock;
     end
   end
 
@@ -601,8 +790,11 @@ module acq_track
       f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};
       if (live) begin
         theta <= take ? theta_moved : theta_held;
-        if (scale_valid && scale_lock) begin
+        if (scale_valid && scale_enable) begin
           integ <= integ_next;
+        end
+        if (fll_valid) begin
+          f_base <= f_base + fll_step;
         end
       end
     end

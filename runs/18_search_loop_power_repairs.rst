@@ -6,7 +6,8 @@ configuration: the search after a missed window and the window of the
 power and drop checks. The third, the loop's frequency tracking, has a
 repair that works in the model but does not fit the frozen core, so it is
 kept as a patch (18_loop_frequency_detector.patch) and the RTL still has
-the defect. No layout of the RTL was built beyond CI's placement: on this
+the defect. The patch was applied to the RTL in run record 19 and removed
+from the tree. No layout of the RTL was built beyond CI's placement: on this
 machine the flow from synthesis to sign-off takes about eight hours (run
 record 17), so the layout figures of the README remain those of eco-n.
 

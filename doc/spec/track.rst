@@ -64,7 +64,8 @@ Register       Width   Content
 =============  ======  =======================================================
 ``m_state``    128     M, four complex entries of two signed 16-bit parts
 ``theta``      32      carrier phase of lane 0 of the next word, 2^32 = 2 pi
-``f_base``     32      seed frequency word, loaded at start
+``f_base``     32      seed frequency word, loaded at start and moved by the
+                       frequency detector
 ``freq``       32      F = f_base + integ, one cycle behind ``integ``
 ``f12``        32      12 F, one cycle behind ``freq``
 ``integ``      24      signed frequency integrator, saturating
@@ -180,7 +181,10 @@ In the cycle after a capture (U1), with Q_FAR = 4 T 128 = 1024:
   beyond 90 degrees, because then Re(v conj(sd)) sums to a negative value.
 * q = sign(quad) Q_FAR when far (with sign(0) = +1), else quad clamped to
   [-Q_FAR, Q_FAR].
-* lock = not far and \|quad\| <= Q_FAR / 8.
+* q_step = q in the payload. In a training block (its last word is a
+  training word) q_step = sat(2 q' - P, Q_FAR), where q' is q with the far
+  value doubled to 2 Q_FAR, and P is the part of the last two steps that
+  has not yet reached the block (see `Training step`_).
 * a = G(gamma, mu_rot + 3), b = G(eta, mu_rot + 1),
   c_re = G(kappa_re, mu_rot + 1) and c_im = G(kappa_im, mu_rot + 1), where
   G(x, s) = ((4x >> (s - 1)) + 1) >> 1 saturated to [-511, 511].
@@ -195,19 +199,66 @@ which is a real gain plus a traceless anti-Hermitian rotation, so an
 update never changes the common phase of M. The common phase is left to
 theta.
 
-The phase and frequency steps are formed from q and registered in U1:
+The phase and frequency steps are registered in U1:
 
-    phase step = (q << 24) >> mu_phase     (modulo 2^32)
+    phase step = (q_step << 24) >> mu_phase     (modulo 2^32)
     freq step  = (q << 12) >> mu_freq
 
 In the next cycle (U2) the phase and the integrator take the step:
 
     theta += phase step
-    integ = sat24(integ + freq step)    (only when lock)
+    integ = sat24(integ + freq step)    (when not far)
 
 ``freq`` follows ``integ`` one cycle later and ``f12`` one cycle after
-that. The integrator is held while the phase error is large, so that a
-pull-in transient does not wind it up.
+that.
+
+Training step
+~~~~~~~~~~~~~
+
+The step of a block reaches the words two blocks later (see `Phase
+pull-in`_), so a larger gain would ring. In training the loop therefore
+subtracts the steps that are still on their way. With q1 and q2 the
+q_step values of the last two blocks, registered in U1 and cleared with the
+pipeline,
+
+    P = ((q1 + floor(3 q2 / 4)) x 201) >> (mu_phase + 2)
+
+is registered in two steps, the product in U2 and the shift in U3, and is
+used by the next block. 201 / 256 is pi/4 to
+0.1 %, so P is twice the phase that those steps still owe the block, in
+units of q. The doubled step with this prediction settles the phase about
+twice as fast as the plain step and does not ring.
+
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+A block's phasor is I + jQ with I = sat8((Q_FAR - gamma) >> 4) and Q =
+sat8(quad >> 4), which is 64 times the block's mean v conj(sd) / 64. The
+loop keeps the phasor of the previous block and forms in U1
+
+    C = Q I_prev - I Q_prev
+
+which is about 4096 sin d, with d the turn of the phasor from one block to
+the next. Every word also carries the turn of lane 0's derotation since the
+word four words earlier, less 48 F:
+
+    turn = ((index - index_4) << 4) - (F[26:15] + F[27:16])    (12 bits)
+
+with index and F those of lane 0's phase lookup for the word (``theta[31:24]``
+and ``freq``, or 0 and ``trk_f0`` on a start). The block accumulator sums the four turns into a
+14-bit register S, in units of 2^20 of the phase. d plus a quarter of that sum is 48 (omega - F), the
+frequency error over the 48 symbols between the blocks. The step is
+registered in U2,
+
+    f step = ((217 C + 341 S) << 4) >> g
+
+where 16 x 217 is 2^32 / (2 pi 48 4096) and 16 x 341 is 2^18 / 48, both to
+0.1 %. 341 S is registered in U1 beside C. g counts the blocks since the
+start: 1 for block 1, 2 up to block 6, 3 up to block 15, 4 up to block 31,
+5 up to block 63 and 6 from then on.
+In U3 ``f_base`` takes the step, so ``freq`` follows at capture + 4. The
+first block of a burst and the first block after ``trk_run`` was 0 have no
+previous phasor and give no step.
 
 The matrix update is M += (g M) >> 10 with rounding, one entry a cycle in
 the order m00, m10, m01, m11. The products use the top 8 bits of each part
@@ -260,6 +311,7 @@ theta, integ written     t + 7      capture + 2
 generator registered     t + 7      U2
 m00 written              t + 10     capture + 5
 m10, m01, m11 written    t + 11-13  capture + 6 to capture + 8
+f_base written            t + 8      capture + 3, frequency detector
 freq, f12                t + 8, 9   follow ``integ``
 =======================  =========  ============================================
 
@@ -292,7 +344,8 @@ count and every pending update are cleared. The load happens whatever
 While ``trk_run`` is 0 no word is taken, the pipeline, the accumulator and
 the pending updates are cleared, and ``theta``, ``integ`` and M hold.
 ``freq`` and ``f12`` keep following ``integ``, so they hold as well once
-settled.
+settled. The frequency detector, the training prediction and the previous
+phasor are cleared, so the detector starts again after a pause.
 
 ``rst`` clears every valid bit and sets every state register to 0.
 
@@ -309,6 +362,10 @@ At the reset gains (4, 6, 5) and full blocks:
 * The integrator takes 2^(12 - mu_freq) per unit of q, about 0.0023 rad
   per word per radian of phase error, and settles with a time constant of
   about 170 words.
+* The frequency detector moves ``f_base`` by half the measured frequency
+  error a block at the start of a burst, and by 1/64 from block 64 on. It
+  takes out most of the seed's error within the first six blocks, so the
+  integrator only follows what is left.
 
 Phase pull-in
 ~~~~~~~~~~~~~
@@ -331,42 +388,44 @@ pole outside the unit circle (0.778 +- 0.675j).
 The solver leaves the common phase of M arbitrary, so the loop can start
 from any phase error up to 180 degrees. Beyond 90 degrees the step is the
 full pi/8 (22.5 degrees a block) in the direction of the sign of ``quad``,
-so the loop pulls in from every start error. The first step reaches word
-w0 + 12, and a start error of 180 degrees is below 90 degrees from word
-w0 + 24. From there on the detector is in its range, and the error falls
-from at most 90 degrees with the time constant above. The phase error at
-word w0 + 63 is therefore bounded as follows for the test conditions of
-the convergence check.
-
-=============================================  =======
-Term                                           Degrees
-=============================================  =======
-pull-in, 90 x 0.836^((63 - 24) / 4)            15.6
-noise at 15 dB, 3 sigma                        3.8
-lag from a seed frequency error of 1e-4 rad    0.7
-a symbol, 48e-4 / K rad
-sine table, half a bin                         0.7
-limit, rounded up                              21
-=============================================  =======
-
-The noise term follows from the phase detector. In half B a block sums 16
-samples, which gives 0.031 rad rms at 15 dB, and the loop passes 0.50 of
-that variance, or 1.28 degrees rms. The lag holds until the integrator
-takes over, which needs the lock condition and takes about 170 words.
+so the loop pulls in from every start error.
 
 The solver's frequency word is off by 9.3e-3 rad a symbol rms at 15 dB
-with two estimator lanes (Solver arithmetic, section Accuracy), not 1e-4.
-The lag 48 dF / K then exceeds the lock condition's 7 degrees for dF above
-about 1.0e-3, so the integrator never moves and the lag stays, and for dF
-above 8.2e-3 the phase step cannot follow at all. The bound above
-therefore holds only for seeds within about 1e-3 of the channel. With the
-solver's error the convergence check leaves 337 of 480 bursts above 21
-degrees at w0 + 63 (``converge.py --payload 300 --seed 1`` to ``12``, median
-40.7 degrees). This is a known defect of the loop (run record 18).
+with two estimator lanes (Solver arithmetic, section Accuracy). Such an
+error turns the phase by 0.45 rad a block, more than the full step, so the
+phase loop alone cannot follow it. The frequency detector takes out half
+of it a block from the second block on, and its own error is that of the
+block phasors, about 0.044 rad a block at 15 dB, or 0.9e-3 rad a symbol
+before the step size falls. While the detector pulls in, the phase runs
+away by up to 180 degrees, so the training step then has to pull in from
+any start error within about 40 words. With the prediction its step is
+twice the plain step and settles without a ring, so the phase error at
+w0 + 63 depends mainly on how far the frequency pull-in turned the phase
+before the step size fell. There is no closed bound for that transient, so
+the figure below is measured with the bit-exact model.
 
-A phase error under 5 degrees at word w0 + 63 is reached only from start
-errors up to about 85 degrees (``converge.py --sweep 72 --snr 60``). That
-is the pull-in range for 5 degrees within the training field.
+``converge.py --payload 300 --seed N`` for N = 1 to 12 (40 bursts each, 480
+in all, seed frequency errors drawn with 9.3e-3 rms, up to 28.9e-3) gives
+these phase errors at w0 + 63:
+
+==========  =======
+Statistic   Degrees
+==========  =======
+median      3.3
+95 %        10.8
+99 %        14.3
+worst       25.2
+==========  =======
+
+The limit of 21 degrees holds for 479 of the 480 bursts, so it is a 99 %
+figure at 15 dB rather than a bound on every burst. The burst above it
+(25.2 degrees) has a seed frequency error of 28.9e-3 rad a symbol. The
+phase through the payload stays under 10 degrees in 479 of the 480, and the
+other reaches 14.2 degrees. Bursts without gaps do worse, because the
+loop's delay is then longest in words. The sweeps over the start error
+(``--sweep 72``, no gaps) miss in 2 of 72 bursts at 15 dB (59.9 degrees at
+w0 + 63 from a start of 150 degrees, and a payload error of 10.3 degrees)
+and in 1 of 72 at 60 dB (a payload error of 19.5 degrees).
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,8 @@
 # Floorplan check, bad case
-# Turns the second delay-line macro the wrong way and pulls the frequency
-# macro 5 um off the north edge. The floorplan check must fail on both.
+# Turns the second delay-line macro the wrong way, pulls the frequency macro
+# 5 um off the north edge and records a synthesized area 60 % of the core,
+# above the listed miss of the starting utilization. The floorplan check must
+# fail on all three.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,3 +30,8 @@ lassign [$moved getLocation] x y
 $moved setPlacementStatus PLACED
 $moved setLocation $x [expr {$y - 5 * $dbu}]
 $moved setPlacementStatus FIRM
+
+# record a synthesized area of 60 % of the core
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+[odb::dbDoubleProperty_find $block synthesized_area_um2] setValue [expr {0.60 * $core_area}]

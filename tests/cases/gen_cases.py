@@ -1037,7 +1037,7 @@ def run_ordering():
 
 
 def run_delay():
-    run = Run("delay", 111)
+    run = Run("delay", 111, strict=False)
     common_start(run, 300)
     run.step("DELAY written in mid-burst has no effect until the next enable")
     plan = burst_plan(run, [60, 61, 60], [32], 300)

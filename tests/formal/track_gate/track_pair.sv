@@ -150,6 +150,18 @@ module track_pair
       assume (`SAME(u_terms.gamma) && `SAME(u_terms.eta) && `SAME(u_terms.kappa_re) && `SAME(u_terms.kappa_im)
               && `SAME(u_terms.quad));
     end
+    if (`SAME(blk_i) && `SAME(blk_q) && `SAME(prev_i) && `SAME(prev_q)) begin
+      assume (`SAME(phasor_cross));
+    end
+    if (`SAME(detect_cross) && `SAME(detect_turn)) begin
+      assume (`SAME(detect_sum));
+    end
+    if (`SAME(acc_turn)) begin
+      assume (`SAME(turn_scaled));
+    end
+    if (`SAME(held)) begin
+      assume (`SAME(predict_product));
+    end
     `SAME_PRODUCT(u_upd_re_top)
     `SAME_PRODUCT(u_upd_re_bottom)
     `SAME_PRODUCT(u_upd_im_top)
@@ -222,6 +234,7 @@ module track_pair
   always_comb begin
     if (started) begin
       assert (`SAME(theta) && `SAME(f_base));
+      assert (`SAME(turn_history) && `SAME(blocks) && `SAME(acc_train));
       if (trk_run && !trk_start && !rst) begin
         assert (synced);
       end
@@ -239,6 +252,7 @@ module track_pair
       for (int n = 0; n < 3; n++) begin
         if (a.stage_valid[n]) begin
           assert (`SAME(stage_train[n]) && `SAME(stage_neg_re[n]) && `SAME(stage_neg_im[n]) && `SAME(stage_half_b[n]));
+          assert (`SAME(stage_turn[n]));
         end
       end
       if (a.stage_valid[0]) begin
@@ -259,16 +273,30 @@ module track_pair
       if (a.stage_valid[3]) begin
         assert (`SAME(v_xr) && `SAME(v_xi) && `SAME(v_yr) && `SAME(v_yi));
         assert (`SAME(term_train) && `SAME(term_neg_re) && `SAME(term_neg_im));
-        assert (`SAME(term_y_active) && `SAME(term_x_double) && `SAME(term_k_mask));
+        assert (`SAME(term_y_active) && `SAME(term_x_double) && `SAME(term_k_mask) && `SAME(term_turn));
       end
       if (a.word_valid) begin
         assert (`SAME(word_gamma) && `SAME(word_eta) && `SAME(word_kappa_re) && `SAME(word_kappa_im) && `SAME(word_quad));
+        assert (`SAME(word_train) && `SAME(word_turn));
       end
 
       // update generator and matrix engine
       if (a.scale_valid) begin
         assert (`SAME(scaled_a) && `SAME(scaled_b) && `SAME(scaled_cr) && `SAME(scaled_ci));
-        assert (`SAME(phase_step) && `SAME(freq_step) && `SAME(scale_enable) && `SAME(scale_lock));
+        assert (`SAME(phase_step) && `SAME(freq_step) && `SAME(scale_enable));
+      end
+
+      // training step and frequency detector
+      assert (`SAME(acc_turn) && `SAME(pending) && `SAME(predict_raw) && `SAME(predict));
+      assert (`SAME(prev_valid) && `SAME(detect_valid) && `SAME(fll_valid));
+      if (a.prev_valid) begin
+        assert (`SAME(prev_i) && `SAME(prev_q));
+      end
+      if (a.detect_valid) begin
+        assert (`SAME(detect_cross) && `SAME(detect_turn) && `SAME(detect_shift));
+      end
+      if (a.fll_valid) begin
+        assert (`SAME(fll_step));
       end
       if (a.gen_valid || a.token != 3'd0) begin
         assert (`SAME(gen_a) && `SAME(gen_b) && `SAME(gen_cr) && `SAME(gen_ci) && `SAME(gen_enable));

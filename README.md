@@ -19,18 +19,18 @@ the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
 The block is **not signed off**. The layout above is that of the RTL
-before the repairs of runs/18_search_loop_power_repairs.rst. The search
-after a missed window and the window of the power and drop checks are
-mended. The tracking loop still holds the seed's frequency error: its
-repair, a frequency detector, works in the model (1 of 480 seeds at 15 dB
-above the limit of 21 degrees, against 337 of 480 now), but it adds 430
-um2 to the loop and raises the starting utilization of the frozen core to
-54.6 %, so it is kept as a patch beside that record and is not in the RTL.
-The testbench passes 13 of its 14 runs, and the tracking case fails on the
-loop. While it fails, sign-off's coverage and mutant checks cannot run.
-Sign-off's power and ir checks have not run on a routed layout with the
-specification's present limits, which leave out the 0 mW SRAM entries
-that stopped them on eco-n.
+before the repairs of runs/18_search_loop_power_repairs.rst and
+runs/19_loop_frequency_detector.rst, which are in the RTL but not yet laid
+out. The search after a missed window, the loop's frequency tracking and
+the window of the power and drop checks are mended. The loop's frequency
+detector adds about 430 um2, which raises the starting utilization of the
+core fixed at RTL freeze to 54.6 % against the target of 53 %; the
+floorplan check lists it as a miss. The testbench passes 12 of its 14
+runs: the tracking and delay cases each keep one seed of the loop above
+their phase limits. While they fail, sign-off's coverage and mutant checks
+cannot run. Sign-off's power and ir checks have not run on a routed layout
+with the specification's present limits, which leave out the 0 mW SRAM
+entries that stopped them on eco-n.
 
 The final ECO (run eco-n) swaps cell flavours and then puts 309 delay cells
 ahead of the hold endpoints left under 12 ps, whose nets are routed with
@@ -66,7 +66,7 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | Clock insertion and skew, `clk_core` registers | reported | mean 343.5 ps, skew 74.6 ps at SS; mean 203.8 ps, skew 53.7 ps at FF | eco-n, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
 | Synthesized size | planned at about 96,700 cells, E = 2 | 97,113 cells | signoff-l and signoff-m size |
-| Starting utilization | 53% | 52.8% at floorplan, 59.35% in the final layout (111,092 cells) | eco-n, `make measure-layout` |
+| Starting utilization | 53% | missed: 54.6% of the frozen core on the repaired RTL, a listed miss of the floorplan check (ci-v); 52.8% at floorplan and 59.35% in the final layout (111,092 cells) of eco-n | ci-v `make check-floorplan`; eco-n, `make measure-layout` |
 | Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-l and signoff-m goals |
 | M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-n, `make measure-layout` |
 | SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
@@ -75,10 +75,10 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 298 other windows of 26 further draws of the same layout (394 of 480 in all; 73 of the 86 left lie at least half over an SRAM, and the other 13 along the die's edges) | signoff-l and signoff-m on eco-n; drc-s2 to drc-s24 and drc-s26 to drc-s28 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l and signoff-m on eco-n |
 | Routing | no marker, no open or short | no marker, open or short | signoff-l and signoff-m on eco-n |
-| Testbench, RTL | every run passes | 15 of 16 items: `missed_window+tracking` fails on the loop's frequency tracking (16 of 16 on the RTL of eco-n, before the two new runs) | ci-u bench; signoff-l and signoff-m bench |
+| Testbench, RTL | every run passes | 14 of 16 items: `missed_window+tracking` and `delay` each keep one seed of the loop above their phase limits (16 of 16 on the RTL of eco-n, before the two new runs) | ci-v bench; signoff-l and signoff-m bench |
 | Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l and signoff-m gatesim |
-| Mutants | 85% of 30, 70% of 20 | cannot run while the tracking case fails; 28 of 30 and 19 of 20 on the RTL of eco-n | ci-u; signoff-l and signoff-m mutants |
-| Coverage | 90% of lines and branches | cannot run while the tracking case fails; 100% and 100% on the RTL of eco-n | ci-u; signoff-l and signoff-m coverage |
+| Mutants | 85% of 30, 70% of 20 | cannot run while the tracking and delay cases fail; 28 of 30 and 19 of 20 on the RTL of eco-n | ci-v; signoff-l and signoff-m mutants |
+| Coverage | 90% of lines and branches | cannot run while the tracking and delay cases fail; 100% and 100% on the RTL of eco-n | ci-v; signoff-l and signoff-m coverage |
 | Equivalence and RTL match of the final netlist | proved | pass | signoff-l and signoff-m equiv, rtl |
 | Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-n, `make scan-shift` |
 | Four-state reset | every output known after reset | pass | eco-n, `make reset-sim` |
@@ -98,7 +98,8 @@ layout, runs/16_final_clean_rebuild.rst for the whole flow rebuilt from an
 empty build folder on the final commit, runs/17_replaced_machine_rebuild.rst
 for the rebuild up to the detailed route on a replaced machine and CI in
 groups side by side, runs/18_search_loop_power_repairs.rst for the repairs
-of the search, the loop and the power window). runs/signoff.csv keeps the main
+of the search, the loop and the power window, runs/19_loop_frequency_detector.rst
+for the loop's frequency detector in the RTL). runs/signoff.csv keeps the main
 figures of signoff-l, which signoff-m wrote again unchanged. The ECO of
 eco-n ran on commit e8bbfa7, and its fill, GDS and sign-off on commit
 5909c66, whose ECO scripts are those of e8bbfa7; signoff-m ran every stage
@@ -121,14 +122,18 @@ shapes of the kit's LEF and are no longer drawn into the GDS.
 
 Open:
 
-- The search repair of runs/18_search_loop_power_repairs.rst is in the RTL
-  but not yet laid out, so every layout figure is still that of eco-n.
-- The tracking loop does not take out the seed's frequency error (337 of
-  480 seeds at 15 dB miss 21 degrees in `converge.py --payload 300`). The
-  frequency detector that mends it (runs/18_loop_frequency_detector.patch,
-  with its model and proof) needs 430 um2 that the frozen core does not
-  have at 53 % starting utilization, and its first placement (run ci-t)
-  ended at -141.8 ps of setup. The tracking case fails until it lands.
+- The repairs of runs/18_search_loop_power_repairs.rst and
+  runs/19_loop_frequency_detector.rst are in the RTL but not yet laid out,
+  so every layout figure is still that of eco-n. The first placement of
+  the repaired RTL (run ci-v) is the only layout figure of it.
+- The starting utilization is 54.6 % of the core fixed at RTL freeze, above
+  the target of 53 %, because the loop's frequency detector came after the
+  freeze. `make check-floorplan` reports it as a listed miss, and fails
+  above 55 %.
+- The loop with its frequency detector still leaves about 1 % of seeds at
+  15 dB above 21 degrees at w0 + 63 (`converge.py --payload 300`, 1 of
+  480), and a late start (`delay` case, w0 + 21) above 60 degrees. The
+  tracking and delay cases fail on one seed each.
 - Sign-off's power and ir checks have not yet run on the final layout
   since the specification's limits left out the 0 mW entries, so no power
   or drop figure is given. They stay in signoff/pending until they run.
