@@ -404,16 +404,16 @@ w0 + 63 depends mainly on how far the frequency pull-in turned the phase
 before the step size fell. There is no closed bound for that transient, so
 the figure below is measured with the bit-exact model.
 
-``converge.py --payload 300 --seed N`` for N = 1 to 12 (40 bursts each, 480
-in all, seed frequency errors drawn with 9.3e-3 rms, up to 28.9e-3) gives
-these phase errors at w0 + 63:
+``converge.py --payload 300 --bursts 40 --seed N`` for N = 1 to 12 (480
+bursts in all, seed frequency errors drawn with 9.3e-3 rms, up to 28.9e-3)
+gives these phase errors at w0 + 63 (run record 19):
 
 ==========  =======
 Statistic   Degrees
 ==========  =======
-median      3.3
-95 %        10.8
-99 %        14.3
+median      3.4
+95 %        11.2
+99 %        14.2
 worst       25.2
 ==========  =======
 
@@ -421,11 +421,11 @@ The limit of 21 degrees holds for 479 of the 480 bursts, so it is a 99 %
 figure at 15 dB rather than a bound on every burst. The burst above it
 (25.2 degrees) has a seed frequency error of 28.9e-3 rad a symbol. The
 phase through the payload stays under 10 degrees in 479 of the 480, and the
-other reaches 14.2 degrees. Bursts without gaps do worse, because the
+other reaches 10.1 degrees. Bursts without gaps do worse, because the
 loop's delay is then longest in words. The sweeps over the start error
-(``--sweep 72``, no gaps) miss in 2 of 72 bursts at 15 dB (59.9 degrees at
-w0 + 63 from a start of 150 degrees, and a payload error of 10.3 degrees)
-and in 1 of 72 at 60 dB (a payload error of 19.5 degrees).
+(``--sweep 72``, no gaps) miss in 1 of 72 bursts at 15 dB (61.5 degrees at
+w0 + 63 and 29.0 degrees in the payload from a start of 150 degrees) and in
+1 of 72 at 60 dB (the same burst, 20.3 degrees in the payload).
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -193,7 +193,7 @@ tool that the project needs and is not part of this repository.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks, and the power window check with its bad case; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group; CI took 17 min in a fresh clone (run ci-u) |
+| `make ci` | the test command that CI runs (scripts/ci.sh), in three groups side by side: sign-off's lock, design, bench, mutant and coverage checks, and the power window check with its bad case; the mutant proofs and their bad cases; and the flow through placement, the grid's stack count and its bad case, the floorplan check and its bad case, the SLVT count, sign-off's early check on the placed database, and the bad case of the layout measurement. The flow is the longest group; CI took 21 min in a fresh clone (run ci-v) |
 | `make bench` | the top-level testbench on the RTL (tb/run_bench.sh) |
 | `make prove-mutants`, `make prove-mutants-case` | the formal proofs on the surviving mutants, three side by side (`PROOF_JOBS`), and fifteen cases that break them and must fail (tests/formal/, about 36 min and 3 min when run one after another) |
 | `make place`, `make route`, `make finish` | the flow up to that stage; each stage runs again only when its inputs' content changes |
