@@ -115,7 +115,8 @@ placement gives:
 The placement figures equal those of run ci-t. The worst path runs from
 the lane outputs of the loop to the word sums (``u_track.word_kappa_im``),
 logic that the detector does not touch. It was at -21.9 ps in run ci-u
-without the detector; the detector's own paths are not among the worst.
+without the detector. The report keeps the five worst paths of clk_core,
+all on the word sums, so the slack of the detector's own paths was not read.
 The clock tree and the routing ECO have closed larger placement misses
 before (run record 17), but that is not yet shown for this RTL.
 
