@@ -89,3 +89,4 @@ ci-s,769bd20,ci,2,not recorded,-137.7,-37.08,not run,not run,not run,15446,57.3,
 ci-t,60286d8,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,15197,59.1,.ci/run in a fresh clone with the frozen core and the loop frequency detector on 8-bit phasors: the floorplan check failed on a starting utilization of 54.6% of the frozen core (24249 um2 with the SRAMs); placement setup WNS -141.8 ps; the mutant proofs' bad cases failed on a moved line of the loop mutant; the detector was then kept out of the RTL
 ci-u,fb6d346,ci,2,not recorded,-21.9,-0.108,not run,not run,not run,14657,57.9,.ci/run in a fresh clone with the search repair the power window and the frozen core and without the loop detector: 11 of 11 steps passed in 998 s; starting utilization 53.6% of the frozen core; placement setup WNS -21.9 ps; bench 15 of 16 (tracking fails on the loop) so coverage and mutants are open; 47 mutant proofs pass and their 15 bad cases fail
 ci-v,fb8f587,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorded,59.1,.ci/run in a fresh clone with the loop frequency detector in the RTL: 11 of 11 steps passed in 1284 s; starting utilization 54.6% of the frozen core reported as the floorplan check's listed miss (0 failures and 1 listed miss) and its bad case failing 5 items; placement setup WNS -141.8 ps TNS -24.46 ns as ci-t (u_track.word_kappa_im from the lane outputs); bench 14 of 16 (delay and tracking one seed each) so coverage and mutants are open; 47 mutant proofs pass in 620 s and their bad cases fail
+ci-w,da69f4b,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorded,59.1,.ci/run in a fresh clone of the landed tree: 11 of 11 steps passed in 1221 s with the figures of ci-v
