@@ -27,7 +27,9 @@ rebuilding an earlier stage to the same result does not start the stage
 again. ``make clean-flow`` removes the stamps and databases.
 
 Every OpenROAD stage runs on a fixed number of threads, so that a run repeats
-exactly: four, and eight for detailed routing and the ECO.
+exactly: four; fourteen for detailed routing and the ECO's routing rounds;
+eight for the ECO's other steps and its route check, whose memory grows with
+the thread count.
 
 Stages
 ------
@@ -178,7 +180,7 @@ M2 and M3 derated by 0.30 and the rest by 0.20, the most critical tenth of
 the nets routed first and resistance steering long nets up. It repairs
 design rules, setup and hold on the global route's parasitics and saves
 ``5_1_grt``. The platform has no antenna diode, so ``repair_antennas`` there
-finds nothing to insert. ``flow/route.tcl`` routes in detail with eight
+finds nothing to insert. ``flow/route.tcl`` routes in detail with fourteen
 threads and routes again after antenna repair when ``check_antennas`` finds
 a fault.
 

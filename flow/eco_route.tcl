@@ -3,7 +3,8 @@ set corners {ss ff}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/routed.tcl
-set_thread_count 8
+# the routing rounds run on fourteen threads, as detailed routing does
+set_thread_count 14
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -4,9 +4,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/routed.tcl
 
-# Detailed routing is the longest step: give it eight threads, pinned so that
-# a run repeats exactly.
-set_thread_count 8
+# Detailed routing is the longest step: give it fourteen threads, pinned so
+# that a run repeats exactly (a route at another count differs).
+set_thread_count 14
 
 load_stage 5_1_grt
 read_constraints constraints/func.sdc
