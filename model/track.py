@@ -14,6 +14,8 @@ UPDATE_DROP = 8
 DEPTH = 4
 BLOCK_W = 8
 TURN_W = 12
+FREQ_LOW = 10
+FREQ_W = 17
 TABLE = [int(math.floor(127.0 * math.sin(2.0 * math.pi * (k + 0.5) / 256.0) + 0.5))
          for k in range(64)]
 
@@ -73,10 +75,16 @@ def unpack_matrix(value):
 
 def gear(blocks):
     """Right shift of the frequency detector's step after this many blocks."""
-    for shift, limit in enumerate((2, 7, 16, 32, 64), start=1):
+    for shift, limit in enumerate((6, 9, 13, 20, 36, 64)):
         if blocks < limit:
             return shift
     return 6
+
+
+def rotate(i, q, index):
+    """Turn a phasor by the table angle of an 8-bit index, rounded."""
+    c, s = cos_sin(index)
+    return (i * c - q * s + 64) >> 7, (i * s + q * c + 64) >> 7
 
 
 def training_reference(j, p, lane):
@@ -120,14 +128,19 @@ class Track:
         self.fll_step = None
         self.word_train = False
         self.word_turn = 0
+        self.word_freq = 0
         self.acc_turn = 0
+        self.acc_first = 0
+        self.acc_spread = 0
         self.acc_train = False
+        self.far_turn = 0
         self.pending = [0, 0]
         self.predict = 0
         self.predict_raw = 0
         self.previous = None
         self.blocks = 0
         self.detect = None
+        self.cross = None
 
     # registered outputs
     @property
@@ -171,7 +184,7 @@ class Track:
                 c, s = cos_sin(index)
                 ref = training_reference(j, p, lane)
                 items.append((lane_fields(lanes >> (32 * lane)), c, s, ref))
-            pipe[0] = (bool(train), items, turn)
+            pipe[0] = (bool(train), items, (turn, (freq_sel >> FREQ_LOW) & ((1 << FREQ_W) - 1)))
         flowing = live and not start
 
         # derotate by the carrier phase, rounded to 8 bits
@@ -208,8 +221,9 @@ class Track:
         word = None
         word_train = self.word_train
         word_turn = self.word_turn
+        word_freq = self.word_freq
         if self.pipe[DEPTH - 1] is not None and flowing:
-            train_reg, items, word_turn = self.pipe[DEPTH - 1]
+            train_reg, items, (word_turn, word_freq) = self.pipe[DEPTH - 1]
             word_train = bool(train_reg)
             total = [0] * 5
             for v, (neg_re, neg_im, half_b) in items:
@@ -248,12 +262,18 @@ class Track:
         # block accumulator
         acc = [0 if self.done else x for x in self.acc]
         acc_turn = 0 if self.done else self.acc_turn
+        acc_first = self.acc_first
+        acc_spread = 0 if self.done else self.acc_spread
         acc_train = self.acc_train
         count = self.count
         done = False
         if self.word is not None:
             acc = [wrap(x + y, ACC_W) for x, y in zip(acc, self.word)]
             acc_turn = wrap(acc_turn + self.word_turn, TURN_W + 2)
+            if count == 0:
+                acc_first = self.word_freq
+            else:
+                acc_spread += wrap(self.word_freq - acc_first, FREQ_W)
             if live and not start:
                 acc_train = self.word_train
             done = count == self.block - 1
@@ -261,12 +281,14 @@ class Track:
         if start or not live:
             acc = [0] * 5
             acc_turn = 0
+            acc_spread = 0
             count = 0
             done = False
 
         # steps and scaled generator of a finished block, then the rounding
         scale = self.scale
         scale_valid = False
+        far_turn = self.far_turn
         pending = self.pending
         previous = self.previous
         blocks = self.blocks
@@ -274,16 +296,22 @@ class Track:
         if self.done and flowing:
             gamma, eta, kappa_re, kappa_im, quad = self.acc
             far = gamma > self.q_far
+            # In training, a far phase keeps turning the way it started, so
+            # that noise on quad cannot hold it near 180 degrees.
             if far:
                 q_eff = -self.q_far if quad < 0 else self.q_far
+                if self.acc_train and self.far_turn:
+                    q_eff = self.far_turn * self.q_far
+                far_turn = (1 if q_eff > 0 else -1) if self.acc_train else 0
             else:
                 q_eff = sat(quad, -self.q_far, self.q_far)
+                far_turn = 0
 
             # In training, double the step and take off the steps that have
             # not reached the block yet.
             if self.acc_train:
                 q_in = 2 * q_eff if far else q_eff
-                q_step = sat(2 * q_in - self.predict, -self.q_far, self.q_far)
+                q_step = sat(2 * q_in - self.predict, -2 * self.q_far, 2 * self.q_far)
             else:
                 q_step = q_eff
             pending = [q_step, self.pending[0]]
@@ -293,7 +321,14 @@ class Track:
             blk_q = sat(quad >> 4, -(1 << (BLOCK_W - 1)), (1 << (BLOCK_W - 1)) - 1)
             if self.previous is not None:
                 prev_i, prev_q = self.previous
-                detect = (blk_q * prev_i - blk_i * prev_q, self.acc_turn * 341, gear(self.blocks))
+                # The table turns by the centre of a bin, so the part of the
+                # derotation's turn that it leaves goes in linearly.
+                index = (-self.acc_turn >> 6) & 0xFF
+                low = self.acc_turn & 63
+                rest = low - 32 if low else 32
+                target = ((self.f_base + self.integ) >> FREQ_LOW) & ((1 << FREQ_W) - 1)
+                ahead = wrap(target - self.acc_first, FREQ_W) - (self.acc_spread >> 2)
+                detect = rotate(prev_i, prev_q, index) + (rest, ahead, gear(self.blocks))
             previous = (blk_i, blk_q)
             blocks = min(self.blocks + 1, 64)
             a = sat(round_shift(gamma << GEN_FRAC, mu_rot + 3), -GEN_MAX, GEN_MAX)
@@ -317,11 +352,16 @@ class Track:
         if self.gen_valid and flowing:
             predict = self.predict_raw >> (mu_phase + 2)
 
-        # frequency step of the detector
-        fll_step = None
+        # cross product with the block's phasor, then the step
+        cross = None
         if self.detect is not None and flowing:
-            cross, turn, shift = self.detect
-            fll_step = ((cross * 217 + turn) << 4) >> shift
+            rot_i, rot_q, rest, ahead, shift = self.detect
+            blk_i, blk_q = self.previous
+            cross = (blk_q * rot_i - blk_i * rot_q, rest, ahead, shift)
+        fll_step = None
+        if self.cross is not None and flowing:
+            value, rest, ahead, shift = self.cross
+            fll_step = (((value * 217 + rest * 341) << 4) - (ahead << FREQ_LOW)) >> shift
 
         # matrix update operands, one entry a cycle in the order 00, 10, 01, 11
         issue = [self.gen_valid] + self.tokens
@@ -384,11 +424,13 @@ class Track:
 
         # The detector restarts with every burst, and after a gap in the run.
         if start or not live:
+            far_turn = 0
             pending = [0, 0]
             predict = 0
             predict_raw = 0
             previous = None
             detect = None
+            cross = None
             fll_step = None
         if start:
             blocks = 0
@@ -396,11 +438,14 @@ class Track:
         # commit
         self.history = history
         self.word_train, self.word_turn = word_train, word_turn
+        self.word_freq = word_freq
         self.acc_turn, self.acc_train = acc_turn, acc_train
+        self.acc_first, self.acc_spread = acc_first, acc_spread
+        self.far_turn = far_turn
         self.pending, self.predict = pending, predict
         self.predict_raw = predict_raw
         self.previous, self.blocks = previous, blocks
-        self.detect, self.fll_step = detect, fll_step
+        self.detect, self.cross, self.fll_step = detect, cross, fll_step
         self.pipe, self.word = pipe, word
         self.acc, self.count, self.done = acc, count, done
         self.scale, self.scale_valid = scale, scale_valid
