@@ -36,7 +36,12 @@ module acq_track
   localparam int BLK_W = 8;
   localparam int TURN_W = 12;
   localparam int SUM_W = TURN_W + 2;
-  localparam int PRED_W = 20;
+  localparam int PRED_W = 22;
+  localparam int FREQ_LOW = 10;
+  localparam int FREQ_W = 17;
+  localparam int SPREAD_W = FREQ_W + 2;
+  localparam int ROT_W = BLK_W + 1;
+  localparam int CROSS_W = 2 * BLK_W + 2;
 
   // loop state
   logic [127:0]              m_state;
@@ -82,6 +87,8 @@ module acq_track
   logic [TURN_W-1:0]         turn_in;
   logic [TURN_W-1:0]         stage_turn [DEPTH-1];
   logic [TURN_W-1:0]         term_turn;
+  logic [FREQ_W-1:0]         stage_freq [DEPTH-1];
+  logic [FREQ_W-1:0]         term_freq;
 
   // block accumulator
   logic                      word_valid;
@@ -106,10 +113,16 @@ module acq_track
   logic signed [TURN_W-1:0]  word_turn;
   logic signed [SUM_W-1:0]   base_turn;
   logic signed [SUM_W-1:0]   acc_turn;
+  logic [FREQ_W-1:0]         word_freq;
+  logic [FREQ_W-1:0]         acc_first;
+  logic signed [SPREAD_W-1:0] base_spread;
+  logic signed [SPREAD_W-1:0] acc_spread;
   logic                      acc_train;
 
   // update generator
   logic                      far;
+  logic                      far_held;
+  logic                      far_down;
   logic signed [Q_W-1:0]     q_eff;
   logic [4:0]                shift_rot;
   logic [4:0]                shift_gain;
@@ -134,7 +147,7 @@ module acq_track
   logic signed [PRED_W-1:0]  q_aided;
   logic signed [Q_W-1:0]     q_step;
   logic signed [Q_W-1:0]     pending [2];
-  logic signed [Q_W-1:0]     held;
+  logic signed [PRED_W-1:0]  held;
   logic signed [PRED_W-1:0]  predict_product;
   logic signed [PRED_W-1:0]  predict_raw;
   logic signed [PRED_W-1:0]  predict;
@@ -145,13 +158,26 @@ module acq_track
   logic                      prev_valid;
   logic [6:0]                blocks;
   logic [2:0]                gear;
+  logic [7:0]                turn_bin;
+  logic [5:0]                turn_low;
+  logic signed [7:0]         turn_cos;
+  logic signed [7:0]         turn_sin;
+  logic signed [2*BLK_W:0]   turned_i_sum;
+  logic signed [2*BLK_W:0]   turned_q_sum;
+  logic [FREQ_W-1:0]         target;
+  logic signed [SPREAD_W-1:0] ahead_now;
   logic                      detect_valid;
-  logic signed [2*BLK_W:0]   phasor_cross;
-  logic signed [2*BLK_W:0]   detect_cross;
-  logic signed [SUM_W+8:0]   turn_scaled;
-  logic signed [SUM_W+8:0]   detect_turn;
+  logic signed [ROT_W-1:0]   detect_i;
+  logic signed [ROT_W-1:0]   detect_q;
+  logic signed [6:0]         detect_rest;
+  logic signed [SPREAD_W-1:0] detect_ahead;
   logic [2:0]                detect_shift;
-  logic signed [2*BLK_W+15:0] detect_sum;
+  logic                      cross_valid;
+  logic signed [CROSS_W-1:0] cross_value;
+  logic signed [6:0]         cross_rest;
+  logic signed [SPREAD_W-1:0] cross_ahead;
+  logic [2:0]                cross_shift;
+  logic signed [31:0]        cross_sum;
   logic                      fll_valid;
   logic [31:0]               fll_step;
 
@@ -316,8 +342,10 @@ module acq_track
     stage_neg_im[0] <= ref_neg_im;
     stage_half_b[0] <= ref_half_b;
     stage_turn[0] <= turn_in;
+    stage_freq[0] <= freq_sel[FREQ_LOW +: FREQ_W];
     for (int n = 1; n < DEPTH - 1; n++) begin
       stage_turn[n] <= stage_turn[n-1];
+      stage_freq[n] <= stage_freq[n-1];
       stage_train[n] <= stage_train[n-1];
       stage_neg_re[n] <= stage_neg_re[n-1];
       stage_neg_im[n] <= stage_neg_im[n-1];
@@ -339,6 +367,7 @@ module acq_track
     end
     term_train[0] <= stage_train[DEPTH-2];
     term_turn <= stage_turn[DEPTH-2];
+    term_freq <= stage_freq[DEPTH-2];
   end
 
   always_ff @(posedge clk) begin
@@ -373,6 +402,7 @@ module acq_track
     word_quad <= sum_quad;
     word_train <= term_train[0];
     word_turn <= term_turn;
+    word_freq <= term_freq;
   end
 
   // accumulate a block of words
@@ -382,6 +412,7 @@ module acq_track
   assign base_kappa_im = done ? '0 : acc_kappa_im;
   assign base_quad = done ? '0 : acc_quad;
   assign base_turn = done ? '0 : acc_turn;
+  assign base_spread = done ? '0 : acc_spread;
 
   always_ff @(posedge clk) begin
     if (rst || !advance) begin
@@ -391,6 +422,7 @@ module acq_track
       acc_kappa_im <= '0;
       acc_quad <= '0;
       acc_turn <= '0;
+      acc_spread <= '0;
       count <= '0;
       done <= 1'b0;
     end else if (word_valid) begin
@@ -400,6 +432,7 @@ module acq_track
       acc_kappa_im <= base_kappa_im + word_kappa_im;
       acc_quad <= base_quad + word_quad;
       acc_turn <= base_turn + SUM_W'(word_turn);
+      acc_spread <= count == 2'd0 ? base_spread : base_spread + SPREAD_W'(signed'(FREQ_W'(word_freq - acc_first)));
       count <= count + 2'd1;
       done <= count == 2'(BLOCK - 1);
     end else begin
@@ -409,7 +442,17 @@ module acq_track
       acc_kappa_im <= base_kappa_im;
       acc_quad <= base_quad;
       acc_turn <= base_turn;
+      acc_spread <= base_spread;
       done <= 1'b0;
+    end
+  end
+
+  // frequency slice of the block's first word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_first <= '0;
+    end else if (advance && word_valid && count == 2'd0) begin
+      acc_first <= word_freq;
     end
   end
 
@@ -464,7 +507,9 @@ module acq_track
   assign shift_gain = 5'(mu_rot) + 5'd2;
 
   always_comb begin
-    if (far) begin
+    if (far && acc_train && far_held) begin
+      q_eff = far_down ? -Q_W'(Q_FAR) : Q_W'(Q_FAR);
+    end else if (far) begin
       q_eff = acc_quad < 0 ? -Q_W'(Q_FAR) : Q_W'(Q_FAR);
     end else if (acc_quad > ACC_W'(Q_FAR)) begin
       q_eff = Q_W'(Q_FAR);
@@ -489,6 +534,18 @@ module acq_track
     end
   end
 
+  // In training, a far phase keeps turning the way it started, so that noise
+  // on quad cannot hold it near 180 degrees.
+  always_ff @(posedge clk) begin
+    if (rst || !advance) begin
+      far_held <= 1'b0;
+      far_down <= 1'b0;
+    end else if (done) begin
+      far_held <= far && acc_train;
+      far_down <= q_eff < 0;
+    end
+  end
+
   // In training, double the phase step and take off the steps that have not
   // reached the block yet, so that the delay of two blocks does not ring.
   assign q_in = far ? PRED_W'(q_eff) <<< 1 : PRED_W'(q_eff);
@@ -497,16 +554,16 @@ module acq_track
   always_comb begin
     if (!acc_train) begin
       q_step = q_eff;
-    end else if (q_aided > PRED_W'(Q_FAR)) begin
-      q_step = Q_W'(Q_FAR);
-    end else if (q_aided < -PRED_W'(Q_FAR)) begin
-      q_step = -Q_W'(Q_FAR);
+    end else if (q_aided > PRED_W'(2 * Q_FAR)) begin
+      q_step = Q_W'(2 * Q_FAR);
+    end else if (q_aided < -PRED_W'(2 * Q_FAR)) begin
+      q_step = -Q_W'(2 * Q_FAR);
     end else begin
       q_step = Q_W'(q_aided);
     end
   end
 
-  assign held = pending[0] + ((pending[1] + (pending[1] <<< 1)) >>> 2);
+  assign held = PRED_W'(pending[0]) + ((PRED_W'(pending[1]) + (PRED_W'(pending[1]) <<< 1)) >>> 2);
   assign predict_product = PRED_W'(held) * PRED_W'(201);
 
   always_ff @(posedge clk) begin
@@ -529,21 +586,38 @@ module acq_track
     end
   end
 
-  // Turn of the block phasor since the previous block, with the turn of the
-  // derotation added back, as a frequency error. The step shrinks with the
-  // block count.
+  // Turn the previous block's phasor by the derotation's turn since then, and
+  // take the frequency steps that the block's words did not see as made. The
+  // table turns by the centre of a bin, so the turn that it leaves is added
+  // linearly.
   assign blk_i = sat_block((ACC_W'(Q_FAR) - acc_gamma) >>> 4);
   assign blk_q = sat_block(acc_quad >>> 4);
-  assign phasor_cross = (2*BLK_W+1)'(blk_q) * (2*BLK_W+1)'(prev_i) - (2*BLK_W+1)'(blk_i) * (2*BLK_W+1)'(prev_q);
+  assign turn_bin = 8'((-(SUM_W+1)'(acc_turn)) >>> 6);
+  assign turn_low = acc_turn[5:0];
+
+  acq_track_sincos u_turn (
+    .index  (turn_bin),
+    .cosine (turn_cos),
+    .sine   (turn_sin)
+  );
+
+  assign turned_i_sum = (2*BLK_W+1)'(prev_i) * (2*BLK_W+1)'(turn_cos) - (2*BLK_W+1)'(prev_q) * (2*BLK_W+1)'(turn_sin)
+                        + (2*BLK_W+1)'(64);
+  assign turned_q_sum = (2*BLK_W+1)'(prev_i) * (2*BLK_W+1)'(turn_sin) + (2*BLK_W+1)'(prev_q) * (2*BLK_W+1)'(turn_cos)
+                        + (2*BLK_W+1)'(64);
+  assign target = FREQ_W'((f_base + 32'(integ)) >> FREQ_LOW);
+  assign ahead_now = SPREAD_W'(signed'(FREQ_W'(target - acc_first))) - (acc_spread >>> 2);
 
   always_comb begin
-    if (blocks < 7'd2) begin
+    if (blocks < 7'd6) begin
+      gear = 3'd0;
+    end else if (blocks < 7'd9) begin
       gear = 3'd1;
-    end else if (blocks < 7'd7) begin
+    end else if (blocks < 7'd13) begin
       gear = 3'd2;
-    end else if (blocks < 7'd16) begin
+    end else if (blocks < 7'd20) begin
       gear = 3'd3;
-    end else if (blocks < 7'd32) begin
+    end else if (blocks < 7'd36) begin
       gear = 3'd4;
     end else if (blocks < 7'd64) begin
       gear = 3'd5;
@@ -564,32 +638,48 @@ module acq_track
     if (rst || !advance) begin
       prev_valid <= 1'b0;
       detect_valid <= 1'b0;
+      cross_valid <= 1'b0;
       fll_valid <= 1'b0;
     end else begin
       if (done) begin
         prev_valid <= 1'b1;
       end
       detect_valid <= done && prev_valid;
-      fll_valid <= detect_valid;
+      cross_valid <= detect_valid;
+      fll_valid <= cross_valid;
     end
   end
 
+  // U1: turned previous phasor, leftover turn and steps ahead of the block
   always_ff @(posedge clk) begin
     if (done) begin
       prev_i <= blk_i;
       prev_q <= blk_q;
-      detect_cross <= phasor_cross;
-      detect_turn <= turn_scaled;
+      detect_i <= ROT_W'(turned_i_sum >>> 7);
+      detect_q <= ROT_W'(turned_q_sum >>> 7);
+      detect_rest <= turn_low == 6'd0 ? 7'sd32 : 7'(signed'({1'b0, turn_low}) - 7'sd32);
+      detect_ahead <= ahead_now;
       detect_shift <= gear;
     end
   end
 
-  assign turn_scaled = (SUM_W+9)'(acc_turn) * (SUM_W+9)'(341);
-  assign detect_sum = ((2*BLK_W+16)'(detect_cross) * (2*BLK_W+16)'(217) + (2*BLK_W+16)'(detect_turn)) <<< 4;
-
+  // U2: cross product with the block's own phasor, which prev now holds
   always_ff @(posedge clk) begin
     if (detect_valid) begin
-      fll_step <= 32'(detect_sum >>> detect_shift);
+      cross_value <= CROSS_W'(prev_q) * CROSS_W'(detect_i) - CROSS_W'(prev_i) * CROSS_W'(detect_q);
+      cross_rest <= detect_rest;
+      cross_ahead <= detect_ahead;
+      cross_shift <= detect_shift;
+    end
+  end
+
+  // U3: frequency error less the steps ahead, scaled by the gear
+  assign cross_sum = ((32'(cross_value) * 32'sd217 + 32'(cross_rest) * 32'sd341) <<< 4)
+                     - (32'(cross_ahead) <<< FREQ_LOW);
+
+  always_ff @(posedge clk) begin
+    if (cross_valid) begin
+      fll_step <= 32'(cross_sum >>> cross_shift);
     end
   end
 

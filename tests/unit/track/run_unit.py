@@ -55,7 +55,7 @@ def burst_cycles(rng, kind):
         burst = channel.Burst(rng, p, 63 + payload, rng.uniform(-0.3, 0.3),
                               rng.uniform(-math.pi, math.pi), snr_db=float(rng.uniform(8, 25)))
         m0, f0 = channel.seed(rng, burst, rng.uniform(-180, 180), rng.uniform(0, 8),
-                              rng.uniform(-3e-4, 3e-4))
+                              float(rng.normal(0.0, 9.3e-3)))
     else:
         burst = None
         m0 = random_matrix(rng, kind == "wild")
