@@ -419,7 +419,7 @@ bench:
 	tb/run_bench.sh
 
 # the power window of the sign-off configuration against the ends of the
-# steady traffic that the workload run prints
+# workload's traffic on both sides that the workload run prints
 power-span:
 	tb/run_bench.sh workload
 	python3 scripts/power_span.py --config signoff/typhoon_acq.toml --log build/verif/workload.log

@@ -52,7 +52,7 @@ signoff_early() {
 # specification, bench, mutants and coverage
 function_group() {
   step "signoff lock,design,bench,mutants,coverage" signoff_only function lock,design,bench,mutants,coverage
-  step "power window against the workload's steady traffic" make power-span
+  step "power window against the workload's traffic on both sides" make power-span
   step "power window check fails its bad case" make power-span-case
 }
 

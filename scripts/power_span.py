@@ -33,7 +33,8 @@ def read_config(path):
     return span
 
 
-# Read the ends that the workload run prints. The run must have passed,
+# Read the ends that the workload run prints, the first burst word at
+# smp_out and the end of the last one at smp_in. The run must have passed,
 # and each figure must appear exactly once.
 def read_log(path):
     try:
@@ -43,7 +44,7 @@ def read_log(path):
     if "BENCH PASS" not in lines:
         raise SpanError(f"{path}: the run did not pass")
     span = []
-    for name in ("steady_from_ns", "steady_to_ns"):
+    for name in ("smp_out_burst_start_ns", "smp_in_burst_end_ns"):
         found = [line for line in lines if line.startswith(f"FIGURE {name} ")]
         if len(found) != 1:
             raise SpanError(f"{path}: {len(found)} lines FIGURE {name}")
@@ -75,7 +76,7 @@ def main():
         verdict = "PASS" if abs(set_ns - run_ns) <= TOLERANCE_NS else "FAIL"
         failed |= verdict == "FAIL"
         log(f"{verdict}  power.{key} {set_ns:.3f} ns, workload prints {run_ns:.3f} ns")
-    log(f"FAIL: {args.config} does not window the workload's steady traffic" if failed
+    log(f"FAIL: {args.config} does not window the workload's traffic on both sides" if failed
         else f"PASS: {args.config} windows {config[0]:.3f} to {config[1]:.3f} ns")
     return 1 if failed else 0
 

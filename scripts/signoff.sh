@@ -44,7 +44,7 @@ step "utilization and free M7 tracks" make measure-layout
 step "clock arrivals at SS" make measure-clocks CORNER=ss
 step "clock arrivals at FF" make measure-clocks CORNER=ff
 step "SLVT share of the final cells" env COUNT_STAGE=6_final make counts
-step "power window against the workload's steady traffic" make power-span
+step "power window against the workload's traffic on both sides" make power-span
 step "IR pictures at 1.25 times from sign-off's solution" make ir-picture IR_RUN="$(git rev-parse --short HEAD)" IR_PICTURES=build/measure/ir_pictures
 step "scan shift through every chain" make scan-shift
 step "four-state reset simulation" make reset-sim

@@ -40,12 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement in the flow, so the RTL and the synthesized netlist have no chains"
 
-# Power is averaged over the steady back-to-back traffic of the workload run,
-# whose ends the run prints as FIGURE steady_from_ns and steady_to_ns (make
-# power-span compares them with these).
+# Power is averaged over the part of the workload run in which both sides
+# carry bursts, from the first burst word at smp_out to the end of the last
+# one at smp_in. The run prints these ends as FIGURE smp_out_burst_start_ns
+# and smp_in_burst_end_ns (make power-span compares them with these).
 [power]
 from_ns = 3248.802
-to_ns = 9256.146
+to_ns = 8774.354
 
 # Bump feed points, eight along each M9 strap under a 16 um pad, copied from
 # build/flow/reports/power_sources.toml of the power grid stage

@@ -170,6 +170,7 @@ module typhoon_acq_tb;
   int     dsc_first;
   int     fig_start;
   int     fig_len;
+  int     fig_in_end;
   int     fig_words;
   real    fig_from_ns;
   real    fig_to_ns;
@@ -425,8 +426,11 @@ module typhoon_acq_tb;
       if (fig_len > 0 && cycle >= fig_start && cycle < fig_start + fig_len && smp_out_valid) begin
         fig_words++;
       end
+
+      // Time the span in which both sides carry traffic. It opens with the
+      // first burst word at smp_out and closes as the last one at smp_in ends.
       if (fig_len > 0 && cycle == fig_start) fig_from_ns = $realtime;
-      if (fig_len > 0 && cycle == fig_start + fig_len) fig_to_ns = $realtime;
+      if (fig_len > 0 && cycle == fig_in_end) fig_to_ns = $realtime;
 
       // Offer the next descriptor, holding it until it transfers
       if (mode == MODE_SEGMENT && dsc_ptr < dsc_end && int'(dsc_mem[dsc_ptr][95:64]) <= cycle) begin
@@ -773,6 +777,7 @@ module typhoon_acq_tb;
     dsc_end = dsc_ptr + word32(line, 5);
     fig_start = word32(line, 6);
     fig_len = word32(line, 7);
+    fig_in_end = word32(line, 9);
     fig_words = 0;
     fig_from_ns = 0.0;
     fig_to_ns = 0.0;
@@ -862,8 +867,8 @@ module typhoon_acq_tb;
         OP_STEP: $display("bench: step %0d of %s at %0t ps", data, test_name, $time);
         OP_FIGURE: begin
           $display("FIGURE symbols_per_cycle %0.2f", 12.0 * real'(fig_words) / real'(fig_len));
-          $display("FIGURE steady_from_ns %0.3f", fig_from_ns);
-          $display("FIGURE steady_to_ns %0.3f", fig_to_ns);
+          $display("FIGURE smp_out_burst_start_ns %0.3f", fig_from_ns);
+          $display("FIGURE smp_in_burst_end_ns %0.3f", fig_to_ns);
         end
         default: fail($sformatf("unknown script op %h", code));
       endcase

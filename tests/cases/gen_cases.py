@@ -258,12 +258,14 @@ class Run:
         for k, dsc in enumerate(seg.descriptors):
             deadline = result["windows"][k][0] - 1 if k < len(result["windows"]) else 0xFFFFFFFF
             self.dscs.append((dsc.offer, deadline, dsc.word()))
-        fig_start, fig_len = 0, 0
+        # Throughput span at smp_out, and the end of the bursts at smp_in
+        fig_start, fig_len, fig_in_end = 0, 0, 0
         if figure:
             fig_start = plan.steady[0] + d
             fig_len = plan.steady[1] - plan.steady[0]
+            fig_in_end = plan.steady[1]
         self.segments.append((base, length, seed_base, len(self.seeds) - seed_base,
-                              dsc_base, len(seg.descriptors), fig_start, fig_len, end_mode, 0))
+                              dsc_base, len(seg.descriptors), fig_start, fig_len, end_mode, fig_in_end))
         self.last = result
         return result
 
