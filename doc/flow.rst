@@ -739,14 +739,15 @@ It lists neither the 256x64 nor the 256x32, because their views already draw
 more than the specification's figures and sign-off takes only figures above
 zero.
 
-The power is averaged over the steady back-to-back traffic of the workload
-run, not over the whole 11,136 ns, whose power-up, BIST, set-up and register
-reads carry no traffic. The run prints the ends of that span as
-``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, which are the ends of
-its throughput window (3248.802 and 9256.146 ns), and the ``[power]`` table
-of signoff/typhoon_acq.toml sets ``from_ns`` and ``to_ns`` to them. The
-window follows the bursts' words at ``smp_out``, so the samples stop
-arriving at ``smp_in`` D cycles (482 ns) before it ends.
+The power is averaged over the part of the workload run in which both sides
+carry bursts, not over the whole 11,136 ns, whose power-up, BIST, set-up and
+register reads carry no traffic. That span opens with the first burst word at
+``smp_out`` and closes as the last burst word at ``smp_in`` ends, D cycles
+(482 ns) before the last one leaves ``smp_out``, so the correlator and the
+estimators are busy throughout. The run prints its ends as
+``FIGURE smp_out_burst_start_ns`` and ``FIGURE smp_in_burst_end_ns``
+(3248.802 and 8774.354 ns), and the ``[power]`` table of
+signoff/typhoon_acq.toml sets ``from_ns`` and ``to_ns`` to them.
 ``make power-span`` runs the workload on the RTL and fails when the table's
 ends differ from the printed ones by more than 0.5 ps, or when the run fails
 or does not print them.
@@ -794,7 +795,7 @@ Target                    Bad input                                    Failure
                           clock-tree database: four buffers before     than 47 ps from the mean
                           one samples-out register's clock pin
 ``power-span-case``       ``tests/cases/power_span_bad.toml``, a       ``to_ns`` one cycle short
-                          power window one cycle short
+                          power window that ends one cycle early
 ``ir-picture-case``       ``tests/cases/ir_bad_line.csv`` with one     the cut-off line, the empty
                           line cut off, an empty file and a missing    file's header and the missing
                           file                                         file, and no picture written

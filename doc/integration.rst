@@ -300,10 +300,11 @@ The power of one copy at the peak workload is the figure of sign-off's
 power check, which has not yet run on the final layout.
 
 The workload is the testbench run ``workload``: 30 back-to-back minimum
-bursts from two alternating ONUs at D = 512. The power is averaged over its
-steady traffic at ``smp_out``, from 3248.802 to 9256.146 ns of the
-11,136 ns run, which leaves out power-up, BIST, set-up and the register
-reads at the end (implementation flow, section Power and static IR drop).
+bursts from two alternating ONUs at D = 512. The power is averaged over the
+span in which bursts both arrive at ``smp_in`` and leave at ``smp_out``,
+from 3248.802 to 8774.354 ns of the 11,136 ns run. This leaves out power-up,
+BIST, set-up, the last D cycles of output and the register reads at the end
+(implementation flow, section Power and static IR drop).
 The SRAM power is an estimate in every case, because the SRAM views are
 typical only (see `Estimates from typical-only SRAM views`_). Glitch power
 is left out, because the activity comes from a simulation without cell

@@ -55,7 +55,8 @@ File            Content, one line each
                 value, polls, resets, segment starts and waits
 ``seg.hex``     one segment of traffic: where its cycles, messages and
                 descriptors start in the other files, the workload
-                measurement window and the checker mode after it
+                measurement window, the checker mode after it and the
+                cycle in which the workload's bursts end at ``smp_in``
 ``smp.hex``     ``smp_in_valid`` and ``smp_in_data`` for one cycle
 ``exp.hex``     ``smp_out_valid``, ``smp_out_first``, ``smp_out_lane`` and
                 ``smp_out_data`` expected in one cycle
@@ -134,9 +135,11 @@ valid words at ``smp_out`` over the steady part of the workload, divided by
 its length in cycles. The steady part runs from the first to the last input
 word of the back-to-back bursts, shifted by D, with ``smp_in_valid`` high in
 every cycle. The goal is at least 12.
-It also prints the simulation times of the steady part's ends as
-``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, which sign-off's power
-window must equal (``make power-span``).
+It also prints the simulation times of the first burst word at ``smp_out``
+and of the end of the last burst word at ``smp_in`` as
+``FIGURE smp_out_burst_start_ns`` and ``FIGURE smp_in_burst_end_ns``. Both
+sides carry bursts between them, and sign-off's power window must equal them
+(``make power-span``).
 
 Physical truth
 --------------

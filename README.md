@@ -71,7 +71,7 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | M7 tracks free for the top level | one third | 57.6% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-n, `make measure-layout` |
 | SLVT share | at most 25% | 4.8% (5,339 cells) | eco-n, `make counts` |
 | Static IR drop | 3% at 1.25 times peak power | not yet run on the final layout | sign-off's ir check |
-| Power at the workload | reported | not yet run on the final layout | sign-off's power check, over the workload's steady traffic (3248.802 to 9256.146 ns) |
+| Power at the workload | reported | not yet run on the final layout | sign-off's power check, over the workload's traffic on both sides (3248.802 to 8774.354 ns) |
 | DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (51,957 markers of the 18 rules that stock blocks break too); none either in the 298 other windows of 26 further draws of the same layout (394 of 480 in all; 73 of the 86 left lie at least half over an SRAM, and the other 13 along the die's edges) | signoff-l and signoff-m on eco-n; drc-s2 to drc-s24 and drc-s26 to drc-s28 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-l and signoff-m on eco-n |
 | Routing | no marker, no open or short | no marker, open or short | signoff-l and signoff-m on eco-n |
@@ -205,7 +205,7 @@ tool that the project needs and is not part of this repository.
 | `make pin-map` | the outline, pin, supply-pin and M7 band tables of the integration notes, from the final layout (`PIN_MAP_RUN` names its run) |
 | `make measure-clocks CORNER=ss` (or `ff`) | insertion delay, skew and the arrival of every port register against the mean |
 | `make ir-picture IR_RUN=NAME` | pictures of both rails' static drop at 1.25 times the workload's power, scaled from the voltages that sign-off's ir check solved (`IR_SIGNOFF` names the run's output folder), into doc/images/ir_vdd.png and ir_vss.png |
-| `make power-span`, `make power-span-case` | sign-off's power window against the ends of the steady traffic that the workload run prints, and a window one cycle short that must fail |
+| `make power-span`, `make power-span-case` | sign-off's power window against the ends of the traffic on both sides that the workload run prints, and a window one cycle short that must fail |
 | `make grid-table` | the power grid table in doc/plan.rst, from the final database |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make bist-final` | the memory BIST on the final netlist, one pass or fail line for each of the nine SRAMs |
