@@ -83,10 +83,10 @@
       "+test=bist",
       "+test=polarization",
       "+test=onu_state",
-      "+test=ordering",
+      "+test=ordering+disable",
       "+test=delay",
-      "+test=disable",
-      "+test=missed_window+tracking"
+      "+test=missed_window+tracking",
+      "+test=seed_phase"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/verif}
 jobs=3
 runs=(workload gaps reset_core reset_reg reset_min registers bist polarization onu_state ordering delay disable
-  missed_window tracking)
+  missed_window tracking seed_phase)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -105,6 +105,14 @@ SEED_25DB = Limits(0.1, 11, 180, 11, 0.016)
 UPDATE_25DB = Limits(0.1, 11, 10, 11, 1e-4)
 SETTLE_WORDS = 1024
 
+# Updates at 15 dB from word w0 + 80 (tracked word 17) on: the
+# specification's 10 degrees of phase through the payload (Loop arithmetic,
+# section Verification), the seed's rotation, and five times the frequency
+# detector's 0.9e-3 rad a symbol (section Phase pull-in). Decisions start at
+# w0 + 64, so 45 degrees would already put them in the wrong quadrant.
+UPDATE_15DB = Limits(0.1, 11, 10, 11, 4.5e-3)
+SETTLE_15DB = 16
+
 KIND_MARKER = 3
 CHANNEL_CHECK = 0x80
 
@@ -302,7 +310,7 @@ class Run:
             if burst.update_limits is not None:
                 for n in range(32, 4 * burst.pay_len + 1, 32):
                     events.append((burst.w0 + 63 + n, acq.KIND_UPDATE, n,
-                                   burst.update_limits if n > SETTLE_WORDS else None))
+                                   burst.update_limits if n > burst.settle else None))
 
             for word, kind, detail, limits in events:
                 at = plan.schedule[word] + d
@@ -417,13 +425,14 @@ class Plan:
         self.steady = (0, 0)
 
     def add(self, onu, pay_len, chan_params=None, guard=chan.GUARD_MIN, offset=None, payload=None, truth=True,
-            shape=None, limits=LIMITS_BENCH, update_limits=None):
+            shape=None, limits=LIMITS_BENCH, update_limits=None, settle=SETTLE_WORDS):
         channel = chan_params if chan_params is not None else random_channel(self.rng)
         offset = int(self.rng.integers(0, chan.LANES)) if offset is None else offset
         burst = chan.Burst(onu, pay_len, channel, offset, self.rng, payload)
         burst.truth_check = truth
         burst.limits = limits
         burst.update_limits = update_limits
+        burst.settle = settle
 
         # Let a case edit the received samples before they enter the stream
         if shape is not None:
@@ -1191,7 +1200,7 @@ def seed_report(run, plan, result):
     d = result["d"]
     for burst in plan.bursts:
         words = [burst.w0 + 63] + [burst.w0 + 63 + n for n in range(32, 4 * burst.pay_len + 1, 32)
-                                   if n > SETTLE_WORDS and burst.update_limits is not None]
+                                   if n > burst.settle and burst.update_limits is not None]
         figures = []
         for word in words:
             message = messages.get(plan.schedule[word] + d)
@@ -1201,7 +1210,7 @@ def seed_report(run, plan, result):
             text += f", seed frequency error {figures[0][4]:.2e}, carrier phase {figures[0][2]:6.2f} deg"
         updates = [f for f in figures[1:] if f is not None]
         if updates:
-            text += (f", updates after {SETTLE_WORDS} words: worst carrier phase {max(f[2] for f in updates):6.2f} deg,"
+            text += (f", updates after {burst.settle} words: worst carrier phase {max(f[2] for f in updates):6.2f} deg,"
                      f" frequency {max(f[4] for f in updates):.2e}")
         print(f"  {run.name}: {text}")
 
@@ -1240,6 +1249,30 @@ def run_tracking():
     return run
 
 
+def run_seed_phase():
+    run = Run("seed_phase", 123, strict=False)
+    common_start(run, 256)
+    rng = run.rng
+    for segment in range(4):
+        long = segment == 3
+        run.step(f"16 back-to-back bursts at 15 dB, payloads of {'64' if long else '32 to 40'} units, offsets up to "
+                 f"1e-3 rad a symbol, seeds and updates after {SETTLE_15DB} words held to the channel")
+        plan = Plan(rng)
+        for _ in range(16):
+            onu = int(rng.integers(0, 256))
+            pay_len = 64 if long else int(rng.integers(32, 41))
+            plan.add(onu, pay_len, random_channel(rng, noise_sigma(15), 1e-3), guard=int(rng.integers(16, 41)),
+                     limits=SEED_15DB, update_limits=UPDATE_15DB, settle=SETTLE_15DB)
+        plan.finish()
+        result = run.segment(plan)
+        run.wait_segment()
+        seed_report(run, plan, result)
+        count = 16 * (segment + 1)
+        read_counters(run, count, count, 0, count)
+        run.disable()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -1255,6 +1288,7 @@ RUNS = {
     "disable": run_disable,
     "missed_window": run_missed_window,
     "tracking": run_tracking,
+    "seed_phase": run_seed_phase,
 }
 
 
