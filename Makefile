@@ -38,7 +38,7 @@ export ECO_DELAY_CELLS ?= 1
 .PHONY: gds views scan-shift scan-shift-case reset-sim reset-sim-case bist-final bist-final-case
 .PHONY: measure-layout measure-layout-case measure-clocks measure-clocks-case ir-picture ir-picture-case grid-table pin-map
 .PHONY: prove-mutants prove-mutants-case
-.PHONY: held-wires held-wires-case power-span power-span-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
+.PHONY: held-wires held-wires-case power-span power-span-case bench-case signoff ci ci-flow pdn-stacks-case check-floorplan check-floorplan-case counts unit-slack picture layout-picture bench clean-flow FORCE
 
 all: place
 
@@ -417,6 +417,22 @@ layout-picture: $(RESULTS)/6_final.gds
 # top-level testbench on the RTL, outside sign-off
 bench:
 	tb/run_bench.sh
+
+# A payload whose carrier turns by 90 degrees must fail the 15 dB update
+# check of seed_phase. The bench takes the case's folder relative to
+# tests/cases/.
+BENCH_CASE := build/bench_case
+bench-case:
+	tb/run_bench.sh workload
+	python3 tests/cases/quadrant_step.py $(BENCH_CASE)
+	@echo "make: running the bench on $(BENCH_CASE)/quadrant_step, which must fail"
+	@build/verif/obj_dir/typhoon_acq_tb +test=../../$(BENCH_CASE)/quadrant_step +period_ns=0.941 \
+	  > $(BENCH_CASE)/quadrant_step.log 2>&1 || true
+	@grep "^BENCH FAIL\|^bench: .*missed" $(BENCH_CASE)/quadrant_step.log || true
+	@if grep -q "^BENCH FAIL update of burst 2 (ONU 12) at tracked word 128 against the channel: carrier phase" \
+	    $(BENCH_CASE)/quadrant_step.log; then \
+	  echo "make: the bench failed the updates after the quadrant step, as it must"; \
+	else echo "make: the bench did not fail the quadrant step as it must (see $(BENCH_CASE)/quadrant_step.log)"; exit 1; fi
 
 # the power window of the sign-off configuration against the ends of the
 # workload's traffic on both sides that the workload run prints
