@@ -38,9 +38,9 @@ goes.
 
 A run can join cases with ``+``, and the bench then runs them one after the
 other in one simulation, each from both resets. Sign-off takes twelve runs
-at most, so design.json joins ``reset_reg`` with ``reset_min`` and
-``missed_window`` with ``tracking``. ``tb/run_bench.sh`` runs every case on
-its own.
+at most, so design.json joins ``reset_reg`` with ``reset_min``,
+``ordering`` with ``disable`` and ``missed_window`` with ``tracking``.
+``tb/run_bench.sh`` runs every case on its own.
 
 Case files
 ----------
@@ -168,22 +168,22 @@ trace), the rotation on the Poincare sphere (2 arccos(\|tr G\| / (2
 sqrt(\|det G\|)))), the gain of each diagonal and the frequency error.
 Each event carries its own limits.
 
-==================  =========  ======  ======  =======  ============================
-Quantity            Seeds      Seeds   Seeds   Updates  Fault that it catches
-                    0.5 LSB    15 dB   25 dB   25 dB
-==================  =========  ======  ======  =======  ============================
-crosstalk           0.03       0.1     0.1     0.1      a wrong rotation or swap
-differential phase  3 deg      11 deg  11 deg  11 deg   the rotation about the first
-                                                        training SOP (Y negated)
-carrier phase       60 deg     21 deg  none    10 deg   a quadrant slip, a missing
-                                                        carrier phase, a loop that
-                                                        does not track
-rotation            11 deg     11 deg  11 deg  11 deg   a rotation error on any axis
-gain of each        0.85 to    same    same    same     a wrong scale of M
+==================  =========  ======  ======  =======  ========  ============================
+Quantity            Seeds      Seeds   Seeds   Updates  Updates   Fault that it catches
+                    0.5 LSB    15 dB   25 dB   25 dB    15 dB
+==================  =========  ======  ======  =======  ========  ============================
+crosstalk           0.03       0.1     0.1     0.1      0.1       a wrong rotation or swap
+differential phase  3 deg      11 deg  11 deg  11 deg   11 deg    the rotation about the first
+                                                                  training SOP (Y negated)
+carrier phase       60 deg     21 deg  none    10 deg   10 deg    a quadrant slip, a missing
+                                                                  carrier phase, a loop that
+                                                                  does not track
+rotation            11 deg     11 deg  11 deg  11 deg   11 deg    a rotation error on any axis
+gain of each        0.85 to    same    same    same     same      a wrong scale of M
 diagonal            1.25
-frequency, rad a    0.005      0.05    0.016   1e-4     a wrong sign or scale of F, a
-symbol                                                  loop that does not track
-==================  =========  ======  ======  =======  ============================
+frequency, rad a    0.005      0.05    0.016   1e-4     4.5e-3    a wrong sign or scale of F, a
+symbol                                                            loop that does not track
+==================  =========  ======  ======  =======  ========  ============================
 
 Most cases carry noise with a standard deviation of 0.5 LSB on each of I
 and Q against a nominal point of 32. With E = 2 the differential estimator
@@ -234,12 +234,36 @@ seed error left, 0.016 x e^(-1024 / 170)       3.9e-5
 limit, rounded up                              1e-4
 =============================================  ===============
 
-The same limits hold the model: the generator stops when the model misses
-an event or the channel. ``missed_window`` and ``tracking`` are written from
-the specification ahead of the model, so for them the generator prints each
-miss and goes on, and the bench fails there. A weak burst (received at 0.12
-of the nominal scale) has its marker and seed checked but not the channel,
-because the loop cannot settle its gain within the training field.
+The updates of ``seed_phase`` at 15 dB are held to the specification's 10
+degrees of carrier phase from word w0 + 80 through the payload (Loop
+arithmetic, section Verification), so every update from tracked word 32 on
+is checked. The loop decides the nearest QPSK point from word w0 + 64, and a
+payload that it tracks a quadrant off is 90 degrees off at every later
+update. The rotation limit is the seed's 11 degrees, from which
+decision-directed tracking takes out the rest (section Rotation at the end
+of training). The specification gives no frequency figure for the payload.
+The frequency detector's own error at 15 dB is 0.9e-3 rad a symbol before
+its step size falls (section Phase pull-in), and the limit is five times
+that.
+
+``make bench-case`` generates four such bursts (tests/cases/quadrant_step.py)
+and turns the carrier of the third by 90 degrees at payload word 100, in the
+samples and in the truth, so the loop follows it a quadrant off. The bench
+must fail its updates from tracked word 128 on, and it does:
+
+.. code-block:: text
+
+   BENCH FAIL update of burst 2 (ONU 12) at tracked word 128 against the channel: carrier phase
+              91.70 deg over 10.00 (frequency error 1.592e-05 rad a symbol, rotation 2.86 deg)
+   make: the bench failed the updates after the quadrant step, as it must
+
+The same limits hold the model: the generator stops when the model misses an
+event or the channel. ``missed_window``, ``tracking`` and ``seed_phase`` are
+written from the specification ahead of the model, so for them the generator
+prints each miss and goes on, and the bench fails there. A weak burst
+(received at 0.12 of the nominal scale) has its marker and seed checked but
+not the channel, because the loop cannot settle its gain within the training
+field.
 
 Loop latency
 ------------
@@ -348,6 +372,15 @@ Run                What it checks                                       Review
                    and 25 dB with offsets up to 6e-3 rad a symbol,
                    every update after 1,024 tracked words held to 10
                    degrees and 1e-4 rad a symbol
+``seed_phase``     four segments of 16 back-to-back bursts at D = 256   R15
+                   and 15 dB from random ONUs, ``smp_in_valid`` in
+                   every cycle, guards of 16 to 40 words, channels
+                   with offsets up to 1e-3 rad a symbol; payloads of
+                   32 to 40 units, 64 units in the last segment;
+                   every seed held to 21 degrees of carrier phase
+                   and 11 of rotation, every update to 10 degrees
+                   and 4.5e-3 rad a symbol; the counters after each
+                   segment
 =================  ===================================================  ===========
 
 Hit stream
@@ -524,25 +557,50 @@ from the fifth ``clk_reg`` cycle after a register-port reset is asserted.
 Results
 -------
 
-On the RTL of the current checkout every run passes but ``tracking`` and
-``delay``, both through ``tb/run_bench.sh`` and through the sign-off bench
-check, which builds with ``--x-initial unique`` and fails its runs
-``missed_window+tracking`` and ``delay``. Both are misses of the loop with
-its frequency detector, which the generator prints against the model as
-well: in ``tracking`` burst 8 (ONU 219) ends training 26.6 degrees off the
-channel's carrier phase against 21, and in ``delay`` the partial start of
-burst 4 (ONU 61, loop started at w0 + 21) ends 67.3 degrees off against the
-case's 60. Sign-off's coverage and mutant checks cannot run while they
-fail. ``missed_window`` passes, and it fails on the sequencer before its
-repair. The workload prints ``FIGURE symbols_per_cycle
-12.00``. ``signoff run signoff/typhoon_acq.toml --only design,bench`` gives
-a simulation time of 4.3 s for its twelve runs, and ``tb/run_bench.sh``
-takes 4 s for its fourteen, of which ``bist`` with its hit stream takes
-2.1 s and ``tracking`` 0.7 s. Before the hit stream was added, the runs were
-also repeated from random flop, memory and bench variable states
-(``+verilator+rand+reset+2``, four seeds) with assertions off, and all
-passed. That repetition has not been made since. The gate-level checks of
-the netlist are described under `Gate-level checks`_.
+On the RTL of the current checkout every run passes but ``tracking``,
+``delay`` and ``seed_phase``, both through ``tb/run_bench.sh`` and through
+the sign-off bench check, which builds with ``--x-initial unique`` and fails
+its runs ``missed_window+tracking``, ``delay`` and ``seed_phase``. All three
+are misses of the loop with its frequency detector, which the generator
+prints against the model as well: in ``tracking`` burst 8 (ONU 219) ends
+training 26.6 degrees off the channel's carrier phase against 21, in
+``delay`` the partial start of burst 4 (ONU 61, loop started at w0 + 21)
+ends 67.3 degrees off against the case's 60, and ``seed_phase`` is given
+below. Sign-off's coverage and mutant checks cannot run while they fail.
+``missed_window`` passes, and it fails on the sequencer before its repair.
+The workload prints ``FIGURE symbols_per_cycle 12.00``. ``signoff run
+signoff/typhoon_acq.toml --only design,bench`` gives a simulation time of
+5.8 s for its twelve runs, and ``tb/run_bench.sh`` takes 7 s for its
+fifteen, of which ``bist`` with its hit stream takes 3.3 s, ``tracking`` 0.8
+s and ``seed_phase`` 0.4 s, on a machine shared with a routing run.
+``python3 tests/cases/gen_cases.py seed_phase`` takes 7.4 s. Before the hit
+stream was added, the runs were also repeated from random flop, memory and
+bench variable states (``+verilator+rand+reset+2``, four seeds) with
+assertions off, and all passed. That repetition has not been made since. The
+gate-level checks of the netlist are described under `Gate-level checks`_.
+
+In ``seed_phase`` 3 of the 64 seeds miss the 21 degrees, by at most 1.3
+degrees: burst 10 (ONU 87) ends training 22.30 degrees off, burst 29 (ONU
+11) 21.41 and burst 43 (ONU 61) 21.04. Their frequency is still 1.49e-3 to
+1.63e-3 rad a symbol off at w0 + 63. Every seed meets the rotation limit
+(at most 5.56 degrees), and all 323 updates meet theirs, the worst at 4.47
+degrees and 4.54e-4 rad a symbol, so no payload of this draw is tracked a
+quadrant off. Every burst is found and the counters read no miss after each
+segment. The generator and ``tb/run_bench.sh seed_phase`` give these lines:
+
+.. code-block:: text
+
+   seed_phase: model misses the specification: burst 10 (ONU 87) at cycle 2848, seed: carrier phase 22.2956 over 21
+   seed_phase: model misses the specification: burst 29 (ONU 11) at cycle 3525, seed: carrier phase 21.4094 over 21
+   seed_phase: model misses the specification: burst 43 (ONU 61) at cycle 3058, seed: carrier phase 21.045 over 21
+   gen_cases: seed_phase: the model misses 3 checks of the specification
+   BENCH FAIL seed of burst 10 (ONU 87) against the channel: carrier phase 22.30 deg over 21.00
+              (frequency error 1.486e-03 rad a symbol, rotation 3.50 deg)
+   BENCH FAIL seed of burst 29 (ONU 11) against the channel: carrier phase 21.41 deg over 21.00
+              (frequency error 1.561e-03 rad a symbol, rotation 5.56 deg)
+   BENCH FAIL seed of burst 43 (ONU 61) against the channel: carrier phase 21.04 deg over 21.00
+              (frequency error 1.634e-03 rad a symbol, rotation 2.96 deg)
+   bench: seed_phase: 18707 cycles, 387 seeds, 451 events, 387 messages against the channel, 16 register reads, 64 descriptors checked
 
 ``missed_window`` does not find the bursts whose hit word is sampled 0 to 4
 edges into the window behind a missed one (bursts 0 to 4), so their seeds
