@@ -173,6 +173,7 @@ module acq_track
   logic signed [SPREAD_W-1:0] detect_ahead;
   logic [2:0]                detect_shift;
   logic                      cross_valid;
+  logic signed [CROSS_W-1:0] cross_now;
   logic signed [CROSS_W-1:0] cross_value;
   logic signed [6:0]         cross_rest;
   logic signed [SPREAD_W-1:0] cross_ahead;
@@ -664,9 +665,11 @@ module acq_track
   end
 
   // U2: cross product with the block's own phasor, which prev now holds
+  assign cross_now = CROSS_W'(prev_q) * CROSS_W'(detect_i) - CROSS_W'(prev_i) * CROSS_W'(detect_q);
+
   always_ff @(posedge clk) begin
     if (detect_valid) begin
-      cross_value <= CROSS_W'(prev_q) * CROSS_W'(detect_i) - CROSS_W'(prev_i) * CROSS_W'(detect_q);
+      cross_value <= cross_now;
       cross_rest <= detect_rest;
       cross_ahead <= detect_ahead;
       cross_shift <= detect_shift;

@@ -150,14 +150,14 @@ module track_pair
       assume (`SAME(u_terms.gamma) && `SAME(u_terms.eta) && `SAME(u_terms.kappa_re) && `SAME(u_terms.kappa_im)
               && `SAME(u_terms.quad));
     end
-    if (`SAME(blk_i) && `SAME(blk_q) && `SAME(prev_i) && `SAME(prev_q)) begin
-      assume (`SAME(phasor_cross));
+    if (`SAME(prev_i) && `SAME(prev_q) && `SAME(turn_cos) && `SAME(turn_sin)) begin
+      assume (`SAME(turned_i_sum) && `SAME(turned_q_sum));
     end
-    if (`SAME(detect_cross) && `SAME(detect_turn)) begin
-      assume (`SAME(detect_sum));
+    if (`SAME(prev_i) && `SAME(prev_q) && `SAME(detect_i) && `SAME(detect_q)) begin
+      assume (`SAME(cross_now));
     end
-    if (`SAME(acc_turn)) begin
-      assume (`SAME(turn_scaled));
+    if (`SAME(cross_value) && `SAME(cross_rest) && `SAME(cross_ahead)) begin
+      assume (`SAME(cross_sum));
     end
     if (`SAME(held)) begin
       assume (`SAME(predict_product));
@@ -233,7 +233,7 @@ module track_pair
   // invariants for the induction
   always_comb begin
     if (started) begin
-      assert (`SAME(theta) && `SAME(f_base));
+      assert (`SAME(theta) && `SAME(f_base) && `SAME(acc_first));
       assert (`SAME(turn_history) && `SAME(blocks) && `SAME(acc_train));
       if (trk_run && !trk_start && !rst) begin
         assert (synced);
@@ -245,6 +245,7 @@ module track_pair
       assert (`SAME(stage_valid) && `SAME(word_valid));
       assert (`SAME(count) && `SAME(done));
       assert (`SAME(acc_gamma) && `SAME(acc_eta) && `SAME(acc_kappa_re) && `SAME(acc_kappa_im) && `SAME(acc_quad));
+      assert (`SAME(acc_spread) && `SAME(far_held) && `SAME(far_down));
       assert (`SAME(scale_valid) && `SAME(gen_valid) && `SAME(token));
       assert (`SAME(operand_valid) && `SAME(rows_valid));
 
@@ -252,7 +253,7 @@ module track_pair
       for (int n = 0; n < 3; n++) begin
         if (a.stage_valid[n]) begin
           assert (`SAME(stage_train[n]) && `SAME(stage_neg_re[n]) && `SAME(stage_neg_im[n]) && `SAME(stage_half_b[n]));
-          assert (`SAME(stage_turn[n]));
+          assert (`SAME(stage_turn[n]) && `SAME(stage_freq[n]));
         end
       end
       if (a.stage_valid[0]) begin
@@ -274,10 +275,11 @@ module track_pair
         assert (`SAME(v_xr) && `SAME(v_xi) && `SAME(v_yr) && `SAME(v_yi));
         assert (`SAME(term_train) && `SAME(term_neg_re) && `SAME(term_neg_im));
         assert (`SAME(term_y_active) && `SAME(term_x_double) && `SAME(term_k_mask) && `SAME(term_turn));
+        assert (`SAME(term_freq));
       end
       if (a.word_valid) begin
         assert (`SAME(word_gamma) && `SAME(word_eta) && `SAME(word_kappa_re) && `SAME(word_kappa_im) && `SAME(word_quad));
-        assert (`SAME(word_train) && `SAME(word_turn));
+        assert (`SAME(word_train) && `SAME(word_turn) && `SAME(word_freq));
       end
 
       // update generator and matrix engine
@@ -288,12 +290,15 @@ module track_pair
 
       // training step and frequency detector
       assert (`SAME(acc_turn) && `SAME(pending) && `SAME(predict_raw) && `SAME(predict));
-      assert (`SAME(prev_valid) && `SAME(detect_valid) && `SAME(fll_valid));
+      assert (`SAME(prev_valid) && `SAME(detect_valid) && `SAME(cross_valid) && `SAME(fll_valid));
       if (a.prev_valid) begin
         assert (`SAME(prev_i) && `SAME(prev_q));
       end
       if (a.detect_valid) begin
-        assert (`SAME(detect_cross) && `SAME(detect_turn) && `SAME(detect_shift));
+        assert (`SAME(detect_i) && `SAME(detect_q) && `SAME(detect_rest) && `SAME(detect_ahead) && `SAME(detect_shift));
+      end
+      if (a.cross_valid) begin
+        assert (`SAME(cross_value) && `SAME(cross_rest) && `SAME(cross_ahead) && `SAME(cross_shift));
       end
       if (a.fll_valid) begin
         assert (`SAME(fll_step));
