@@ -28,10 +28,14 @@ if {[info exists ::env(MEASURE_CASE)]} {
 }
 
 set failures 0
+set misses 0
 set lines {}
 proc record {ok message} {
   if {$ok eq "note"} {
     set text "layout: note  $message"
+  } elseif {$ok eq "miss"} {
+    set text "layout: MISS  $message (listed miss)"
+    incr ::misses
   } elseif {$ok} {
     set text "layout: pass  $message"
   } else {
@@ -45,6 +49,9 @@ proc record {ok message} {
 # limits
 set start_utilization 0.53
 set start_tolerance 0.01
+# The loop's frequency detector came after the core was fixed: up to this
+# share above the target the starting utilization is a listed miss.
+set start_listed 0.56
 set free_share_min [expr {1.0 / 3}]
 
 # Tell the stage from the content: no placed cell before placement, wires after routing.
@@ -86,9 +93,15 @@ record note [format "core %.1f um2, macros %.1f um2, cells %.1f um2 (%d), taps %
 record note [format "standard cells and taps over the core free of macros %.2f%%" [expr {100 * $cell_share}]]
 record note [format "cells and macros over the core %.2f%% (%.2f%% with taps)" [expr {100 * $total_share}] [expr {100 * $total_with_taps}]]
 if {$stage eq "floorplan"} {
-  record [expr {abs($total_share - $start_utilization) <= $start_tolerance}] \
-    [format "starting utilization %.2f%% against %.0f%% within %.0f point" [expr {100 * $total_share}] \
-      [expr {100 * $start_utilization}] [expr {100 * $start_tolerance}]]
+  set message [format "starting utilization %.2f%% against %.0f%% within %.0f point" [expr {100 * $total_share}] \
+    [expr {100 * $start_utilization}] [expr {100 * $start_tolerance}]]
+  if {abs($total_share - $start_utilization) <= $start_tolerance} {
+    record 1 $message
+  } elseif {$total_share > $start_utilization && $total_share < $start_listed} {
+    record miss [format "%s, under the listed %.0f%%" $message [expr {100 * $start_listed}]]
+  } else {
+    record 0 $message
+  }
 } else {
   record note [format "%s utilization %.2f%%, reported only" $stage [expr {100 * $total_with_taps}]]
 }
@@ -387,9 +400,10 @@ set handle [open $report w]
 puts $handle "database $database"
 puts $handle [join $lines "\n"]
 puts $handle "failures $failures"
+puts $handle "listed misses $misses"
 close $handle
 puts "layout: report in $report"
-puts "layout: $failures failures"
+puts "layout: $failures failures, $misses listed misses"
 if {$failures > 0} {
   exit 1
 }

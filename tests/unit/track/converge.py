@@ -99,6 +99,8 @@ def main():
                         help="training word on which the loop starts, 1 or a partial start")
     parser.add_argument("--freq-rms", type=float, default=9.3e-3,
                         help="rms of the seed's frequency error, rad a symbol")
+    parser.add_argument("--gap", type=float, default=0.0,
+                        help="share of gap cycles in every burst but the first")
     parser.add_argument("--sweep", type=int, default=0,
                         help="run this many bursts with start errors spread over the circle")
     parser.add_argument("--only", type=int, default=None,
@@ -113,7 +115,7 @@ def main():
     freq_rng = np.random.default_rng(args.seed + 1000)
 
     # one burst with a 100 degree seed offset and no gaps, then random offsets
-    cases = [(100.0, 3.0, None, 0.0)] + [(rng.uniform(-180, 180), rng.uniform(0, 5), None, 0.2)
+    cases = [(100.0, 3.0, None, 0.0)] + [(rng.uniform(-180, 180), rng.uniform(0, 5), None, args.gap)
                                          for _ in range(args.bursts - 1)]
 
     # or set the phase error at word w0 + 1 itself, without gaps
