@@ -242,9 +242,8 @@ payload that it tracks a quadrant off is 90 degrees off at every later
 update. The rotation limit is the seed's 11 degrees, from which
 decision-directed tracking takes out the rest (section Rotation at the end
 of training). The specification gives no frequency figure for the payload.
-The frequency detector's own error at 15 dB is 0.9e-3 rad a symbol before
-its step size falls (section Phase pull-in), and the limit is five times
-that.
+One measure of the frequency detector has 1.3e-3 rad a symbol rms at 15 dB
+(section Phase pull-in), and the limit of 4.5e-3 is about 3.5 times that.
 
 ``make bench-case`` generates four such bursts (tests/cases/quadrant_step.py)
 and turns the carrier of the third by 90 degrees at payload word 100, in the
@@ -254,7 +253,7 @@ must fail its updates from tracked word 128 on, and it does:
 .. code-block:: text
 
    BENCH FAIL update of burst 2 (ONU 12) at tracked word 128 against the channel: carrier phase
-              91.70 deg over 10.00 (frequency error 1.592e-05 rad a symbol, rotation 2.86 deg)
+              91.02 deg over 10.00 (frequency error 4.667e-06 rad a symbol, rotation 2.87 deg)
    make: the bench failed the updates after the quadrant step, as it must
 
 The same limits hold the model: the generator stops when the model misses an
@@ -454,36 +453,27 @@ phase through the payload.
 =====================================================  ======  ========  ================
 Run                                                    Phase   Rotation  Result
 =====================================================  ======  ========  ================
-``converge.py``                                        14.62   4.65      20 of 20, PASS
-``converge.py --freq-rms 1e-4``                        13.12   4.77      20 of 20, PASS
-``converge.py --sweep 72 --snr 60``                    18.12   2.92      71 of 72, FAIL
-``converge.py --sweep 72``                             61.46   4.66      71 of 72, FAIL
-``--sweep 72 --start-error 0 --rot-error 0``           21.49   4.22      71 of 72, FAIL
-``converge.py --gains 4,15,5``                         175.42  7.77      0 of 20, FAIL
-``converge.py --gains 4,5,5``                          25.29   4.83      0 of 20, FAIL
-``--gains 4,7,5 --sweep 72 --snr 60``                  160.65  3.10      51 of 72, FAIL
-``converge.py --gains 0,6,5``                          155.58  159.14    0 of 20, FAIL
-``converge.py --gains 15,6,5``                         14.67   4.90      0 of 20, FAIL
+``converge.py``                                        6.18    4.30      20 of 20, PASS
+``converge.py --gap 0.2``                              6.57    4.58      20 of 20, PASS
+``converge.py --freq-rms 1e-4``                        7.11    4.32      20 of 20, PASS
+``converge.py --sweep 72 --snr 60``                    3.48    2.79      72 of 72, PASS
+``converge.py --sweep 72``                             6.64    5.32      72 of 72, PASS
+``--sweep 72 --start-error 0 --rot-error 0``           6.63    4.15      72 of 72, PASS
+``converge.py --gains 4,15,5``                         167.40  4.85      0 of 20, FAIL
+``converge.py --gains 4,5,5``                          13.10   5.11      0 of 20, FAIL
+``--gains 4,7,5 --sweep 72 --snr 60``                  24.98   3.16      71 of 72, FAIL
+``converge.py --gains 0,6,5``                          169.14  164.67    0 of 20, FAIL
+``converge.py --gains 15,6,5``                         4.91    4.90      0 of 20, FAIL
 =====================================================  ======  ========  ================
 
 Phase and rotation errors are in degrees at w0 + 63 and the worst of the
-run. The sweeps run bursts without gaps whose start errors step by 5
-degrees over the circle. The loop with its frequency detector passes the
-default run with the solver's frequency error. Each sweep misses one burst
-of 72, and these are listed misses of the check:
-
-- ``--sweep 72 --snr 60``: burst 66 (start 150 degrees, seed 5.5e-3 rad a
-  symbol off) is 2.86 degrees off at w0 + 63 but reaches 20.29 degrees in
-  the payload.
-- ``--sweep 72``: the same burst ends training 61.46 degrees off and
-  reaches 29.00 degrees in the payload.
-- ``--sweep 72 --start-error 0 --rot-error 0``: burst 29 (seed 16.8e-3 rad
-  a symbol off) ends training 21.49 degrees off.
-
-A start error near 150 degrees with a frequency error makes the phase loop
-and the frequency detector pull against each other for the first blocks,
-and bursts without gaps give the loop its longest delay in words. The check
-is not run in CI.
+run. Every burst has a word in every cycle unless ``--gap`` is given. The
+sweeps run bursts whose start errors step by 5 degrees over the circle.
+Over 480 bursts (``--payload 300 --bursts 40 --seed N``, N = 1 to 12) one
+burst misses, and it is a listed miss of the check: burst 34 of seed
+12, whose seed is 28.9e-3 rad a symbol off (3.1 times the solver's rms),
+ends training 12.0 degrees off and reaches 11.7 degrees at w0 + 80 before
+it settles. The check is not run in CI.
 
 The runs with ``--gains 4,15,5`` (the phase step at 1/512 of its reset
 size) and ``--gains 4,5,5`` are the bad inputs of the check, and both must
@@ -492,8 +482,7 @@ fail, as must ``--gains 4,7,5`` in the 60 dB sweep. ``--gains 0,6,5``
 ``--gains 15,6,5`` freezes the rotation, so a burst ends training with its
 seed error of up to 5 degrees and meets the rotation limit, and it fails on
 the payload, where the drift turns the polarization by about 90 degrees.
-While the default run fails, these bad inputs show only that the check can
-fail. Note that the rotation limit at w0 + 63 cannot detect a frozen
+Note that the rotation limit at w0 + 63 cannot detect a frozen
 rotation loop, so the payload phase is the check that covers it.
 
 Decisions where the specification is open
@@ -535,9 +524,9 @@ that to be the message's own word, w0 + 63 for a seed.
 
 ``tracking`` holds the block's own seeds, whose frequency is about 9e-3 rad
 a symbol rms off at 15 dB (`Physical truth`_), to the 21 degrees at
-w0 + 63. The loop's frequency detector takes most of that error out within
-the training field, and one of the 16 seeds still misses (see Results). The specification gives no frequency limit for the payload, and the bench
-derives one (`Physical truth`_).
+w0 + 63. The loop's frequency detector takes that error out within the
+first blocks of the training field. The specification gives no frequency
+limit for the payload, and the bench derives one (`Physical truth`_).
 
 ``MEM_CMD`` lists commands 1 and 2 and ``MEM_SEL`` memories 0 to 2. The
 bench holds the other values to be ignored: ``MEM_CMD`` reads 0 at once,
@@ -557,78 +546,31 @@ from the fifth ``clk_reg`` cycle after a register-port reset is asserted.
 Results
 -------
 
-On the RTL of the current checkout every run passes but ``tracking``,
-``delay`` and ``seed_phase``, both through ``tb/run_bench.sh`` and through
-the sign-off bench check, which builds with ``--x-initial unique`` and fails
-its runs ``missed_window+tracking``, ``delay`` and ``seed_phase``. All three
-are misses of the loop with its frequency detector, which the generator
-prints against the model as well: in ``tracking`` burst 8 (ONU 219) ends
-training 26.6 degrees off the channel's carrier phase against 21, in
-``delay`` the partial start of burst 4 (ONU 61, loop started at w0 + 21)
-ends 67.3 degrees off against the case's 60, and ``seed_phase`` is given
-below. Sign-off's coverage and mutant checks cannot run while they fail.
-``missed_window`` passes, and it fails on the sequencer before its repair.
-The workload prints ``FIGURE symbols_per_cycle 12.00``. ``signoff run
+On the RTL of the current checkout every run passes, both through
+``tb/run_bench.sh`` (15 of 15) and through the sign-off bench check, which
+builds with ``--x-initial unique`` (16 of 16 items, run record 20). The
+workload prints ``FIGURE symbols_per_cycle 12.00``. ``signoff run
 signoff/typhoon_acq.toml --only design,bench`` gives a simulation time of
-5.8 s for its twelve runs, and ``tb/run_bench.sh`` takes 7 s for its
-fifteen, of which ``bist`` with its hit stream takes 3.3 s, ``tracking`` 0.8
-s and ``seed_phase`` 0.4 s, on a machine shared with a routing run.
-``python3 tests/cases/gen_cases.py seed_phase`` takes 7.4 s. Before the hit
-stream was added, the runs were also repeated from random flop, memory and
-bench variable states (``+verilator+rand+reset+2``, four seeds) with
-assertions off, and all passed. That repetition has not been made since. The
-gate-level checks of the netlist are described under `Gate-level checks`_.
+5.6 s for its twelve runs, and ``tb/run_bench.sh`` takes 7 s for its
+fifteen, of which ``bist`` with its hit stream takes 2.8 s, ``tracking`` 1.0
+s and ``seed_phase`` 0.6 s, on a machine shared with a routing run.
+``python3 tests/cases/gen_cases.py`` generates every case in 46 s with
+``--jobs 4``. Before the hit stream was added, the runs were also repeated
+from random flop, memory and bench variable states
+(``+verilator+rand+reset+2``, four seeds) with assertions off, and all
+passed. That repetition has not been made since. The gate-level checks of
+the netlist are described under `Gate-level checks`_.
 
-In ``seed_phase`` 3 of the 64 seeds miss the 21 degrees, by at most 1.3
-degrees: burst 10 (ONU 87) ends training 22.30 degrees off, burst 29 (ONU
-11) 21.41 and burst 43 (ONU 61) 21.04. Their frequency is still 1.49e-3 to
-1.63e-3 rad a symbol off at w0 + 63. Every seed meets the rotation limit
-(at most 5.56 degrees), and all 323 updates meet theirs, the worst at 4.47
-degrees and 4.54e-4 rad a symbol, so no payload of this draw is tracked a
-quadrant off. Every burst is found and the counters read no miss after each
-segment. The generator and ``tb/run_bench.sh seed_phase`` give these lines:
-
-.. code-block:: text
-
-   seed_phase: model misses the specification: burst 10 (ONU 87) at cycle 2848, seed: carrier phase 22.2956 over 21
-   seed_phase: model misses the specification: burst 29 (ONU 11) at cycle 3525, seed: carrier phase 21.4094 over 21
-   seed_phase: model misses the specification: burst 43 (ONU 61) at cycle 3058, seed: carrier phase 21.045 over 21
-   gen_cases: seed_phase: the model misses 3 checks of the specification
-   BENCH FAIL seed of burst 10 (ONU 87) against the channel: carrier phase 22.30 deg over 21.00
-              (frequency error 1.486e-03 rad a symbol, rotation 3.50 deg)
-   BENCH FAIL seed of burst 29 (ONU 11) against the channel: carrier phase 21.41 deg over 21.00
-              (frequency error 1.561e-03 rad a symbol, rotation 5.56 deg)
-   BENCH FAIL seed of burst 43 (ONU 61) against the channel: carrier phase 21.04 deg over 21.00
-              (frequency error 1.634e-03 rad a symbol, rotation 2.96 deg)
-   bench: seed_phase: 18707 cycles, 387 seeds, 451 events, 387 messages against the channel, 16 register reads, 64 descriptors checked
-
-``missed_window`` does not find the bursts whose hit word is sampled 0 to 4
-edges into the window behind a missed one (bursts 0 to 4), so their seeds
-and markers are missing and the counters read 5 hits and 15 misses. The
-model finds burst 4, since it starts the search of a late descriptor one
-word earlier than the control unit's section gives, so the RTL also differs
-from the model from there on. In ``tracking`` 10 of the 16 seeds at 15 dB
-miss the 21 degrees (29 to 163 degrees). Their seeds are 3.4e-3 to 1.6e-2
-rad a symbol off, and the loop keeps that error through the training field.
-Of the 8 long bursts, the 4 whose seeds are more than 1.6e-3 rad a symbol
-off miss in all 380 of their updates after 1,024 words, by up to 166 degrees
-of carrier phase, and three of them hold the seed's frequency through all
-127 updates. The other 4 stay within 1.6 degrees and 1.5e-5 rad a symbol.
-These are the first failing lines of each run:
-
-.. code-block:: text
-
-   BENCH FAIL seed of burst 0 (ONU 8) missing in cycle 451, seed_valid 0 kind 0 ONU 0
-   BENCH FAIL burst 0 (ONU 8): no first-payload marker at lane 7 in cycle 452, smp_out_valid 1 first 0 lane 0
-   BENCH FAIL read 0009 gave 00000005, expected 0000000a under mask ffffffff (step 3)
-   BENCH FAIL seed of burst 2 (ONU 200) against the channel: carrier phase 76.42 deg over 21.00
-   BENCH FAIL update of burst 17 (ONU 79) at tracked word 1056 against the channel: carrier phase
-              16.30 deg over 10.00, frequency 2.073e-03 rad a symbol over 1.000e-04
-   bench: tracking: 380 updates missed the channel, the first of each burst reported
-
-While ``missed_window+tracking`` fails, sign-off's coverage and mutant
-checks can't run, since both need every run to pass. Sign-off's pending
-list gives all three items.
+In ``seed_phase`` every seed meets the 21 degrees, the worst at 11.06
+degrees, and every update meets its limits. In ``tracking`` the worst seed
+at 15 dB is 6.03 degrees off and the worst update after 1,024 words 2.01
+degrees, and in ``delay`` the partial start of burst 4 (ONU 61, loop
+started at w0 + 21) ends training 25.4 degrees off against the case's 60.
+On the RTL before the repair of the loop's frequency detector (run record
+20), ``seed_phase`` fails 3 of its 64 seeds (22.30, 21.41 and 21.04
+degrees), ``tracking`` fails burst 8 (ONU 219) at 26.56 degrees and
+``delay`` fails its partial start at 67.33 degrees. ``missed_window`` fails
+on the sequencer before its repair (run record 18).
 
 Coverage
 ~~~~~~~~

@@ -54,6 +54,7 @@ function_group() {
   step "signoff lock,design,bench,mutants,coverage" signoff_only function lock,design,bench,mutants,coverage
   step "power window against the workload's traffic on both sides" make power-span
   step "power window check fails its bad case" make power-span-case
+  step "bench fails a payload tracked a quadrant off" make bench-case
 }
 
 # formal proofs of the surviving mutants

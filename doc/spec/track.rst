@@ -180,9 +180,11 @@ In the cycle after a capture (U1), with Q_FAR = 4 T 128 = 1024:
 * far = gamma > Q_FAR. This is the case when the block's phase error is
   beyond 90 degrees, because then Re(v conj(sd)) sums to a negative value.
 * q = sign(quad) Q_FAR when far (with sign(0) = +1), else quad clamped to
-  [-Q_FAR, Q_FAR].
+  [-Q_FAR, Q_FAR]. A far training block that follows a far training block
+  keeps the sign of that block's q, so that noise on quad cannot hold the
+  phase near 180 degrees.
 * q_step = q in the payload. In a training block (its last word is a
-  training word) q_step = sat(2 q' - P, Q_FAR), where q' is q with the far
+  training word) q_step = sat(2 q' - P, 2 Q_FAR), where q' is q with the far
   value doubled to 2 Q_FAR, and P is the part of the last two steps that
   has not yet reached the block (see `Training step`_).
 * a = G(gamma, mu_rot + 3), b = G(eta, mu_rot + 1),
@@ -227,38 +229,59 @@ is registered in two steps, the product in U2 and the shift in U3, and is
 used by the next block. 201 / 256 is pi/4 to
 0.1 %, so P is twice the phase that those steps still owe the block, in
 units of q. The doubled step with this prediction settles the phase about
-twice as fast as the plain step and does not ring.
+twice as fast as the plain step and does not ring. It saturates at 2 Q_FAR,
+which turns the phase by 45 degrees a block.
 
 Frequency detector
 ~~~~~~~~~~~~~~~~~~
 
 A block's phasor is I + jQ with I = sat8((Q_FAR - gamma) >> 4) and Q =
-sat8(quad >> 4), which is 64 times the block's mean v conj(sd) / 64. The
-loop keeps the phasor of the previous block and forms in U1
-
-    C = Q I_prev - I Q_prev
-
-which is about 4096 sin d, with d the turn of the phasor from one block to
-the next. Every word also carries the turn of lane 0's derotation since the
-word four words earlier, less 48 F:
+sat8(quad >> 4), which is 64 times the block's mean v conj(sd) / 64. Every
+word also carries the turn of lane 0's derotation since the word four words
+earlier, less 48 F:
 
     turn = ((index - index_4) << 4) - (F[26:15] + F[27:16])    (12 bits)
 
 with index and F those of lane 0's phase lookup for the word (``theta[31:24]``
-and ``freq``, or 0 and ``trk_f0`` on a start). The block accumulator sums the four turns into a
-14-bit register S, in units of 2^20 of the phase. d plus a quarter of that sum is 48 (omega - F), the
-frequency error over the 48 symbols between the blocks. The step is
-registered in U2,
+and ``freq``, or 0 and ``trk_f0`` on a start). The block accumulator sums
+the four turns into a 14-bit register S, in units of 2^20 of the phase, so
+that the phasor's turn from one block to the next plus S / 4 is 48 (omega -
+F), the frequency error over the 48 symbols between the blocks. The
+accumulator also keeps F[26:10] of the block's first word, f1, and the sum
+A of the three other words' F[26:10] - f1, each wrapped to 17 bits.
 
-    f step = ((217 C + 341 S) << 4) >> g
+In U1 the loop turns the previous block's phasor by -S / 4 with the sine
+table of the lanes, whose entries lie at the centres of their bins:
+
+    b = (-S >> 6) mod 256,  r = S[5:0] - 32, or 32 when S[5:0] = 0
+    I' = (I_prev c - Q_prev s + 64) >> 7,  Q' = (I_prev s + Q_prev c + 64) >> 7
+
+with (c, s) the table's entry for index b. The table turns by -S / 4 +
+r / 4 (units of 2^20), and the step below adds back the r / 4. It also
+registers the steps of F that the
+block's words did not see, in units of 2^10,
+
+    ahead = wrap17((f_base + integ)[26:10] - f1) - (A >> 2)
+
+In U2 the cross product with the block's own phasor is registered,
+
+    C = Q I' - I Q'
+
+which is about 4096 sin e, with e the frequency error over the 48 symbols.
+Because the phasors are turned first, e is small once the loop follows the
+burst, so neither the phasors' magnitude nor the sine bends the measure. In
+U3 the step is registered,
+
+    f step = (((217 C + 341 r) << 4) - (ahead << 10)) >> g
 
 where 16 x 217 is 2^32 / (2 pi 48 4096) and 16 x 341 is 2^18 / 48, both to
-0.1 %. 341 S is registered in U1 beside C. g counts the blocks since the
-start: 1 for block 1, 2 up to block 6, 3 up to block 15, 4 up to block 31,
-5 up to block 63 and 6 from then on.
-In U3 ``f_base`` takes the step, so ``freq`` follows at capture + 4. The
-first block of a burst and the first block after ``trk_run`` was 0 have no
-previous phasor and give no step.
+0.1 %. Taking off ``ahead`` makes the step that of the error still left,
+since the block's error was measured against the F of its own words. g
+counts the blocks since the start: 0 up to block 5, 1 up to block 8, 2 up to
+block 12, 3 up to block 19, 4 up to block 35, 5 up to block 63 and 6 from
+then on. In U4 ``f_base`` takes the step, so ``freq`` follows at capture +
+5. The first block of a burst and the first block after ``trk_run`` was 0
+have no previous phasor and give no step.
 
 The matrix update is M += (g M) >> 10 with rounding, one entry a cycle in
 the order m00, m10, m01, m11. The products use the top 8 bits of each part
@@ -311,7 +334,7 @@ theta, integ written     t + 7      capture + 2
 generator registered     t + 7      U2
 m00 written              t + 10     capture + 5
 m10, m01, m11 written    t + 11-13  capture + 6 to capture + 8
-f_base written            t + 8      capture + 3, frequency detector
+f_base written           t + 9      capture + 4, frequency detector
 freq, f12                t + 8, 9   follow ``integ``
 =======================  =========  ============================================
 
@@ -362,10 +385,10 @@ At the reset gains (4, 6, 5) and full blocks:
 * The integrator takes 2^(12 - mu_freq) per unit of q, about 0.0023 rad
   per word per radian of phase error, and settles with a time constant of
   about 170 words.
-* The frequency detector moves ``f_base`` by half the measured frequency
-  error a block at the start of a burst, and by 1/64 from block 64 on. It
-  takes out most of the seed's error within the first six blocks, so the
-  integrator only follows what is left.
+* The frequency detector moves ``f_base`` by the whole measured frequency
+  error for the first five steps of a burst, then by half, a quarter and so
+  on, and by 1/64 from block 64 on. It takes out the seed's error within
+  the first few blocks, so the integrator only follows what is left.
 
 Phase pull-in
 ~~~~~~~~~~~~~
@@ -386,46 +409,62 @@ constant of 10 words but halves the pull-in step, and one unit less puts a
 pole outside the unit circle (0.778 +- 0.675j).
 
 The solver leaves the common phase of M arbitrary, so the loop can start
-from any phase error up to 180 degrees. Beyond 90 degrees the step is the
-full pi/8 (22.5 degrees a block) in the direction of the sign of ``quad``,
-so the loop pulls in from every start error.
+from any phase error up to 180 degrees. Beyond 90 degrees the training step
+is 2 Q_FAR (45 degrees a block) in the direction of the sign of ``quad``,
+and it keeps that direction while the blocks stay far. Near 180 degrees the
+sign of ``quad`` is mostly noise, and a step that changed its direction with
+it would leave the phase there for many blocks. So the loop pulls in from
+every start error.
 
 The solver's frequency word is off by 9.3e-3 rad a symbol rms at 15 dB
 with two estimator lanes (Solver arithmetic, section Accuracy). Such an
 error turns the phase by 0.45 rad a block, more than the full step, so the
-phase loop alone cannot follow it. The frequency detector takes out half
-of it a block from the second block on, and its own error is that of the
-block phasors, about 0.044 rad a block at 15 dB, or 0.9e-3 rad a symbol
-before the step size falls. While the detector pulls in, the phase runs
-away by up to 180 degrees, so the training step then has to pull in from
-any start error within about 40 words. With the prediction its step is
-twice the plain step and settles without a ring, so the phase error at
-w0 + 63 depends mainly on how far the frequency pull-in turned the phase
-before the step size fell. There is no closed bound for that transient, so
-the figure below is measured with the bit-exact model.
+phase loop alone cannot follow it. The frequency detector takes out the
+whole measured error in each of its first five steps. Its measure is taken
+against the F of the block's own words, and the steps that those words did
+not see are taken off, so the two blocks between a step and the first block
+that sees it do not step again and the detector does not overshoot. The
+previous phasor is turned by the derotation's own turn before the cross
+product, so a phase step of 45 degrees between two blocks leaves the
+measure unchanged and the phasors' magnitude, which follows the gain of M,
+scales only the small error that is left.
 
-``converge.py --payload 300 --bursts 40 --seed N`` for N = 1 to 12 (480
-bursts in all, seed frequency errors drawn with 9.3e-3 rms, up to 28.9e-3)
-gives these phase errors at w0 + 63 (run record 19):
+The detector's own error is that of the block phasors, about 0.044 rad a
+block at 15 dB, or 1.3e-3 rad a symbol for one measure of two phasors. The
+halving gears after the fifth step average it down to about 0.4e-3 rad a
+symbol rms at w0 + 63, and the phase loop then lags by a few degrees. There
+is no closed bound for the pull-in transient, so the figures below are
+measured with the bit-exact model.
+
+``tests/unit/track/block_seeds.py --plans 200`` runs the block model, with
+the solver in the loop, through 200 segments of sixteen back-to-back bursts
+with a word in every cycle, DELAY = 256, random unitary channels, a random
+common phase, frequency offsets up to 1e-3 rad a symbol and 15 dB (run
+record 20). Of its 3,200 bursts, 3,157 are found and seeded:
 
 ==========  =======
 Statistic   Degrees
 ==========  =======
-median      3.4
-95 %        11.2
-99 %        14.2
-worst       25.2
+median      2.6
+95 %        7.4
+99 %        9.9
+worst       29.7
 ==========  =======
 
-The limit of 21 degrees holds for 479 of the 480 bursts, so it is a 99 %
-figure at 15 dB rather than a bound on every burst. The burst above it
-(25.2 degrees) has a seed frequency error of 28.9e-3 rad a symbol. The
-phase through the payload stays under 10 degrees in 479 of the 480, and the
-other reaches 10.1 degrees. Bursts without gaps do worse, because the
-loop's delay is then longest in words. The sweeps over the start error
-(``--sweep 72``, no gaps) miss in 1 of 72 bursts at 15 dB (61.5 degrees at
-w0 + 63 and 29.0 degrees in the payload from a start of 150 degrees) and in
-1 of 72 at 60 dB (the same burst, 20.3 degrees in the payload).
+Four of the 3,157 seeds (0.13 %) are over 21 degrees, which is within the
+0.27 % that a 3-sigma noise term leaves, and none is at 45 degrees or
+more. No update of the payload is more than 10 degrees off. At 20 dB
+(``--snr 20``) and with 2 % gap cycles (``--gap 0.02``) no seed is over 21
+degrees. Gaps shorten the loop's delay in words, because the latency is
+fixed in cycles, so a burst without gaps settles slowest.
+
+``converge.py --payload 300 --bursts 40 --seed N`` for N = 1 to 12 runs the
+loop alone, with seed frequency errors drawn with the solver's 9.3e-3 rms
+(up to 28.9e-3) and no gaps. Its 480 bursts give a median of 1.8 degrees at
+w0 + 63, 99 % at 7.4 and a worst of 12.0 degrees. One burst, whose seed is
+28.9e-3 rad a symbol off, reaches 11.7 degrees in the payload at w0 + 80.
+The sweeps over the start error (``--sweep 72``, seeds 1 to 3 at 15 dB and
+seed 1 at 60 dB) pass every burst.
 
 Rotation at the end of training
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,10 +524,12 @@ Verification
 ``tests/unit/track/run_unit.py`` builds the RTL with Verilator (assertions
 on), drives generated bursts (channel bursts, random samples and seeds with
 extreme values, gaps, idle periods, resets, random gains) and compares all
-outputs with the model in every cycle. ``tests/unit/track/converge.py``
-runs the model through bursts with a random common phase, a rotation error
-of up to 5 degrees, a frequency error of 1e-4 rad per symbol, 15 dB SNR
-and a slow polarization drift over a 2,000-word payload. A burst passes
+outputs with the model in every cycle. Its channel bursts draw the seed's
+frequency error with the solver's 9.3e-3 rad a symbol rms.
+``tests/unit/track/converge.py`` runs the model through bursts with a word
+in every cycle, a random common phase, a rotation error of up to 5 degrees,
+a seed frequency error drawn with the solver's 9.3e-3 rad a symbol rms,
+15 dB SNR and a slow polarization drift over a 2,000-word payload. A burst passes
 when the carrier phase error at word w0 + 63 is under 21 degrees (the limit
 derived under `Phase pull-in`_), the rotation error there under 11 degrees
 (derived under `Rotation at the end of training`_), and the phase error
@@ -496,8 +537,10 @@ stays under 10 degrees from word w0 + 80 through the payload. With
 ``--sweep N`` the check runs N bursts without gaps whose start errors are
 spread evenly over the circle, and ``--snr`` sets the noise.
 ``--start-error`` and ``--rot-error`` set the phase error at word w0 + 1
-and the seed's rotation error of every burst, and ``--only N`` runs burst N
-alone with the stimulus it has in the full run. ``tests/unit/track/synth_track.sh``
+and the seed's rotation error of every burst, ``--gap`` draws gap cycles in
+every burst but the first, and ``--only N`` runs burst N alone with the
+stimulus it has in the full run. ``tests/unit/track/block_seeds.py`` gives
+the seed figures of the whole block model (`Phase pull-in`_). ``tests/unit/track/synth_track.sh``
 synthesizes the unit alone with the commands of the block flow and times
 it at SS with a 941 ps clock, 28 ps setup uncertainty, a 5 % derate and
 100 ps input delays, after ``repair_design``. With ``FLAT=1`` it flattens
