@@ -81,12 +81,6 @@ def gear(blocks):
     return 6
 
 
-def rotate(i, q, index):
-    """Turn a phasor by the table angle of an 8-bit index, rounded."""
-    c, s = cos_sin(index)
-    return (i * c - q * s + 64) >> 7, (i * s + q * c + 64) >> 7
-
-
 def training_reference(j, p, lane):
     """Return (x sign re, x sign im, half B) of the training symbol on a lane."""
     k = 12 * j + lane - (p + 1)
@@ -140,7 +134,7 @@ class Track:
         self.previous = None
         self.blocks = 0
         self.detect = None
-        self.cross = None
+        self.turned = None
 
     # registered outputs
     @property
@@ -326,9 +320,10 @@ class Track:
                 index = (-self.acc_turn >> 6) & 0xFF
                 low = self.acc_turn & 63
                 rest = low - 32 if low else 32
-                target = ((self.f_base + self.integ) >> FREQ_LOW) & ((1 << FREQ_W) - 1)
-                ahead = wrap(target - self.acc_first, FREQ_W) - (self.acc_spread >> 2)
-                detect = rotate(prev_i, prev_q, index) + (rest, ahead, gear(self.blocks))
+                cross = blk_q * prev_i - blk_i * prev_q
+                dot = blk_i * prev_i + blk_q * prev_q
+                detect = (cross, dot, cos_sin(index), rest, self.acc_first, self.acc_spread >> 2,
+                          gear(self.blocks))
             previous = (blk_i, blk_q)
             blocks = min(self.blocks + 1, 64)
             a = sat(round_shift(gamma << GEN_FRAC, mu_rot + 3), -GEN_MAX, GEN_MAX)
@@ -352,16 +347,19 @@ class Track:
         if self.gen_valid and flowing:
             predict = self.predict_raw >> (mu_phase + 2)
 
-        # cross product with the block's phasor, then the step
-        cross = None
+        # Turn the cross product by the table's angle, which turns the previous
+        # phasor, and take the steps ahead of the block as F stands a cycle
+        # after the capture. Then form the step.
+        turned = None
         if self.detect is not None and flowing:
-            rot_i, rot_q, rest, ahead, shift = self.detect
-            blk_i, blk_q = self.previous
-            cross = (blk_q * rot_i - blk_i * rot_q, rest, ahead, shift)
+            cross, dot, (c, s), rest, first, quarter, shift = self.detect
+            target = ((self.f_base + self.integ) >> FREQ_LOW) & ((1 << FREQ_W) - 1)
+            ahead = wrap(target - first, FREQ_W) - quarter
+            turned = (c * cross - s * dot, rest, ahead, shift)
         fll_step = None
-        if self.cross is not None and flowing:
-            value, rest, ahead, shift = self.cross
-            fll_step = (((value * 217 + rest * 341) << 4) - (ahead << FREQ_LOW)) >> shift
+        if self.turned is not None and flowing:
+            value, rest, ahead, shift = self.turned
+            fll_step = ((value * 217 + rest * 341 * 128 - (ahead << (FREQ_LOW + 3))) >> 3) >> shift
 
         # matrix update operands, one entry a cycle in the order 00, 10, 01, 11
         issue = [self.gen_valid] + self.tokens
@@ -430,7 +428,7 @@ class Track:
             predict_raw = 0
             previous = None
             detect = None
-            cross = None
+            turned = None
             fll_step = None
         if start:
             blocks = 0
@@ -445,7 +443,8 @@ class Track:
         self.pending, self.predict = pending, predict
         self.predict_raw = predict_raw
         self.previous, self.blocks = previous, blocks
-        self.detect, self.cross, self.fll_step = detect, cross, fll_step
+        self.detect, self.turned = detect, turned
+        self.fll_step = fll_step
         self.pipe, self.word = pipe, word
         self.acc, self.count, self.done = acc, count, done
         self.scale, self.scale_valid = scale, scale_valid

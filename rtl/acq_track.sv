@@ -40,8 +40,9 @@ module acq_track
   localparam int FREQ_LOW = 10;
   localparam int FREQ_W = 17;
   localparam int SPREAD_W = FREQ_W + 2;
-  localparam int ROT_W = BLK_W + 1;
-  localparam int CROSS_W = 2 * BLK_W + 2;
+  localparam int PHASOR_W = 2 * BLK_W + 1;
+  localparam int TURNED_W = PHASOR_W + 9;
+  localparam int RAW_W = TURNED_W + 8;
 
   // loop state
   logic [127:0]              m_state;
@@ -147,7 +148,7 @@ module acq_track
   logic signed [PRED_W-1:0]  q_aided;
   logic signed [Q_W-1:0]     q_step;
   logic signed [Q_W-1:0]     pending [2];
-  logic signed [PRED_W-1:0]  held;
+  logic signed [Q_W:0]       held;
   logic signed [PRED_W-1:0]  predict_product;
   logic signed [PRED_W-1:0]  predict_raw;
   logic signed [PRED_W-1:0]  predict;
@@ -162,25 +163,31 @@ module acq_track
   logic [5:0]                turn_low;
   logic signed [7:0]         turn_cos;
   logic signed [7:0]         turn_sin;
-  logic signed [2*BLK_W:0]   turned_i_sum;
-  logic signed [2*BLK_W:0]   turned_q_sum;
-  logic [FREQ_W-1:0]         target;
-  logic signed [SPREAD_W-1:0] ahead_now;
+  logic [PHASOR_W-1:0]       cross_now;
+  logic [PHASOR_W-1:0]       dot_now;
   logic                      detect_valid;
-  logic signed [ROT_W-1:0]   detect_i;
-  logic signed [ROT_W-1:0]   detect_q;
+  logic signed [PHASOR_W-1:0] detect_cross;
+  logic signed [PHASOR_W-1:0] detect_dot;
+  logic signed [7:0]         detect_cos;
+  logic signed [7:0]         detect_sin;
   logic signed [6:0]         detect_rest;
-  logic signed [SPREAD_W-1:0] detect_ahead;
+  logic [FREQ_W-1:0]         detect_first;
+  logic signed [SPREAD_W-1:0] detect_quarter;
   logic [2:0]                detect_shift;
-  logic                      cross_valid;
-  logic signed [CROSS_W-1:0] cross_now;
-  logic signed [CROSS_W-1:0] cross_value;
-  logic signed [6:0]         cross_rest;
-  logic signed [SPREAD_W-1:0] cross_ahead;
-  logic [2:0]                cross_shift;
-  logic signed [31:0]        cross_sum;
-  logic                      fll_valid;
-  logic [31:0]               fll_step;
+  logic [TURNED_W-1:0]       turned_now;
+  logic [TURNED_W-1:0]       unused_turned;
+  logic                      turned_valid;
+  logic signed [6:0]         turned_rest;
+  logic signed [SPREAD_W-1:0] turned_ahead;
+  logic [2:0]                turned_shift;
+  logic signed [TURNED_W-1:0] turned_value;
+  logic signed [RAW_W-1:0]   raw_value;
+  logic signed [RAW_W-1:0]   raw_sum;
+  logic signed [RAW_W-4:0]   raw_now;
+  logic [2:0]                unused_raw;
+  logic                      raw_valid;
+  logic signed [31:0]        fll_raw;
+  logic [2:0]                raw_shift;
 
   // phase and frequency corrections
   logic [31:0]               phase_add;
@@ -564,8 +571,8 @@ module acq_track
     end
   end
 
-  assign held = PRED_W'(pending[0]) + ((PRED_W'(pending[1]) + (PRED_W'(pending[1]) <<< 1)) >>> 2);
-  assign predict_product = PRED_W'(held) * PRED_W'(201);
+  assign held = (Q_W+1)'(pending[0]) + (((Q_W+1)'(pending[1]) + ((Q_W+1)'(pending[1]) <<< 1)) >>> 2);
+  assign predict_product = (PRED_W'(held) <<< 7) + (PRED_W'(held) <<< 6) + (PRED_W'(held) <<< 3) + PRED_W'(held);
 
   always_ff @(posedge clk) begin
     if (rst || !advance) begin
@@ -602,13 +609,6 @@ module acq_track
     .sine   (turn_sin)
   );
 
-  assign turned_i_sum = (2*BLK_W+1)'(prev_i) * (2*BLK_W+1)'(turn_cos) - (2*BLK_W+1)'(prev_q) * (2*BLK_W+1)'(turn_sin)
-                        + (2*BLK_W+1)'(64);
-  assign turned_q_sum = (2*BLK_W+1)'(prev_i) * (2*BLK_W+1)'(turn_sin) + (2*BLK_W+1)'(prev_q) * (2*BLK_W+1)'(turn_cos)
-                        + (2*BLK_W+1)'(64);
-  assign target = FREQ_W'((f_base + 32'(integ)) >> FREQ_LOW);
-  assign ahead_now = SPREAD_W'(signed'(FREQ_W'(target - acc_first))) - (acc_spread >>> 2);
-
   always_comb begin
     if (blocks < 7'd6) begin
       gear = 3'd0;
@@ -639,50 +639,68 @@ module acq_track
     if (rst || !advance) begin
       prev_valid <= 1'b0;
       detect_valid <= 1'b0;
-      cross_valid <= 1'b0;
-      fll_valid <= 1'b0;
+      turned_valid <= 1'b0;
+      raw_valid <= 1'b0;
     end else begin
       if (done) begin
         prev_valid <= 1'b1;
       end
       detect_valid <= done && prev_valid;
-      cross_valid <= detect_valid;
-      fll_valid <= cross_valid;
+      turned_valid <= detect_valid;
+      raw_valid <= turned_valid;
     end
   end
 
-  // U1: turned previous phasor, leftover turn and steps ahead of the block
+  // U1: cross and dot products with the previous phasor, and the table's turn
+  assign cross_now = PHASOR_W'(blk_q) * PHASOR_W'(prev_i) - PHASOR_W'(blk_i) * PHASOR_W'(prev_q);
+  assign dot_now = PHASOR_W'(blk_i) * PHASOR_W'(prev_i) + PHASOR_W'(blk_q) * PHASOR_W'(prev_q);
+
   always_ff @(posedge clk) begin
     if (done) begin
       prev_i <= blk_i;
       prev_q <= blk_q;
-      detect_i <= ROT_W'(turned_i_sum >>> 7);
-      detect_q <= ROT_W'(turned_q_sum >>> 7);
+      detect_cross <= cross_now;
+      detect_dot <= dot_now;
+      detect_cos <= turn_cos;
+      detect_sin <= turn_sin;
       detect_rest <= turn_low == 6'd0 ? 7'sd32 : 7'(signed'({1'b0, turn_low}) - 7'sd32);
-      detect_ahead <= ahead_now;
+      detect_first <= acc_first;
+      detect_quarter <= acc_spread >>> 2;
       detect_shift <= gear;
     end
   end
 
-  // U2: cross product with the block's own phasor, which prev now holds
-  assign cross_now = CROSS_W'(prev_q) * CROSS_W'(detect_i) - CROSS_W'(prev_i) * CROSS_W'(detect_q);
+  // U2: cross product turned by the table's angle, and the steps ahead of
+  // the block as F stands now
+  acq_track_mac #(.N(2), .XW(8), .YW(PHASOR_W), .OW(TURNED_W), .RESOLVE(1'b1)) u_turned (
+    .x      ({detect_sin, detect_cos}),
+    .y      ({detect_dot, detect_cross}),
+    .negate (2'b10),
+    .sum    (turned_now),
+    .carry  (unused_turned)
+  );
 
   always_ff @(posedge clk) begin
     if (detect_valid) begin
-      cross_value <= cross_now;
-      cross_rest <= detect_rest;
-      cross_ahead <= detect_ahead;
-      cross_shift <= detect_shift;
+      turned_value <= turned_now;
+      turned_rest <= detect_rest;
+      turned_ahead <= SPREAD_W'(signed'(FREQ_W'((27'(f_base) + 27'(integ) - {detect_first, 10'd0}) >> FREQ_LOW)))
+                      - detect_quarter;
+      turned_shift <= detect_shift;
     end
   end
 
-  // U3: frequency error less the steps ahead, scaled by the gear
-  assign cross_sum = ((32'(cross_value) * 32'sd217 + 32'(cross_rest) * 32'sd341) <<< 4)
-                     - (32'(cross_ahead) <<< FREQ_LOW);
+  // U3: frequency error less the steps ahead, with 217 as 256 - 32 - 8 + 1;
+  // U4 shifts it by the gear
+  assign raw_value = RAW_W'(turned_value);
+  assign raw_sum = (raw_value <<< 8) - (raw_value <<< 5) - (raw_value <<< 3) + raw_value
+                   + RAW_W'(turned_rest) * RAW_W'(43648) - (RAW_W'(turned_ahead) <<< (FREQ_LOW + 3));
+  assign {raw_now, unused_raw} = raw_sum;
 
   always_ff @(posedge clk) begin
-    if (cross_valid) begin
-      fll_step <= 32'(cross_sum >>> cross_shift);
+    if (turned_valid) begin
+      fll_raw <= 32'(raw_now);
+      raw_shift <= turned_shift;
     end
   end
 
@@ -886,8 +904,8 @@ module acq_track
         if (scale_valid && scale_enable) begin
           integ <= integ_next;
         end
-        if (fll_valid) begin
-          f_base <= f_base + fll_step;
+        if (raw_valid) begin
+          f_base <= f_base + 32'(fll_raw >>> raw_shift);
         end
       end
     end
