@@ -150,18 +150,16 @@ module track_pair
       assume (`SAME(u_terms.gamma) && `SAME(u_terms.eta) && `SAME(u_terms.kappa_re) && `SAME(u_terms.kappa_im)
               && `SAME(u_terms.quad));
     end
-    if (`SAME(prev_i) && `SAME(prev_q) && `SAME(turn_cos) && `SAME(turn_sin)) begin
-      assume (`SAME(turned_i_sum) && `SAME(turned_q_sum));
+    if (`SAME(blk_i) && `SAME(blk_q) && `SAME(prev_i) && `SAME(prev_q)) begin
+      assume (`SAME(cross_now) && `SAME(dot_now));
     end
-    if (`SAME(prev_i) && `SAME(prev_q) && `SAME(detect_i) && `SAME(detect_q)) begin
-      assume (`SAME(cross_now));
-    end
-    if (`SAME(cross_value) && `SAME(cross_rest) && `SAME(cross_ahead)) begin
-      assume (`SAME(cross_sum));
+    if (`SAME(turned_value) && `SAME(turned_rest) && `SAME(turned_ahead)) begin
+      assume (`SAME(raw_sum));
     end
     if (`SAME(held)) begin
       assume (`SAME(predict_product));
     end
+    `SAME_PRODUCT(u_turned)
     `SAME_PRODUCT(u_upd_re_top)
     `SAME_PRODUCT(u_upd_re_bottom)
     `SAME_PRODUCT(u_upd_im_top)
@@ -290,18 +288,19 @@ module track_pair
 
       // training step and frequency detector
       assert (`SAME(acc_turn) && `SAME(pending) && `SAME(predict_raw) && `SAME(predict));
-      assert (`SAME(prev_valid) && `SAME(detect_valid) && `SAME(cross_valid) && `SAME(fll_valid));
+      assert (`SAME(prev_valid) && `SAME(detect_valid) && `SAME(turned_valid) && `SAME(raw_valid));
       if (a.prev_valid) begin
         assert (`SAME(prev_i) && `SAME(prev_q));
       end
       if (a.detect_valid) begin
-        assert (`SAME(detect_i) && `SAME(detect_q) && `SAME(detect_rest) && `SAME(detect_ahead) && `SAME(detect_shift));
+        assert (`SAME(detect_cross) && `SAME(detect_dot) && `SAME(detect_cos) && `SAME(detect_sin));
+        assert (`SAME(detect_rest) && `SAME(detect_first) && `SAME(detect_quarter) && `SAME(detect_shift));
       end
-      if (a.cross_valid) begin
-        assert (`SAME(cross_value) && `SAME(cross_rest) && `SAME(cross_ahead) && `SAME(cross_shift));
+      if (a.turned_valid) begin
+        assert (`SAME(turned_value) && `SAME(turned_rest) && `SAME(turned_ahead) && `SAME(turned_shift));
       end
-      if (a.fll_valid) begin
-        assert (`SAME(fll_step));
+      if (a.raw_valid) begin
+        assert (`SAME(fll_raw) && `SAME(raw_shift));
       end
       if (a.gen_valid || a.token != 3'd0) begin
         assert (`SAME(gen_a) && `SAME(gen_b) && `SAME(gen_cr) && `SAME(gen_ci) && `SAME(gen_enable));
