@@ -453,17 +453,17 @@ phase through the payload.
 =====================================================  ======  ========  ================
 Run                                                    Phase   Rotation  Result
 =====================================================  ======  ========  ================
-``converge.py``                                        6.18    4.30      20 of 20, PASS
-``converge.py --gap 0.2``                              6.57    4.58      20 of 20, PASS
-``converge.py --freq-rms 1e-4``                        7.11    4.32      20 of 20, PASS
-``converge.py --sweep 72 --snr 60``                    3.48    2.79      72 of 72, PASS
-``converge.py --sweep 72``                             6.64    5.32      72 of 72, PASS
-``--sweep 72 --start-error 0 --rot-error 0``           6.63    4.15      72 of 72, PASS
-``converge.py --gains 4,15,5``                         167.40  4.85      0 of 20, FAIL
-``converge.py --gains 4,5,5``                          13.10   5.11      0 of 20, FAIL
-``--gains 4,7,5 --sweep 72 --snr 60``                  24.98   3.16      71 of 72, FAIL
-``converge.py --gains 0,6,5``                          169.14  164.67    0 of 20, FAIL
-``converge.py --gains 15,6,5``                         4.91    4.90      0 of 20, FAIL
+``converge.py``                                        6.23    4.21      20 of 20, PASS
+``converge.py --gap 0.2``                              6.56    4.65      20 of 20, PASS
+``converge.py --freq-rms 1e-4``                        6.45    4.23      20 of 20, PASS
+``converge.py --sweep 72 --snr 60``                    2.98    2.74      72 of 72, PASS
+``converge.py --sweep 72``                             6.25    5.32      72 of 72, PASS
+``--sweep 72 --start-error 0 --rot-error 0``           6.73    4.19      72 of 72, PASS
+``converge.py --gains 4,15,5``                         168.22  4.85      0 of 20, FAIL
+``converge.py --gains 4,5,5``                          13.00   4.88      0 of 20, FAIL
+``--gains 4,7,5 --sweep 72 --snr 60``                  25.31   3.13      71 of 72, FAIL
+``converge.py --gains 0,6,5``                          161.29  161.97    0 of 20, FAIL
+``converge.py --gains 15,6,5``                         4.98    4.90      0 of 20, FAIL
 =====================================================  ======  ========  ================
 
 Phase and rotation errors are in degrees at w0 + 63 and the worst of the

@@ -92,3 +92,10 @@ ci-v,fb8f587,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorde
 ci-w,da69f4b,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorded,59.1,.ci/run in a fresh clone of the landed tree: 11 of 11 steps passed in 1221 s with the figures of ci-v
 cts-j,fb8f587,cts,2,not recorded,-32.8,not recorded,8.5,not run,not run,not recorded,not recorded,make route from synthesis on the repaired RTL with the loop frequency detector at the pinned thread counts: placement as ci-v (setup WNS -141.8 ps); after the tree setup WNS -169.9 ps and hold WNS -82.3 ps; after the tree's repair setup WNS -32.8 ps and hold WNS 8.5 ps
 grt-f,fb8f587,grt,2,not recorded,-49.5,-0.634,12.0,0,not run,not recorded,not recorded,global route of cts-j: no overflow on any layer (26.58% of the resources used); setup WNS -57.0 ps and hold WNS 0.8 ps before its repair and -49.5 ps (TNS -0.634 ns) and 12.0 ps after; detailed route started and was stopped with the working session
+route-e,fb8f587,route,2,not recorded,-24.2,-0.230,5.7,0,0,not recorded,not recorded,detailed route of grt-f on fourteen pinned threads in 3176 s (7c4e128 flow scripts): 0 violations after the last pass and no antenna fault; timing on the stage's own extraction; the ECO was stopped when the seed phase repair began; rehearsal only since the RTL changed after it
+power-b,fb8f587,signoff,2,not recorded,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=../../rehearsal/5_route --only power -j 3 on route-e from commit 7c4e128 (window 3248.8 to 9256.15 ns): power_mw 91.642; every item passed but the pending row; 354 s
+ir-b,fb8f587,signoff,2,not recorded,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=../../rehearsal/5_route --only ir -j 3 on route-e as power-b: static drop 1.63 % (11.4 mV) on VDD and 1.75 % (12.2 mV) on VSS at 1.0 times; every item passed but the pending row; 651 s
+place-i,96a0cdd,place,2,not recorded,-388.2,-43.90,not run,not run,not run,24394,55.3,make route from synthesis with the first seed phase repair: setup WNS -388.2 ps on u_track.acc_turn to detect_q (the table lookup and two products in one cycle) and -139 ps on the cross product; after the tree setup WNS -410.1 ps and hold WNS -99.1 ps; stopped there
+seeds-a,7c4e128,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 (copied into a checkout of 7c4e128): 3157 of 3200 bursts found at 15 dB with no gaps; seed phase at w0 + 63 median 8.4 95 % 22.0 99 % 31.9 worst 157.6 degrees; 203 over 21 and 20 at 45 or more; 14 updates over 10 degrees and 4 at 45 or more
+seeds-b,58145b7,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 on the model that the RTL of 58145b7 matches: 3157 of 3200 bursts found; median 2.6 95 % 7.4 99 % 9.8 worst 28.7 degrees; 4 over 21 and none at 45 or more; no update over 10 degrees; --snr 20 worst 6.9; --gap 0.02 1 of 781 over 21 (24.1); --payload 64 worst 13.9
+func-a,d20dd43,signoff,2,not run,not run,not run,not run,not run,not run,not run,not run,signoff run --only lock design bench coverage mutants -j 4 in a worktree without the lock folder (lock not applicable there): design 14 of 14; bench 16 of 16; coverage 100 % of 1567 lines and 777 branches; mutants 28 of 30 and 19 of 20 with survivors 25 30 and 91 as before

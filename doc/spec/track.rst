@@ -250,35 +250,38 @@ F), the frequency error over the 48 symbols between the blocks. The
 accumulator also keeps F[26:10] of the block's first word, f1, and the sum
 A of the three other words' F[26:10] - f1, each wrapped to 17 bits.
 
-In U1 the loop turns the previous block's phasor by -S / 4 with the sine
-table of the lanes, whose entries lie at the centres of their bins:
+In U1 the loop registers the cross and dot products of the block's phasor
+with the previous one,
+
+    C = Q I_prev - I Q_prev,  D = I I_prev + Q Q_prev
+
+and, from the sine table of the lanes, whose entries lie at the centres of
+their bins,
 
     b = (-S >> 6) mod 256,  r = S[5:0] - 32, or 32 when S[5:0] = 0
-    I' = (I_prev c - Q_prev s + 64) >> 7,  Q' = (I_prev s + Q_prev c + 64) >> 7
 
-with (c, s) the table's entry for index b. The table turns by -S / 4 +
-r / 4 (units of 2^20), and the step below adds back the r / 4. It also
-registers the steps of F that the
-block's words did not see, in units of 2^10,
+with (c, s) the table's entry for index b. Turning the previous phasor by
+the table's angle turns C into C' = c C - s D, which is 128 times the cross
+product of the turned phasors and is registered in U2. The table turns by
+-S / 4 + r / 4 (units of 2^20), and the step adds back the r / 4. In U2 the
+loop also registers the steps of F that the block's words did not see, in
+units of 2^10, as F stands in that cycle,
 
     ahead = wrap17((f_base + integ)[26:10] - f1) - (A >> 2)
 
-In U2 the cross product with the block's own phasor is registered,
+C' is about 2^19 sin e, with e the frequency error over the 48 symbols.
+Because the previous phasor is turned first, e is small once the loop
+follows the burst, so neither the phasors' magnitude nor the sine bends the
+measure. In U3 the step is registered,
 
-    C = Q I' - I Q'
+    f step = ((217 C' + 43648 r - (ahead << 13)) >> 3) >> g
 
-which is about 4096 sin e, with e the frequency error over the 48 symbols.
-Because the phasors are turned first, e is small once the loop follows the
-burst, so neither the phasors' magnitude nor the sine bends the measure. In
-U3 the step is registered,
-
-    f step = (((217 C + 341 r) << 4) - (ahead << 10)) >> g
-
-where 16 x 217 is 2^32 / (2 pi 48 4096) and 16 x 341 is 2^18 / 48, both to
-0.1 %. Taking off ``ahead`` makes the step that of the error still left,
-since the block's error was measured against the F of its own words. g
-counts the blocks since the start: 0 up to block 5, 1 up to block 8, 2 up to
-block 12, 3 up to block 19, 4 up to block 35, 5 up to block 63 and 6 from
+which is 16 x 217 C' / 128 + 16 x 341 r - 1024 ahead before the shift.
+16 x 217 is 2^32 / (2 pi 48 4096) and 16 x 341 is 2^18 / 48, both to
+0.1 %. Taking off ``ahead`` makes the step that of the error still
+left, since the block's error was measured against the F of its own words.
+g counts the blocks since the start: 0 up to block 5, 1 up to block 8, 2 up
+to block 12, 3 up to block 19, 4 up to block 35, 5 up to block 63 and 6 from
 then on. In U4 ``f_base`` takes the step, so ``freq`` follows at capture +
 5. The first block of a burst and the first block after ``trk_run`` was 0
 have no previous phasor and give no step.
@@ -447,15 +450,16 @@ Statistic   Degrees
 ==========  =======
 median      2.6
 95 %        7.4
-99 %        9.9
-worst       29.7
+99 %        9.8
+worst       28.7
 ==========  =======
 
 Four of the 3,157 seeds (0.13 %) are over 21 degrees, which is within the
 0.27 % that a 3-sigma noise term leaves, and none is at 45 degrees or
 more. No update of the payload is more than 10 degrees off. At 20 dB
-(``--snr 20``) and with 2 % gap cycles (``--gap 0.02``) no seed is over 21
-degrees. Gaps shorten the loop's delay in words, because the latency is
+(``--snr 20``, 50 plans) the worst seed is 6.9 degrees, and with 2 % gap
+cycles (``--gap 0.02``, 50 plans) 1 of 781 seeds is over 21 degrees (24.1).
+Gaps shorten the loop's delay in words, because the latency is
 fixed in cycles, so a burst without gaps settles slowest.
 
 ``converge.py --payload 300 --bursts 40 --seed N`` for N = 1 to 12 runs the
