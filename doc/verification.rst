@@ -471,8 +471,8 @@ run. Every burst has a word in every cycle unless ``--gap`` is given. The
 sweeps run bursts whose start errors step by 5 degrees over the circle.
 Over 480 bursts (``--payload 300 --bursts 40 --seed N``, N = 1 to 12) one
 burst misses, and it is a listed miss of the check: burst 34 of seed
-12, whose seed is 28.9e-3 rad a symbol off (3.1 times the solver's rms),
-ends training 12.0 degrees off and reaches 11.7 degrees at w0 + 80 before
+11, whose seed is 28.9e-3 rad a symbol off (3.1 times the solver's rms),
+ends training 11.7 degrees off and reaches 11.5 degrees at w0 + 80 before
 it settles. The check is not run in CI.
 
 The runs with ``--gains 4,15,5`` (the phase step at 1/512 of its reset

@@ -95,7 +95,7 @@ and was not looked into.
 
 The bench passes its 15 runs and ``signoff run signoff/typhoon_acq.toml
 --only lock,design,bench,coverage,mutants`` passes design, bench (16 of 16),
-coverage (100 % of 1,567 lines and 777 branches) and mutants (28 of 30 and
+coverage (100 % of 1,572 lines and 777 branches) and mutants (28 of 30 and
 19 of 20, the same survivors as before) on commit d20dd43 (func-a). On the
 RTL before the repair ``seed_phase`` fails 3 of its 64 seeds (22.30, 21.41
 and 21.04 degrees), ``tracking`` fails burst 8 at 26.56 degrees and

@@ -98,4 +98,4 @@ ir-b,fb8f587,signoff,2,not recorded,not run,not run,not run,not run,not run,not 
 place-i,96a0cdd,place,2,not recorded,-388.2,-43.90,not run,not run,not run,24394,55.3,make route from synthesis with the first seed phase repair: setup WNS -388.2 ps on u_track.acc_turn to detect_q (the table lookup and two products in one cycle) and -139 ps on the cross product; after the tree setup WNS -410.1 ps and hold WNS -99.1 ps; stopped there
 seeds-a,7c4e128,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 (copied into a checkout of 7c4e128): 3157 of 3200 bursts found at 15 dB with no gaps; seed phase at w0 + 63 median 8.4 95 % 22.0 99 % 31.9 worst 157.6 degrees; 203 over 21 and 20 at 45 or more; 14 updates over 10 degrees and 4 at 45 or more
 seeds-b,58145b7,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 on the model that the RTL of 58145b7 matches: 3157 of 3200 bursts found; median 2.6 95 % 7.4 99 % 9.8 worst 28.7 degrees; 4 over 21 and none at 45 or more; no update over 10 degrees; --snr 20 worst 6.9; --gap 0.02 1 of 781 over 21 (24.1); --payload 64 worst 13.9
-func-a,d20dd43,signoff,2,not run,not run,not run,not run,not run,not run,not run,not run,signoff run --only lock design bench coverage mutants -j 4 in a worktree without the lock folder (lock not applicable there): design 14 of 14; bench 16 of 16; coverage 100 % of 1567 lines and 777 branches; mutants 28 of 30 and 19 of 20 with survivors 25 30 and 91 as before
+func-a,d20dd43,signoff,2,not run,not run,not run,not run,not run,not run,not run,not run,signoff run --only lock design bench coverage mutants -j 4 in a worktree without the lock folder (lock not applicable there): design 14 of 14; bench 16 of 16; coverage 100 % of 1572 lines and 777 branches; mutants 28 of 30 and 19 of 20 with survivors 25 30 and 91 as before

@@ -464,9 +464,9 @@ fixed in cycles, so a burst without gaps settles slowest.
 
 ``converge.py --payload 300 --bursts 40 --seed N`` for N = 1 to 12 runs the
 loop alone, with seed frequency errors drawn with the solver's 9.3e-3 rms
-(up to 28.9e-3) and no gaps. Its 480 bursts give a median of 1.8 degrees at
-w0 + 63, 99 % at 7.4 and a worst of 12.0 degrees. One burst, whose seed is
-28.9e-3 rad a symbol off, reaches 11.7 degrees in the payload at w0 + 80.
+(up to 28.9e-3) and no gaps. Its 480 bursts give a median of 1.9 degrees at
+w0 + 63, 99 % at 7.5 and a worst of 11.7 degrees. One burst, whose seed is
+28.9e-3 rad a symbol off, reaches 11.5 degrees in the payload at w0 + 80.
 The sweeps over the start error (``--sweep 72``, seeds 1 to 3 at 15 dB and
 seed 1 at 60 dB) pass every burst.
 

@@ -79,7 +79,7 @@ and record among them, and only power and ir failing, on the same refusal. Relea
 | Testbench, RTL | every run passes | 16 of 16 items, the 15 runs of `tb/run_bench.sh` in twelve sign-off runs | func-a bench |
 | Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-l and signoff-m gatesim |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | func-a mutants |
-| Coverage | 90% of lines and branches | 100% (1,567 lines) and 100% (777 branches) | func-a coverage |
+| Coverage | 90% of lines and branches | 100% (1,572 lines) and 100% (777 branches) | func-a coverage |
 | Seed carrier phase at w0 + 63, 15 dB | 21 degrees | 4 of 3,157 seeds over 21 (worst 28.7), none at 45 or more, no update over 10 degrees, with a word in every cycle | seeds-b, `tests/unit/track/block_seeds.py --plans 200` |
 | Equivalence and RTL match of the final netlist | proved | pass | signoff-l and signoff-m equiv, rtl |
 | Scan shift | every chain | 16 of 16 chains, 13,057 scan flops | eco-n, `make scan-shift` |
