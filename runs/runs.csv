@@ -99,3 +99,5 @@ place-i,96a0cdd,place,2,not recorded,-388.2,-43.90,not run,not run,not run,24394
 seeds-a,7c4e128,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 (copied into a checkout of 7c4e128): 3157 of 3200 bursts found at 15 dB with no gaps; seed phase at w0 + 63 median 8.4 95 % 22.0 99 % 31.9 worst 157.6 degrees; 203 over 21 and 20 at 45 or more; 14 updates over 10 degrees and 4 at 45 or more
 seeds-b,58145b7,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/block_seeds.py --plans 200 on the model that the RTL of 58145b7 matches: 3157 of 3200 bursts found; median 2.6 95 % 7.4 99 % 9.8 worst 28.7 degrees; 4 over 21 and none at 45 or more; no update over 10 degrees; --snr 20 worst 6.9; --gap 0.02 1 of 781 over 21 (24.1); --payload 64 worst 13.9
 func-a,d20dd43,signoff,2,not run,not run,not run,not run,not run,not run,not run,not run,signoff run --only lock design bench coverage mutants -j 4 in a worktree without the lock folder (lock not applicable there): design 14 of 14; bench 16 of 16; coverage 100 % of 1572 lines and 777 branches; mutants 28 of 30 and 19 of 20 with survivors 25 30 and 91 as before
+place-j,58145b7,place,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,make route from synthesis with the four-stage frequency detector at the pinned thread counts: starting utilization 55.5 % of the frozen core (synthesized 24659 um2 with the SRAMs) and 54.72 % of cells and SRAMs at the floorplan stage; worst path the lane phase lookup (u_dly.pipe_valid to u_track.g_lane[1].u_lane.phase_cos) and the detector's new registers within -34 ps (detect_cross -33.3 and fll_raw -31.1)
+ci-x,e64641e,ci,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,.ci/run in a fresh clone with the seed phase repair: 12 of 12 steps passed in 1358 s (the bench's quadrant-slip bad case is the new step); floorplan check 0 failures and 1 listed miss (55.5 %) and its bad case 5 failures; placement figures as place-j; the commit after it changes documents only
