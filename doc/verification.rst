@@ -554,17 +554,18 @@ signoff/typhoon_acq.toml --only design,bench`` gives a simulation time of
 5.6 s for its twelve runs, and ``tb/run_bench.sh`` takes 7 s for its
 fifteen, of which ``bist`` with its hit stream takes 2.8 s, ``tracking`` 1.0
 s and ``seed_phase`` 0.6 s, on a machine shared with a routing run.
-``python3 tests/cases/gen_cases.py`` generates every case in 46 s with
-``--jobs 4``. Before the hit stream was added, the runs were also repeated
+``python3 tests/cases/gen_cases.py --jobs 4`` generates every case in 46
+s. These are the generator's figures for the model, which the bench holds
+the RTL to in every cycle. Before the hit stream was added, the runs were also repeated
 from random flop, memory and bench variable states
 (``+verilator+rand+reset+2``, four seeds) with assertions off, and all
 passed. That repetition has not been made since. The gate-level checks of
 the netlist are described under `Gate-level checks`_.
 
-In ``seed_phase`` every seed meets the 21 degrees, the worst at 11.06
-degrees, and every update meets its limits. In ``tracking`` the worst seed
-at 15 dB is 6.03 degrees off and the worst update after 1,024 words 2.01
-degrees, and in ``delay`` the partial start of burst 4 (ONU 61, loop
+In ``seed_phase`` every seed meets the 21 degrees, the worst at 10.86
+degrees, and every update meets its limits, the worst at 5.42 degrees. In
+``tracking`` the worst seed at 15 dB is 6.57 degrees off and the worst
+update after 1,024 words 1.71 degrees, and in ``delay`` the partial start of burst 4 (ONU 61, loop
 started at w0 + 21) ends training 25.4 degrees off against the case's 60.
 On the RTL before the repair of the loop's frequency detector (run record
 20), ``seed_phase`` fails 3 of its 64 seeds (22.30, 21.41 and 21.04
