@@ -136,6 +136,37 @@ Both checks passed every item but their pending rows (power-b and ir-b),
 so the grid meets sign-off's 2.4 % at 1.0 times on that route. The rows
 stay pending until the checks run on the final layout.
 
+Layout of the repaired RTL
+--------------------------
+
+``make route`` from synthesis on commit 58145b7 gave setup WNS -45.3 ps at
+placement (place-j), -82.0 ps after the tree and its repair (cts-k) and
+-88.6 ps (TNS -1.15 ns) at global route with no overflow (grt-g). Hold is
++12.0 ps there. The worst paths are not the detector's. They run from the
+core reset's last synchronizer stage ``rst_core_stage[1]`` through about
+eight levels of the output sequencer to ``trk_start``, and from there
+through the selection of the phase and frequency of the word on the input
+and lane 1's 12-bit phase sum into the sine table and the lane's phase
+register:
+
+.. code-block:: text
+
+   Startpoint: rst_core_stage[1]$_DFF_P_
+   Endpoint: u_track.g_lane[1].u_lane.phase_cos[3]$_DFF_P_
+                   rst_core (net)
+                   trk_start (net)
+                   u_track.g_lane[1].lane_phase[9] (net)
+                   u_track.g_lane[1].u_lane.cosine[3] (net)
+           -88.6   slack (VIOLATED)
+
+The tree clocks the reset stage 75 ps later than the loop's gated
+registers. The ECO's swaps to SLVT cannot mend this, because the path's
+cells are SLVT already. Selecting between the lane phase of a start
+(``trk_f0`` alone) and that of a running loop after the sum, rather than
+selecting the operands ahead of it, would take the sum off the path of
+``trk_start`` without changing any value. That change is not made here,
+so that the layout that runs now stays that of the landed RTL.
+
 Not done
 --------
 
