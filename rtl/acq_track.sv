@@ -57,8 +57,7 @@ module acq_track
   logic                      live;
   logic                      take;
   logic                      advance;
-  logic [11:0]               theta_sel;
-  logic [31:0]               freq_sel;
+  logic [FREQ_W-1:0]         freq_slice;
   logic [T-1:0]              ref_neg_re;
   logic [T-1:0]              ref_neg_im;
   logic [T-1:0]              ref_half_b;
@@ -84,8 +83,9 @@ module acq_track
   logic signed [ACC_W-1:0]   sum_quad;
   logic [7:0]                turn_history [4];
   logic [7:0]                turn_index;
-  logic [TURN_W-1:0]         turn_advance;
   logic [TURN_W-1:0]         turn_in;
+  logic [TURN_W-1:0]         turn_in_run;
+  logic [TURN_W-1:0]         turn_in_start;
   logic [TURN_W-1:0]         stage_turn [DEPTH-1];
   logic [TURN_W-1:0]         term_turn;
   logic [FREQ_W-1:0]         stage_freq [DEPTH-1];
@@ -264,13 +264,13 @@ module acq_track
   assign advance = trk_run && !trk_start;
 
   // select the state for the word on the input
-  assign theta_sel = trk_start ? 12'd0 : theta[31:20];
-  assign freq_sel = trk_start ? trk_f0 : freq;
+  assign freq_slice = trk_start ? trk_f0[FREQ_LOW +: FREQ_W] : freq[FREQ_LOW +: FREQ_W];
 
   // turn of lane 0's derotation over the last four words, less 48 F
-  assign turn_index = theta_sel[11:4];
-  assign turn_advance = freq_sel[26:15] + freq_sel[27:16];
-  assign turn_in = {turn_index - turn_history[3], 4'd0} - turn_advance;
+  assign turn_index = trk_start ? 8'd0 : theta[31:24];
+  assign turn_in_run = {theta[31:24] - turn_history[3], 4'd0} - (freq[26:15] + freq[27:16]);
+  assign turn_in_start = {8'd0 - turn_history[3], 4'd0} - (trk_f0[26:15] + trk_f0[27:16]);
+  assign turn_in = trk_start ? turn_in_start : turn_in_run;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,12 +292,15 @@ module acq_track
 
   for (genvar lane = 0; lane < T; lane++) begin : g_lane
     logic [31:0]  lane_freq;
+    logic [31:0]  lane_freq_start;
     logic [11:0]  lane_phase;
     logic [10:0]  symbol;
 
-    // phase of this lane, lane * F past lane 0
-    assign lane_freq = 32'(freq_sel * 32'(lane));
-    assign lane_phase = theta_sel + 12'(lane_freq >> 20);
+    // Phase of this lane, lane * F past lane 0. Both sums are formed and
+    // trk_start selects after them, because it arrives late.
+    assign lane_freq = 32'(freq * 32'(lane));
+    assign lane_freq_start = 32'(trk_f0 * 32'(lane));
+    assign lane_phase = trk_start ? 12'(lane_freq_start >> 20) : theta[31:20] + 12'(lane_freq >> 20);
 
     // training symbol index k = 12 j + lane - (p + 1)
     assign symbol = 11'({trk_j, 3'b000}) + 11'({trk_j, 2'b00}) + 11'(lane) - 11'(trk_p) - 11'd1;
@@ -350,7 +353,7 @@ module acq_track
     stage_neg_im[0] <= ref_neg_im;
     stage_half_b[0] <= ref_half_b;
     stage_turn[0] <= turn_in;
-    stage_freq[0] <= freq_sel[FREQ_LOW +: FREQ_W];
+    stage_freq[0] <= freq_slice;
     for (int n = 1; n < DEPTH - 1; n++) begin
       stage_turn[n] <= stage_turn[n-1];
       stage_freq[n] <= stage_freq[n-1];

@@ -26,7 +26,7 @@ MUTANTS = {
     # a burst that finds no solution at its tstart still marks the loop as running
     "burst_loop_tstart": ("acq_burst_out.sv", 170, "looping <= start_aided;", "looping <= 1'b1;"),
     # not equivalent under a gate: an idle edge moves the phase by 12 F
-    "track_idle_phase": ("acq_track.sv", 901, "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};",
+    "track_idle_phase": ("acq_track.sv", 904, "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00};",
                          "f12 <= {freq[28:0], 3'b000} + {freq[29:0], 2'b00}; theta <= theta + f12;"),
     # not equivalent under a gate: an idle edge takes the port's valid bit
     "ingress_idle_valid": ("acq_ingress.sv", 17, "if (rst || !run) begin", "if (rst) begin"),
