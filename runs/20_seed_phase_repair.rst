@@ -161,11 +161,15 @@ register:
 
 The tree clocks the reset stage 75 ps later than the loop's gated
 registers. The ECO's swaps to SLVT cannot mend this, because the path's
-cells are SLVT already. Selecting between the lane phase of a start
-(``trk_f0`` alone) and that of a running loop after the sum, rather than
-selecting the operands ahead of it, would take the sum off the path of
-``trk_start`` without changing any value. That change is not made here,
-so that the layout that runs now stays that of the landed RTL.
+cells are SLVT already. Commit fdae7c3 therefore forms the lane phase of a
+start (``trk_f0`` alone) and that of a running loop, and the derotation's
+turn of both, and lets ``trk_start`` select after the sums rather than
+ahead of them. That takes the sums off the path of ``trk_start`` and
+changes no value: ``run_unit.py`` gives 0 mismatches over 60 bursts, the
+pair proof passes in 151 s and the bench passes its 15 runs. The layout of
+58145b7 went on as a rehearsal of the sign-off, with the ECO's swaps alone
+(``ECO_DELAY_CELLS=0``), and a layout of fdae7c3 was started from
+synthesis beside it.
 
 Not done
 --------
