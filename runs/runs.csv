@@ -103,3 +103,4 @@ place-j,58145b7,place,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,
 ci-x,e64641e,ci,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,.ci/run in a fresh clone with the seed phase repair: 12 of 12 steps passed in 1358 s (the bench's quadrant-slip bad case is the new step); floorplan check 0 failures and 1 listed miss (55.5 %) and its bad case 5 failures; placement figures as place-j; the commit after it changes documents only
 cts-k,58145b7,cts,2,not recorded,-82.0,not recorded,4.7,not run,not run,not recorded,not recorded,clock tree of place-j: before the tree's repair setup WNS -140.4 ps and hold WNS -89.4 ps; after it -82.0 ps and +4.7 ps; worst path rst_core_stage[1] through the output sequencer's trk_start and lane 1's phase sum to u_track.g_lane[1].u_lane.phase_cos, launched 75 ps later than captured
 grt-g,58145b7,grt,2,not recorded,-88.6,-1.146,12.0,0,not run,not recorded,not recorded,global route of cts-k in 498 s: no overflow (28.03 % of the resources used, 119746 cells); setup WNS -94.2 ps and hold WNS -12.4 ps before its repair and -88.6 ps (TNS -1.146 ns) and +12.0 ps after; the worst paths are those of cts-k
+ci-y,fdae7c3,ci,2,not recorded,-20.1,-1.083,not run,not run,not run,24657,55.5,.ci/run in a fresh clone with trk_start selecting after the lane phase sums (CI_JOBS=6 beside the route of grt-g and the synthesis of a layout of fdae7c3): 12 of 12 steps passed in 1954 s; placement setup WNS -20.1 ps TNS -1.083 ns against -45.3 ps and -7.016 ns of place-j; floorplan check 0 failures and 1 listed miss (55.5 %)
