@@ -85,6 +85,7 @@ if {$setup_wns >= $eco_setup_margin && $hold_wns >= max($eco_hold_margin, $eco_d
   puts "flow: nothing to repair, the ECO makes no edit"
   write_swaps
   close [open $results/${eco_source}_hold_cells.txt w]
+  close [open $results/${eco_source}_slew_splits.txt w]
   exit
 }
 
@@ -252,6 +253,69 @@ foreach name $hold_cells {
 }
 close $handle
 puts "flow: [llength $hold_cells] hold endpoints for delay cells listed in $results/${eco_source}_hold_cells.txt"
+
+# Loads over their slew limit get a buffer of their own. On route-g a
+# BUFx10 drove 102 loads of one select over 88 um of M2 to M4, and the 37
+# loads at its far end read up to 354 ps at SS against Liberty's 320 ps limit,
+# with 120 ps at the driver: the wire, not the driver, made the slew, and a
+# BUFx24 in its place still left 28 pins over (probes on route-g). So the loads that
+# miss are split off onto a BUFx6f SLVT at their centre, which
+# flow/eco_apply.tcl places and the held route routes, with both nets routed
+# afresh. A load is split off only where its setup slack keeps the margin
+# plus what the buffer costs at SS. The violators are read from the report,
+# whose count must match OpenSTA's.
+set slew_buffer_cost 60
+unset_case_analysis [get_ports test_mode]
+set slew_count [sta::max_slew_violation_count]
+with_output_to_variable text {
+  report_check_types -max_slew -violators -digits 1
+}
+set_case_analysis 0 [get_ports test_mode]
+set slew_pins {}
+set in_table 0
+foreach line [split $text "\n"] {
+  if {[regexp {^-+$} [string trim $line]]} {
+    set in_table 1
+    continue
+  }
+  if {!$in_table || [string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin_name]} {
+    lappend slew_pins $pin_name
+  } elseif {![regexp {^max slew|^Pin\s+Limit} [string trim $line]]} {
+    utl::error FLW 66 "unparsed line in the slew report: $line"
+  }
+}
+if {[llength $slew_pins] != $slew_count} {
+  utl::error FLW 67 "the slew report lists [llength $slew_pins] pins, OpenSTA counts $slew_count"
+}
+set splits [dict create]
+foreach pin_name $slew_pins {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "input"} {
+    puts "flow: slew miss at the output $pin_name, not mended"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < $eco_setup_margin + $slew_buffer_cost} {
+    puts [format "flow: slew miss at %s keeps no room for a buffer (setup slack %.1f ps), not mended" $pin_name $setup]
+    continue
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  dict lappend splits $net_name $pin_name
+}
+set handle [open $results/${eco_source}_slew_splits.txt w]
+set index 0
+dict for {net_name pins} $splits {
+  foreach pin_name $pins {
+    puts $handle "$index $pin_name"
+  }
+  puts "flow: [llength $pins] loads of $net_name over their slew limit go onto a buffer of their own"
+  incr index
+}
+close $handle
+puts "flow: $slew_count pins over their slew limit, [dict size $splits] nets split in $results/${eco_source}_slew_splits.txt"
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
   > $reports/5_2_eco_setup.rpt
