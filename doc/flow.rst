@@ -198,6 +198,15 @@ It swaps to SLVT the LVT or RVT buffer that drives each register clock pin
 over 57 ps, and writes the swaps to ``5_2_eco_clock_swaps.txt``; a pin whose
 driver is no such buffer is reported as not mended.
 
+Where a pin is still over 57 ps with its driver SLVT, the stage makes that
+buffer larger: the first of BUFx10, BUFx12f, BUFx16f and BUFx24 SLVT that
+brings every register clock pin of its net under 57 ps on the same wires.
+These sizes have wider footprints, so ``flow/eco_apply.tcl`` places the
+resized buffer again, with every other cell locked, and the held route
+(below) routes its input and output nets afresh. On route-g one leaf of
+``clk_track`` driving 30 registers over 16 um read 60.6 ps as BUFx8 SLVT
+and became BUFx12f SLVT (54.9 ps on the same wires, run eco-q).
+
 ``flow/eco.tcl`` applies those clock swaps first, so that their registers'
 earlier clock is timed with the rest, then reads ``5_route`` and repairs what still misses on those
 parasitics without moving a cell or changing a wire. ASAP7's RVT, LVT and
@@ -237,11 +246,22 @@ eco-h). Sign-off read the same setup and hold in signoff-h.
 in the environment override the margins for a trial; they are not part of the stage's stamp, so a trial must remove
 ``build/flow/stamps/eco`` to rerun the stage.
 
+Loads over Liberty's slew limit at SS or FF get a buffer of their own.
+The stage reads the violators from OpenSTA's report, stops if the report
+lists another count than OpenSTA's, and writes the missing loads of each net
+to ``5_route_slew_splits.txt``, where each keeps at least the setup margin
+and 60 ps for the buffer. ``flow/eco_apply.tcl`` puts a BUFx6f SLVT at the
+centre of each group, driving those loads, and both nets go to the held
+route. On route-g a BUFx10 drove 102 loads of one select over 88 um of M2
+to M4, and its 37 far loads read up to 354 ps at SS against 320 ps, with
+120 ps at the driver: the wire made the slew, and a BUFx24 in the driver's
+place still left 28 pins over (probes on route-g, run eco-p).
+
 The stage writes the swaps to ``5_2_eco_swaps.txt`` rather than saving its
 own database, because ``extract_parasitics`` drops the router's patches from
 the database that it reads. ``flow/eco_apply.tcl`` then makes the swaps on a
 fresh copy of ``5_route``, and saves ``5_2_eco`` itself when it adds no
-delay cell (below). The first ECO database of
+cell and resizes none (below). The first ECO database of
 eco-c was saved after extraction, and sign-off found about 8,800 routing
 markers in it (run signoff-b).
 

@@ -104,3 +104,11 @@ ci-x,e64641e,ci,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,.
 cts-k,58145b7,cts,2,not recorded,-82.0,not recorded,4.7,not run,not run,not recorded,not recorded,clock tree of place-j: before the tree's repair setup WNS -140.4 ps and hold WNS -89.4 ps; after it -82.0 ps and +4.7 ps; worst path rst_core_stage[1] through the output sequencer's trk_start and lane 1's phase sum to u_track.g_lane[1].u_lane.phase_cos, launched 75 ps later than captured
 grt-g,58145b7,grt,2,not recorded,-88.6,-1.146,12.0,0,not run,not recorded,not recorded,global route of cts-k in 498 s: no overflow (28.03 % of the resources used, 119746 cells); setup WNS -94.2 ps and hold WNS -12.4 ps before its repair and -88.6 ps (TNS -1.146 ns) and +12.0 ps after; the worst paths are those of cts-k
 ci-y,fdae7c3,ci,2,not recorded,-20.1,-1.083,not run,not run,not run,24657,55.5,.ci/run in a fresh clone with trk_start selecting after the lane phase sums (CI_JOBS=6 beside the route of grt-g and the synthesis of a layout of fdae7c3): 12 of 12 steps passed in 1954 s; placement setup WNS -20.1 ps TNS -1.083 ns against -45.3 ps and -7.016 ns of place-j; floorplan check 0 failures and 1 listed miss (55.5 %)
+route-f,58145b7,route,2,not recorded,-85.2,-1.156,-0.6,0,0,not recorded,not recorded,detailed route of grt-g on fourteen pinned threads in 3276 s: 0 violations after the last pass and no antenna fault; timing on the stage's own extraction; the worst path that of cts-k; kept as a sign-off rehearsal since the RTL changed after it (fdae7c3)
+eco-o,58145b7,eco,2,not recorded,-85.2,-1.082,6.4,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=0 on route-f (rehearsal): no clock buffer over 57 ps at TT (worst 50.8 ps); 952 cells to SLVT in two rounds and 128 one flavour slower; setup WNS -85.2 ps on the start path that SLVT cannot mend; 314 hold endpoints listed and no delay cell; then finish gds and views (model_arcs passed)
+signoff-n,58145b7,signoff,2,not recorded,-85.2,-1.082,6.4,0,not run,16407,not recorded,signoff run -j 8 on eco-o (rehearsal of the whole sign-off on the superseded RTL; 2445 s): SIGNOFF FAIL with 24 checks passing; slack -85.2 ps (rst_core_stage[1] to u_track.g_lane[1].u_lane.phase_cos[4]; 15 of 28204 endpoints); routing 1 Corner_Spacing marker on M3; power 94.0 mW and ir 1.99 % on VDD and 1.69 % on VSS at 1.0 times pass every item but their pending rows; record fails on figures not in runs/signoff.csv; synth_cells 1.0416e+05 as printed
+place-k,fdae7c3,place,2,104207,-33.9,-3.177,not run,not run,not run,26769,60,make route from synthesis of fdae7c3 at the pinned thread counts in a second build folder: global placement 494 s and setup repair 424 s; 55.5 % at the floorplan stage (cells 13772 um2 and SRAMs 10885 um2); 60 % after the placement's repair (26769 um2 with fill-free cells)
+cts-l,fdae7c3,cts,2,104207,-13.2,not recorded,9.7,not run,not run,not recorded,not recorded,clock tree of place-k: before the tree's repair setup WNS -174.3 ps and hold WNS -73.1 ps; after it -13.2 ps and +9.7 ps; 8 registers on branch nets given a clock buffer of their own
+grt-h,fdae7c3,grt,2,104207,-0.0,-0.0,12.0,0,not run,27529,62,global route of cts-l in 442 s: no overflow (27.75 % of the resources used); setup WNS -45.6 ps and hold WNS -14.0 ps before its repair and -0.0 ps (TNS -0.0 ns) and +12.0 ps after
+route-g,fdae7c3,route,2,104207,-20.9,-0.086,2.9,0,0,not recorded,not recorded,detailed route of grt-h on fourteen pinned threads in 3242 s: 0 violations and no antenna fault; setup WNS -20.9 ps (u_diff.lanes[1][74] to u_diff.re_s[46] through RVT cells) and TNS -85.5 ps on the stage's own extraction; 37 loads of one BUFx10 net over Liberty's 320 ps slew at SS and one leaf clock pin at 62.9 ps at TT
+eco-p,8620748,eco,2,104207,3.5,0.0,8.0,not run,not run,not recorded,not recorded,make eco on route-g with the ECO scripts of fdae7c3: the leaf clkbuf_leaf_81_clk_track to SLVT left its pin at 60.6 ps at TT (over 60); 37 pins over their slew limit and not mended; 801 cells to SLVT (setup +3.5 ps) and 42 one flavour slower (hold +8.0 ps); 328 delay cells placed; stopped in the second round of the held route (the first took 802 s with 4 markers) for the two slew edits
