@@ -207,14 +207,22 @@ resized buffer again, with every other cell locked, and the held route
 ``clk_track`` driving 30 registers over 16 um read 60.6 ps as BUFx8 SLVT
 and became BUFx12f SLVT (54.9 ps on the same wires, run eco-q).
 
+``flow/eco.tcl`` and the timing at the end of the ECO read the constraints
+after the extraction, as sign-off does, because the port budgets count from
+the mean clock arrival at the registers when the SDC is read. Read ahead of
+the extraction, they took the placement's clock estimates: on route-g the
+input path of ``dsc_data[5]``, through two HB4xp67 RVT of the hold repair,
+read +3.5 ps after the swaps where sign-off read -8.1 ps (runs eco-q and
+signoff-o).
+
 ``flow/eco.tcl`` applies those clock swaps first, so that their registers'
 earlier clock is timed with the rest, then reads ``5_route`` and repairs what still misses on those
 parasitics without moving a cell or changing a wire. ASAP7's RVT, LVT and
 SLVT cells share one layout, so a change of flavour keeps every pin where it
 was and the extracted parasitics stay valid. In up to six rounds the stage
 swaps to SLVT every RVT and LVT cell of the data part of each path within
-15 ps of its setup (the launching scan flop included, clock gates and delay
-cells left alone), except a cell that drives a hold path with less than
+15 ps of its setup (the launching scan flop and delay cells included, clock
+gates left alone), except a cell that drives a hold path with less than
 8 ps. The
 clock network ahead of each startpoint is left out, because its buffers
 clock many other registers. OpenSTA lists a path's pins from the endpoint

@@ -25,10 +25,6 @@ set eco_setup_margin [setting ECO_SETUP_MARGIN 15]
 set eco_delay_margin [setting ECO_DELAY_MARGIN 12]
 
 load_stage $eco_source
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 proc report_slack {label} {
@@ -55,8 +51,16 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "flow: [expr {[llength $clock_swaps] / 2}] clock buffers swapped to SLVT for the clock-pin slew"
 
-# Time on parasitics extracted from the routed wires.
+# Time on parasitics extracted from the routed wires. The constraints are
+# read after the extraction, as sign-off reads them: their port budgets count
+# from the mean clock arrival at the registers when they are read, and read
+# ahead of it they took the clock estimates of the placement. On route-g
+# that read the input path of dsc_data[5] at +3.5 ps after the swaps, where
+# sign-off read -8.1 ps (runs eco-q and signoff-o).
 extract_routed $results/$eco_source.spef
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_slack "routed, before the ECO"
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -140,7 +144,10 @@ proc swap_to_slvt {setup_margin hold_margin} {
     dict for {name inst} [data_path_cells $path_end 1] {
       set cell [sta::sta_to_db_inst $inst]
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$cell getMaster] getName] -> base]} { continue }
-      if {[regexp {^(ICG|HB)} $base]} { continue }
+      # A delay cell on a setup path may go faster too, where the hold
+      # check below leaves it the hold margin: on route-g an input port's
+      # path held two HB4xp67 RVT from the hold repair and missed setup.
+      if {[regexp {^ICG} $base]} { continue }
       set fast [$db findMaster ${base}_ASAP7_75t_SL]
       if {$fast ne "NULL"} {
         dict set candidates $name [list $fast $inst]

@@ -165,11 +165,12 @@ save_stage $eco_target
 write_def $results/${eco_target}_after.def
 puts "flow: [dict size $changed] nets routed again, listed in $results/${eco_target}_changed_nets.txt"
 
-# time the new route on its own extraction
+# time the new route on its own extraction, with the constraints read after
+# it, as in flow/eco.tcl
+extract_routed $results/$eco_target.spef
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-extract_routed $results/$eco_target.spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "flow: after the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
