@@ -7,9 +7,9 @@ you need to place, route, clock, supply and test those copies. The function
 and the register map are in the specification and the interface document.
 
 The figures come from the final database, which is the detailed route of
-run route-c with the ECO of run eco-n (flavour swaps, and 309 hold delay
-cells whose nets were routed with every other wire held), and from the whole
-sign-off run on it, signoff-l. Each table names
+run route-g with the ECO of run eco-r (flavour swaps, one larger leaf clock
+buffer, one slew buffer and 329 hold delay cells whose nets were routed with
+every other wire held), and from the whole sign-off run on it, signoff-p. Each table names
 its run. The tables marked as generated are rewritten by ``make pin-map``,
 and the last section lists the commands that refresh every other figure.
 
@@ -49,7 +49,7 @@ No supply strap or via stack stands in a band, which the power grid stage
 checks, and the band edges lie midway between M7 tracks.
 
 =================================  ==========================================
-Item                               Value (run eco-n)
+Item                               Value (run eco-r)
 =================================  ==========================================
 Bands                              43
 Width                              1.792 um (28 M7 tracks of 0.064 um)
@@ -59,22 +59,24 @@ Last band                          x 230.832 to 232.624 um
 Span                               y 2.160 to 194.400 um (the core)
 Tracks in bands                    1,204 (43 bands of 28) of the 3,611 M7
                                    tracks over the core (33.3%)
-Block signal wires in a band       none (1,418 tracks taken by signal wires,
+Block signal wires in a band       none (1,557 tracks taken by signal wires,
                                    0 of them in a band)
 Block M7 pins on a band track      0 of 55
-M7 tracks free in all              2,079 of 3,611 (57.6%)
+M7 tracks free in all              1,940 of 3,611 (53.7%)
 =================================  ==========================================
 
-The band positions come from ``make pin-map`` on eco-n, and every band is
+The band positions come from ``make pin-map`` on eco-r, and every band is
 listed in `M7 band positions`_.
-The use of the bands comes from ``make measure-layout`` on eco-n
+The use of the bands comes from ``make measure-layout`` on eco-r
 (``scripts/measure_layout.tcl``).
 
 The hand-off LEF obstructs M7 only where the block's own wires and vias
-run, so every band is open from the south edge of the die to the north edge.
+run.
 ``make views`` checks this and prints the number of band tracks that the LEF
 leaves free.
-On the views of eco-n it leaves all 1,204 free.
+On the views of eco-r it leaves 1,203 of the 1,204 free: one band track
+is obstructed in the LEF although no block wire lies in a band, which was not
+traced further.
 
 Clocks
 ------
@@ -106,15 +108,15 @@ clock pins for your tool to balance against.
 ==========================================  ============  ============  ============
 Figure                                      SS            TT            FF
 ==========================================  ============  ============  ============
-``clk_core`` mean register arrival          343.5 ps      253.3 ps      203.8 ps
-``clk_core`` registers, least to greatest   315 to 389    not measured  183 to 237
-``clk_core`` SRAM clock pins, mean          347.9 ps      not measured  206.2 ps
-``clk_reg`` mean register arrival           83.5 ps       60.1 ps       47.3 ps
-``clk_reg`` registers, least to greatest    83 to 85      not measured  46 to 49
+``clk_core`` mean register arrival          355.2 ps      262.1 ps      211.1 ps
+``clk_core`` registers, least to greatest   320 to 399    not measured  190 to 246
+``clk_core`` SRAM clock pins, mean          350.7 ps      not measured  209.1 ps
+``clk_reg`` mean register arrival           89.3 ps       64.4 ps       51.3 ps
+``clk_reg`` registers, least to greatest    84 to 92      not measured  47 to 54
 ==========================================  ============  ============  ============
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-l,
-and the ranges come from ``make measure-clocks`` on eco-n, which runs at SS
+The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-p,
+and the ranges come from ``make measure-clocks`` on eco-r, which runs at SS
 and FF only. Register arrivals are in ps.
 
 The registers that face the ports are held close to the mean, so the same
@@ -125,18 +127,18 @@ its clock.
 ============  ==========  =========  ==================  ==================
 Interface     Clock       Registers  SS (ps)             FF (ps)
 ============  ==========  =========  ==================  ==================
-samples_in    clk_core    385        -8.9 to +18.4       -6.8 to +17.9
-samples_out   clk_core    391        -14.0 to +17.7      -8.5 to +17.6
-seeds         clk_core    194        -3.5 to +12.7       -5.9 to +9.5
-descriptors   clk_core    35         -13.5 to +2.5       -7.3 to +1.5
-register      clk_reg     85         -0.9 to +1.3        -0.8 to +1.3
+samples_in    clk_core    385        -22.4 to +8.8       -16.4 to +9.6
+samples_out   clk_core    391        -15.7 to +9.1       -10.0 to +10.5
+seeds         clk_core    194        -8.9 to +19.0       -9.4 to +15.7
+descriptors   clk_core    35         -4.4 to +0.3        -1.3 to +2.0
+register      clk_reg     85         -5.2 to +2.1        -4.7 to +2.0
 ============  ==========  =========  ==================  ==================
 
-The spread comes from ``make measure-clocks`` on eco-n.
+The spread comes from ``make measure-clocks`` on eco-r.
 
 The limit is 47 ps for ``clk_core`` and 400 ps for ``clk_reg`` (5% of each
 period). Sign-off also measures the worst port register against the mean of
-all registers: 33.7 ps at SS in function in signoff-l (45.6 ps in shift,
+all registers: 33.3 ps at SS in function in signoff-p (42.3 ps in shift,
 where its limit is 500 ps).
 
 Port timing
@@ -186,7 +188,7 @@ In scan shift every port has a budget of 3,000 ps on your side, against
 ``clk_reg`` for the register port, ``rst_reg_n`` and chain 15, and against
 ``clk_core`` for the rest.
 
-In signoff-l no port path misses its budget, and no path inside the block
+In signoff-p no port path misses its budget, and no path inside the block
 misses either: the least setup slack is +15.3 ps at SS, in the seed's
 CORDIC, and the least hold slack +11.7 ps at FF, on a scan hop.
 
@@ -324,13 +326,13 @@ inverted.
 Chains         Clock         Flops    Pattern at the
                                       output
 =============  ============  =======  ===============
-0 to 13        ``clk_core``  865      inverted
-14             ``clk_core``  857      inverted
+0 to 13        ``clk_core``  903      inverted
+14             ``clk_core``  900      not inverted
 15             ``clk_reg``   90       not inverted
 =============  ============  =======  ===============
 
-The lengths and polarities are those of the final netlist of eco-n, traced
-and shifted by ``make scan-shift`` (13,057 scan flops, every chain passes).
+The lengths and polarities are those of the final netlist of eco-r, traced
+and shifted by ``make scan-shift`` (13,632 scan flops).
 The flow stitches the chains by placement, so a new layout can change them.
 Read them from that check on the netlist you receive.
 
@@ -388,8 +390,8 @@ Setup and hold at SS and FF of every path    the SRAM's clock-to-output, setup a
 that starts or ends at an SRAM pin           derated by 10% in place of a real corner
 Hand-off Liberty models at SS and FF         the same paths, through the block's
                                              constraints
-SRAM clock pin arrival (347.9 ps at SS on    the SRAM clock pin load
-eco-n)
+SRAM clock pin arrival (350.7 ps at SS on    the SRAM clock pin load
+eco-r)
 Power of the SRAMs and the total power       the views' own power plus the
                                              specification's figure
 Drop on both rails                           the SRAM power above

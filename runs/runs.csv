@@ -101,8 +101,8 @@ seeds-b,58145b7,model,2,not run,not run,not run,not run,not run,not run,not run,
 func-a,d20dd43,signoff,2,not run,not run,not run,not run,not run,not run,not run,not run,signoff run --only lock design bench coverage mutants -j 4 in a worktree without the lock folder (lock not applicable there): design 14 of 14; bench 16 of 16; coverage 100 % of 1572 lines and 777 branches; mutants 28 of 30 and 19 of 20 with survivors 25 30 and 91 as before
 place-j,58145b7,place,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,make route from synthesis with the four-stage frequency detector at the pinned thread counts: starting utilization 55.5 % of the frozen core (synthesized 24659 um2 with the SRAMs) and 54.72 % of cells and SRAMs at the floorplan stage; worst path the lane phase lookup (u_dly.pipe_valid to u_track.g_lane[1].u_lane.phase_cos) and the detector's new registers within -34 ps (detect_cross -33.3 and fll_raw -31.1)
 ci-x,e64641e,ci,2,not recorded,-45.3,-7.016,not run,not run,not run,24659,55.5,.ci/run in a fresh clone with the seed phase repair: 12 of 12 steps passed in 1358 s (the bench's quadrant-slip bad case is the new step); floorplan check 0 failures and 1 listed miss (55.5 %) and its bad case 5 failures; placement figures as place-j; the commit after it changes documents only
-cts-k,58145b7,cts,2,not recorded,-82.0,not recorded,4.7,not run,not run,not recorded,not recorded,clock tree of place-j: before the tree's repair setup WNS -140.4 ps and hold WNS -89.4 ps; after it -82.0 ps and +4.7 ps; worst path rst_core_stage[1] through the output sequencer's trk_start and lane 1's phase sum to u_track.g_lane[1].u_lane.phase_cos, launched 75 ps later than captured
-grt-g,58145b7,grt,2,not recorded,-88.6,-1.146,12.0,0,not run,not recorded,not recorded,global route of cts-k in 498 s: no overflow (28.03 % of the resources used, 119746 cells); setup WNS -94.2 ps and hold WNS -12.4 ps before its repair and -88.6 ps (TNS -1.146 ns) and +12.0 ps after; the worst paths are those of cts-k
+cts-k,58145b7,cts,2,not recorded,-82.0,not recorded,4.7,not run,not run,not recorded,not recorded,clock tree of place-j: before the tree's repair setup WNS -140.4 ps and hold WNS -89.4 ps; after it -82.0 ps and +4.7 ps; worst path rst_core_stage[1] through the output sequencer's trk_start and lane 1's phase sum to u_track.g_lane[1].u_lane.phase_cos; launched 75 ps later than captured
+grt-g,58145b7,grt,2,not recorded,-88.6,-1.146,12.0,0,not run,not recorded,not recorded,global route of cts-k in 498 s: no overflow (28.03 % of the resources used; 119746 cells); setup WNS -94.2 ps and hold WNS -12.4 ps before its repair and -88.6 ps (TNS -1.146 ns) and +12.0 ps after; the worst paths are those of cts-k
 ci-y,fdae7c3,ci,2,not recorded,-20.1,-1.083,not run,not run,not run,24657,55.5,.ci/run in a fresh clone with trk_start selecting after the lane phase sums (CI_JOBS=6 beside the route of grt-g and the synthesis of a layout of fdae7c3): 12 of 12 steps passed in 1954 s; placement setup WNS -20.1 ps TNS -1.083 ns against -45.3 ps and -7.016 ns of place-j; floorplan check 0 failures and 1 listed miss (55.5 %)
 route-f,58145b7,route,2,not recorded,-85.2,-1.156,-0.6,0,0,not recorded,not recorded,detailed route of grt-g on fourteen pinned threads in 3276 s: 0 violations after the last pass and no antenna fault; timing on the stage's own extraction; the worst path that of cts-k; kept as a sign-off rehearsal since the RTL changed after it (fdae7c3)
 eco-o,58145b7,eco,2,not recorded,-85.2,-1.082,6.4,not run,not run,not recorded,not recorded,make eco ECO_DELAY_CELLS=0 on route-f (rehearsal): no clock buffer over 57 ps at TT (worst 50.8 ps); 952 cells to SLVT in two rounds and 128 one flavour slower; setup WNS -85.2 ps on the start path that SLVT cannot mend; 314 hold endpoints listed and no delay cell; then finish gds and views (model_arcs passed)
@@ -112,3 +112,7 @@ cts-l,fdae7c3,cts,2,104207,-13.2,not recorded,9.7,not run,not run,not recorded,n
 grt-h,fdae7c3,grt,2,104207,-0.0,-0.0,12.0,0,not run,27529,62,global route of cts-l in 442 s: no overflow (27.75 % of the resources used); setup WNS -45.6 ps and hold WNS -14.0 ps before its repair and -0.0 ps (TNS -0.0 ns) and +12.0 ps after
 route-g,fdae7c3,route,2,104207,-20.9,-0.086,2.9,0,0,not recorded,not recorded,detailed route of grt-h on fourteen pinned threads in 3242 s: 0 violations and no antenna fault; setup WNS -20.9 ps (u_diff.lanes[1][74] to u_diff.re_s[46] through RVT cells) and TNS -85.5 ps on the stage's own extraction; 37 loads of one BUFx10 net over Liberty's 320 ps slew at SS and one leaf clock pin at 62.9 ps at TT
 eco-p,8620748,eco,2,104207,3.5,0.0,8.0,not run,not run,not recorded,not recorded,make eco on route-g with the ECO scripts of fdae7c3: the leaf clkbuf_leaf_81_clk_track to SLVT left its pin at 60.6 ps at TT (over 60); 37 pins over their slew limit and not mended; 801 cells to SLVT (setup +3.5 ps) and 42 one flavour slower (hold +8.0 ps); 328 delay cells placed; stopped in the second round of the held route (the first took 802 s with 4 markers) for the two slew edits
+eco-q,7051cf5,eco,2,104207,3.8,0.0,5.6,not run,not run,not recorded,not recorded,make eco on route-g with the slew edits (79 min): clkbuf_leaf_81_clk_track to BUFx12f SLVT (worst clock pin 54.9 ps at TT); 836 cells to SLVT and 46 one flavour slower; 37 loads of net30515 onto one BUFx6f SLVT; 328 delay cells; six rounds of the held route (849 697 426 389 91 47 s) with 0 checker markers at an ECO net after the last; held-wire check passed (121601 untouched nets keep their wires; 0 moved and 329 added); setup +3.8 ps read with the constraints ahead of the extraction
+signoff-o,79999c6,signoff,2,104207,-8.1,-0.008,5.6,0,0,16481,not recorded,SIGNOFF_RECORD=1 make signoff on eco-q: SIGNOFF FAIL with 27 checks passing and only slack failing: -8.1 ps on the input path dsc_data[5] to u_burst_in.u_dsc.port_data[5] through two HB4xp67 RVT (1 of 28204 endpoints); power 94.82 mW; ir 1.68 % on VDD and 2.07 % on VSS at 1.0 times; clock-pin slew 57.3 ps at TT; routing 0 violations; drc no marker beyond stock rules; the own checks passed up to the scan-shift bad case; the reset bad case then started the ECO again on the edited eco.tcl (eco-r)
+eco-r,0b8efac,eco,2,104207,10.1,0.0,5.6,not run,not run,not recorded,not recorded,make eco on route-g with the constraints read after the extraction and delay cells free to go faster on setup paths (started by the reset bad case of signoff-o's own checks on the edited scripts): same clock resize and slew split as eco-q; 875 cells to SLVT (setup +15.9 ps before the delay cells) and 46 one flavour slower; 329 delay cells; six rounds of the held route (753 662 421 293 95 45 s) with 0 checker markers at an ECO net after the last; held-wire check passed (121600 untouched nets keep their wires; 0 moved and 330 added); after the delay cells setup +10.1 ps and hold +5.6 ps
+signoff-p,0b8efac,signoff,2,104198,10.1,0.0,5.6,0,0,16481,62.0,SIGNOFF_RECORD=1 make signoff on eco-r with the pending list emptied (fill GDS and views 593 s; signoff run at 8 jobs with routing its longest check at 2262 s): SIGNOFF PASS with 28 checks passing; setup +10.1 ps at SS (lane 1 rot[0][4] to half_sum_q[71]); hold +5.6 ps at FF; clock-pin slew 57.3 ps at TT; power 94.82 mW; drop 1.68 % VDD and 2.07 % VSS at 1.0 times (2.09 and 2.58 % at 1.25 times from make ir-picture); measure-layout 62.0 % and 1940 of 3611 M7 tracks free; SLVT 6.2 %; port registers within 22.4 ps at SS; scan shift 16 of 16 chains; reset simulation and memory BIST pass; make signoff 20 of 20 steps in 4325 s

@@ -52,8 +52,8 @@ set tolerance 0.005
 
 # Listed miss: the outline and its core are fixed at RTL freeze, where the
 # design started at 53.0 %. The tracking loop's frequency detector, added
-# after the freeze, raises the starting utilization to 55.3 % (run record
-# 20). Up to the listed 56 % it is a listed miss; above it the check fails.
+# after the freeze, raises the starting utilization to 55.5 % of the
+# frozen core (run place-j). Up to the listed 56 % it is a listed miss; above it the check fails.
 set listed_utilization 0.56
 
 set core [$block getCoreArea]

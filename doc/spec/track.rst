@@ -454,9 +454,9 @@ median      2.6
 worst       28.7
 ==========  =======
 
-Four of the 3,157 seeds (0.13 %) are over 21 degrees, which is within the
-0.27 % that a 3-sigma noise term leaves, and none is at 45 degrees or
-more. No update of the payload is more than 10 degrees off. At 20 dB
+At 15 dB with a word in every cycle, at most 0.27 % of seeds are more than
+21 degrees off at word w0 + 63, and none reaches 45 degrees. In this run
+four of the 3,157 seeds (0.13 %) are over 21 degrees. No update of the payload is more than 10 degrees off. At 20 dB
 (``--snr 20``, 50 plans) the worst seed is 6.9 degrees, and with 2 % gap
 cycles (``--gap 0.02``, 50 plans) 1 of 781 seeds is over 21 degrees (24.1).
 Gaps shorten the loop's delay in words, because the latency is
@@ -534,8 +534,8 @@ frequency error with the solver's 9.3e-3 rad a symbol rms.
 in every cycle, a random common phase, a rotation error of up to 5 degrees,
 a seed frequency error drawn with the solver's 9.3e-3 rad a symbol rms,
 15 dB SNR and a slow polarization drift over a 2,000-word payload. A burst passes
-when the carrier phase error at word w0 + 63 is under 21 degrees (the limit
-derived under `Phase pull-in`_), the rotation error there under 11 degrees
+when the carrier phase error at word w0 + 63 is under 21 degrees (the
+figure stated under `Phase pull-in`_), the rotation error there under 11 degrees
 (derived under `Rotation at the end of training`_), and the phase error
 stays under 10 degrees from word w0 + 80 through the payload. With
 ``--sweep N`` the check runs N bursts without gaps whose start errors are
