@@ -91,7 +91,7 @@ ci-u,fb6d346,ci,2,not recorded,-21.9,-0.108,not run,not run,not run,14657,57.9,.
 ci-v,fb8f587,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorded,59.1,.ci/run in a fresh clone with the loop frequency detector in the RTL: 11 of 11 steps passed in 1284 s; starting utilization 54.6% of the frozen core reported as the floorplan check's listed miss (0 failures and 1 listed miss) and its bad case failing 5 items; placement setup WNS -141.8 ps TNS -24.46 ns as ci-t (u_track.word_kappa_im from the lane outputs); bench 14 of 16 (delay and tracking one seed each) so coverage and mutants are open; 47 mutant proofs pass in 620 s and their bad cases fail
 ci-w,da69f4b,ci,2,not recorded,-141.8,-24.46,not run,not run,not run,not recorded,59.1,.ci/run in a fresh clone of the landed tree: 11 of 11 steps passed in 1221 s with the figures of ci-v
 cts-j,fb8f587,cts,2,not recorded,-32.8,not recorded,8.5,not run,not run,not recorded,not recorded,make route from synthesis on the repaired RTL with the loop frequency detector at the pinned thread counts: placement as ci-v (setup WNS -141.8 ps); after the tree setup WNS -169.9 ps and hold WNS -82.3 ps; after the tree's repair setup WNS -32.8 ps and hold WNS 8.5 ps
-grt-f,fb8f587,grt,2,not recorded,-49.5,-0.634,12.0,0,not run,not recorded,not recorded,global route of cts-j: no overflow on any layer (26.58% of the resources used); setup WNS -57.0 ps and hold WNS 0.8 ps before its repair and -49.5 ps (TNS -0.634 ns) and 12.0 ps after; detailed route started and was stopped with the working session
+grt-f,fb8f587,grt,2,not recorded,-49.5,-0.634,12.0,0,not run,not recorded,not recorded,global route of cts-j: no overflow on any layer (26.58% of the resources used); setup WNS -57.0 ps and hold WNS 0.8 ps before its repair and -49.5 ps (TNS -0.634 ns) and 12.0 ps after; detailed route started and stopped before its end when the machine stopped
 route-e,fb8f587,route,2,not recorded,-24.2,-0.230,5.7,0,0,not recorded,not recorded,detailed route of grt-f on fourteen pinned threads in 3176 s (7c4e128 flow scripts): 0 violations after the last pass and no antenna fault; timing on the stage's own extraction; the ECO was stopped when the seed phase repair began; rehearsal only since the RTL changed after it
 power-b,fb8f587,signoff,2,not recorded,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=../../rehearsal/5_route --only power -j 3 on route-e from commit 7c4e128 (window 3248.8 to 9256.15 ns): power_mw 91.642; every item passed but the pending row; 354 s
 ir-b,fb8f587,signoff,2,not recorded,not run,not run,not run,not run,not run,not recorded,not recorded,signoff run -D final=../../rehearsal/5_route --only ir -j 3 on route-e as power-b: static drop 1.63 % (11.4 mV) on VDD and 1.75 % (12.2 mV) on VSS at 1.0 times; every item passed but the pending row; 651 s
