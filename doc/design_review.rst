@@ -72,7 +72,7 @@ Findings while building
 ID     Failing case                                Severity  Fix                                             Covered by
 =====  ==========================================  ========  ==============================================  ==========================
 B1     The correlator metric was given a range of  serious   Range corrected to 0 to 256 and the reset       ``registers``,
-       0 to 512, and the reset threshold of 320              threshold set to 144 (sync fields give 168 to   every traffic run
-       could never be reached, so no burst was               256 with the cases' noise, other words at most
-       found after a reset                                   120)
+       0 to 512, and the reset threshold of 320              threshold set to 144 (0.17 % of sync fields     every traffic run
+       could never be reached, so no burst was               stay below it with the cases' noise and 1.36 %
+       found after a reset                                   at 15 dB, section Metric arithmetic)
 =====  ==========================================  ========  ==============================================  ==========================

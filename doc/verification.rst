@@ -490,8 +490,11 @@ Decisions where the specification is open
 
 Every run writes ``CORR`` = 144, the reset value, before it enables the
 engine, except the segments of `Correlator boundaries`_. With the cases'
-noise a sync field gives a metric of 168 to 256, and the highest metric
-elsewhere in a stream is 120.
+noise 0.17 % of sync fields stay below that threshold, and 1.36 % at 15 dB
+(Correlator arithmetic, section Metric arithmetic). In a strict run the
+generator stops on a burst that is not found unless its plan allows misses
+(``check_plan`` in ``tests/cases/gen_cases.py``), so the fixed seeds of the
+committed cases give no sync field below the threshold.
 
 The cycle rules of the output sequencer (loop start, seed, updates and
 write-back in the cycle of their word, with the loop registers of that

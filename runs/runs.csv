@@ -117,3 +117,8 @@ signoff-o,79999c6,signoff,2,104207,-8.1,-0.008,5.6,0,0,16481,not recorded,SIGNOF
 eco-r,0b8efac,eco,2,104207,10.1,0.0,5.6,not run,not run,not recorded,not recorded,make eco on route-g with the constraints read after the extraction and delay cells free to go faster on setup paths (started by the reset bad case of signoff-o's own checks on the edited scripts): same clock resize and slew split as eco-q; 875 cells to SLVT (setup +15.9 ps before the delay cells) and 46 one flavour slower; 329 delay cells; six rounds of the held route (753 662 421 293 95 45 s) with 0 checker markers at an ECO net after the last; held-wire check passed (121600 untouched nets keep their wires; 0 moved and 330 added); after the delay cells setup +10.1 ps and hold +5.6 ps
 signoff-p,0b8efac,signoff,2,104198,10.1,0.0,5.6,0,0,16481,62.0,SIGNOFF_RECORD=1 make signoff on eco-r with the pending list emptied (fill GDS and views 593 s; signoff run at 8 jobs with routing its longest check at 2262 s): SIGNOFF PASS with 28 checks passing; setup +10.1 ps at SS (lane 1 rot[0][4] to half_sum_q[71]); hold +5.6 ps at FF; clock-pin slew 57.3 ps at TT; power 94.82 mW; drop 1.68 % VDD and 2.07 % VSS at 1.0 times (2.09 and 2.58 % at 1.25 times from make ir-picture); measure-layout 62.0 % and 1940 of 3611 M7 tracks free; SLVT 6.2 %; port registers within 22.4 ps at SS; scan shift 16 of 16 chains; reset simulation and memory BIST pass; make signoff 20 of 20 steps in 4325 s
 ci-aa,f64a565,ci,2,not recorded,-20.1,-1.083,not run,not run,not run,24657,55.5,.ci/run in a fresh clone of the signed-off commit with an empty HOME (CI_JOBS=6 beside the synthesis and placement of a rebuild): 12 of 12 steps passed in 1004 s; placement setup WNS -20.1 ps TNS -1.083 ns as ci-y; floorplan check 0 failures and 1 listed miss (55.5 %) and its bad case 5 failures; the function and early sign-off checks end PARTIAL as in every CI run
+sync-a,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/front/sync_misses.py (10^6 sync fields for each noise; random unitary channels; offsets up to 1e-3 rad a symbol; seed 1): below the reset threshold of 144 1.36 % at 15 dB; 0.45 % at 25 dB and 0.17 % at 0.5 LSB; none below 128; every one below 144 at 15 dB within 6.8 degrees of one polarization axis; 47 s
+miss-a,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --jobs 2 (the draws of block_seeds.py at 15 dB): 43 of 3200 bursts without a seed as in seeds-b; each one's last sync word inside its window and its metric 128 (2) 132 (9) 136 (9) or 140 (23) at its own word and phase; one polarization gives 128 and the other 0 to 12
+miss-b,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --jobs 2 --thresh 128: every burst has a metric of 128 or more at its sync word; one window (plan 7 burst index 6) takes a hit 30 words ahead of its sync field on a word whose metric is 128 and its burst gets no seed
+miss-c,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --jobs 2 --snr 25: 22 of 3200 bursts without a seed; all 22 below the threshold at their own sync word; about 14 expected from sync-a
+miss-d,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --first 201 --jobs 2 --snr 25: 18 of 3200 bursts without a seed; all 18 below the threshold at their own sync word; with miss-c 40 against about 29 expected (about two standard deviations over; not looked into)

@@ -38,9 +38,28 @@ counts negative terms and never forms C itself. The metric of a phase is
 
 The largest M is 256, reached when the sync fills both polarizations, so a
 threshold above 256 never gives a hit. The reset value of ``CORR.thresh`` is
-144, below the 168 to 256 that a sync field gives with the test cases' noise
-and above the 120 seen elsewhere in a stream. A clean sync on X alone with no
-signal on Y gives about 148.
+144. Each polarization adds at most 128, and a channel that puts nearly all
+of the sync into one polarization leaves the other term to noise, which
+averages 18 and is 12 or less in 38 % of draws. Such a sync field stays
+below 144, and is not found, whenever that term is under 16, so the reset
+threshold misses a share of sync fields that grows with the noise:
+
+==================================  =================  ====================
+Noise on I and Q                    Below 144          Below 136 and 152
+==================================  =================  ====================
+0.5 LSB (the test cases' default)   0.17 %             0.03 % and 0.40 %
+1.80 LSB (25 dB)                    0.45 %             0.09 % and 0.96 %
+5.69 LSB (15 dB)                    1.36 %             0.28 % and 2.91 %
+==================================  =================  ====================
+
+The figures come from ``tests/unit/front/sync_misses.py`` (10^6 sync fields
+each, random unitary channels, frequency offsets up to 1e-3 rad a symbol,
+run sync-a). No sync field gives less than 128, and every one below 144 at
+15 dB is within 7 degrees of one polarization axis. A lower threshold
+takes false hits instead. In 200 plans of sixteen bursts at 15 dB
+(``tests/unit/track/seed_misses.py``), a threshold of 128 finds the 43
+bursts that 144 misses, but one window then takes a hit on a word 30 words
+ahead of its sync field, whose metric is 128 (runs miss-a and miss-b).
 
 Pipeline
 ~~~~~~~~

@@ -118,9 +118,16 @@ Open:
   the stated figure of at most 0.27 % over 21 degrees and none at 45
   degrees (Loop arithmetic, section Phase pull-in; run seeds-b).
 - The same block model runs find 43 of 3,200 bursts at 15 dB (1.3 %) in no
-  window, on the RTL before and after the loop repair alike, so the cause
-  lies in the search and not in the loop. The specification gives no miss
-  rate at 15 dB, and this was not looked into further (run seeds-b).
+  window (run seeds-b). Each of them is sampled inside its window, and its
+  sync metric is 128 to 140 at its own word and phase, under the reset
+  threshold of 144, because its channel puts nearly all of the sync field
+  into one polarization and the other adds noise alone (run miss-a). The
+  threshold lets 1.36 % of sync fields through random channels stay below
+  it at 15 dB and 0.45 % at 25 dB (run sync-a). The specification gives no
+  miss rate at 15 dB. At 25 dB two batches of 200 plans missed 22 and 18
+  bursts, every one below the threshold at its own sync word, against about
+  14 each that run sync-a leads to expect (runs miss-c and miss-d). That
+  excess was not looked into.
 - Hold at FF is +5.6 ps and setup at SS +10.1 ps, short of the ECO's aims
   of 8 and 15 ps. The setup swaps found no LVT or RVT cell left on the paths
   within 15 ps. The worst hold is a scan hop from u_diff.re_c[40] into lane
