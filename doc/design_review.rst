@@ -33,7 +33,7 @@ R6     Bridge toggles reset by one domain only     serious   Level four-phase ha
 R7     Synchronous reset behind closed gates;      serious   Reset ORed into every gate enable; port flags   ``reset_core``,
        port flags high into a reset                          gated by the asynchronously asserted reset      ``make reset-sim`` (passed
                                                                                                              on the final netlist of
-                                                                                                             run eco-r)
+                                                                                                             run eco-s)
 R8     D changed while words are in the line       serious   D clamped to 192 to 512 and applied only at     ``delay``,
                                                              the next enable, which flushes the line         ``registers``,
                                                                                                              ``disable``
@@ -44,12 +44,12 @@ R10    Macros did not fit the outline              serious   Backs of neighbouri
 R11    Loop cell budget a third of its products    serious   Own lane count T = 2; totals from the first     first synthesis
                                                              synthesis                                       (runs/)
 R12    Per-unit clock gates break the port-        serious   Every ``clk_core`` register one gate deep,      ``make measure-clocks``
-       register window                                       synchronizers aside                             on eco-r: within 22.4 ps
-                                                                                                             of the mean at SS, 16.4
+       register window                                       synchronizers aside                             on eco-s: within 26.2 ps
+                                                                                                             of the mean at SS, 19.9
                                                                                                              ps at FF
-R13    Bump array centred on the die fails the     serious   Array half a pitch off the centre lines, 16     sign-off's ir check, not
-       drop budget                                           bumps; each SRAM joined to M8 by its own via    yet run on the final
-                                                             stacks; a stack at every same-net M5 and M8     layout (open)
+R13    Bump array centred on the die fails the     serious   Array half a pitch off the centre lines, 16     sign-off's ir check
+       drop budget                                           bumps; each SRAM joined to M8 by its own via    (signoff-q: 1.81 % on
+                                                             stacks; a stack at every same-net M5 and M8     each rail at 1.0 times)
                                                              crossing, counted by the grid stage
 R14    Search windows without a time reference:    serious   Window starts chained from the previous         ``ordering`` (one
        a silent ONU loses the bursts queued                  descriptor's window start, the first from its   silent ONU among

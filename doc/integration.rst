@@ -7,9 +7,9 @@ you need to place, route, clock, supply and test those copies. The function
 and the register map are in the specification and the interface document.
 
 The figures come from the final database, which is the detailed route of
-run route-g with the ECO of run eco-r (flavour swaps, one larger leaf clock
-buffer, one slew buffer and 329 hold delay cells whose nets were routed with
-every other wire held), and from the whole sign-off run on it, signoff-p. Each table names
+run route-h with the ECO of run eco-s (flavour swaps and 310 hold delay
+cells whose nets were routed with every other wire held), and from the
+whole sign-off run on it, signoff-q. Each table names
 its run. The tables marked as generated are rewritten by ``make pin-map``,
 and the last section lists the commands that refresh every other figure.
 
@@ -49,7 +49,7 @@ No supply strap or via stack stands in a band, which the power grid stage
 checks, and the band edges lie midway between M7 tracks.
 
 =================================  ==========================================
-Item                               Value (run eco-r)
+Item                               Value (run eco-s)
 =================================  ==========================================
 Bands                              43
 Width                              1.792 um (28 M7 tracks of 0.064 um)
@@ -59,24 +59,24 @@ Last band                          x 230.832 to 232.624 um
 Span                               y 2.160 to 194.400 um (the core)
 Tracks in bands                    1,204 (43 bands of 28) of the 3,611 M7
                                    tracks over the core (33.3%)
-Block signal wires in a band       none (1,557 tracks taken by signal wires,
+Block signal wires in a band       none (1,485 tracks taken by signal wires,
                                    0 of them in a band)
 Block M7 pins on a band track      0 of 55
-M7 tracks free in all              1,940 of 3,611 (53.7%)
+M7 tracks free in all              2,012 of 3,611 (55.7%)
 =================================  ==========================================
 
-The band positions come from ``make pin-map`` on eco-r, and every band is
+The band positions come from ``make pin-map`` on eco-s, and every band is
 listed in `M7 band positions`_.
-The use of the bands comes from ``make measure-layout`` on eco-r
+The use of the bands comes from ``make measure-layout`` on eco-s
 (``scripts/measure_layout.tcl``).
 
 The hand-off LEF obstructs M7 only where the block's own wires and vias
 run.
 ``make views`` checks this and prints the number of band tracks that the LEF
 leaves free.
-On the views of eco-r it leaves 1,203 of the 1,204 free: one band track
-is obstructed in the LEF although no block wire lies in a band, which was not
-traced further.
+On the views of eco-s it leaves 1,202 of the 1,204 free: two band tracks
+are obstructed in the LEF although no block wire lies in a band, which was
+not traced further.
 
 Clocks
 ------
@@ -108,15 +108,15 @@ clock pins for your tool to balance against.
 ==========================================  ============  ============  ============
 Figure                                      SS            TT            FF
 ==========================================  ============  ============  ============
-``clk_core`` mean register arrival          355.2 ps      262.1 ps      211.1 ps
-``clk_core`` registers, least to greatest   320 to 399    not measured  190 to 246
-``clk_core`` SRAM clock pins, mean          350.7 ps      not measured  209.1 ps
-``clk_reg`` mean register arrival           89.3 ps       64.4 ps       51.3 ps
-``clk_reg`` registers, least to greatest    84 to 92      not measured  47 to 54
+``clk_core`` mean register arrival          361.2 ps      267.0 ps      215.4 ps
+``clk_core`` registers, least to greatest   336 to 408    not measured  198 to 256
+``clk_core`` SRAM clock pins, mean          368.8 ps      not measured  219.9 ps
+``clk_reg`` mean register arrival           85.5 ps       62.2 ps       50.2 ps
+``clk_reg`` registers, least to greatest    84 to 88      not measured  49 to 52
 ==========================================  ============  ============  ============
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-p,
-and the ranges come from ``make measure-clocks`` on eco-r, which runs at SS
+The mean arrivals are sign-off's ``clock_arrival`` figures of signoff-q,
+and the ranges come from ``make measure-clocks`` on eco-s, which runs at SS
 and FF only. Register arrivals are in ps.
 
 The registers that face the ports are held close to the mean, so the same
@@ -127,18 +127,18 @@ its clock.
 ============  ==========  =========  ==================  ==================
 Interface     Clock       Registers  SS (ps)             FF (ps)
 ============  ==========  =========  ==================  ==================
-samples_in    clk_core    385        -22.4 to +8.8       -16.4 to +9.6
-samples_out   clk_core    391        -15.7 to +9.1       -10.0 to +10.5
-seeds         clk_core    194        -8.9 to +19.0       -9.4 to +15.7
-descriptors   clk_core    35         -4.4 to +0.3        -1.3 to +2.0
-register      clk_reg     85         -5.2 to +2.1        -4.7 to +2.0
+samples_in    clk_core    385        -26.2 to +7.9       -19.9 to +9.0
+samples_out   clk_core    391        -16.9 to +12.4      -13.2 to +13.4
+seeds         clk_core    194        -2.6 to +17.7       -3.5 to +10.4
+descriptors   clk_core    35         -2.6 to +12.4       -3.5 to +13.6
+register      clk_reg     85         -1.9 to +3.0        -1.3 to +2.0
 ============  ==========  =========  ==================  ==================
 
-The spread comes from ``make measure-clocks`` on eco-r.
+The spread comes from ``make measure-clocks`` on eco-s.
 
 The limit is 47 ps for ``clk_core`` and 400 ps for ``clk_reg`` (5% of each
 period). Sign-off also measures the worst port register against the mean of
-all registers: 33.3 ps at SS in function in signoff-p (42.3 ps in shift,
+all registers: 39.4 ps at SS in function in signoff-q (43.8 ps in shift,
 where its limit is 500 ps).
 
 Port timing
@@ -188,9 +188,10 @@ In scan shift every port has a budget of 3,000 ps on your side, against
 ``clk_reg`` for the register port, ``rst_reg_n`` and chain 15, and against
 ``clk_core`` for the rest.
 
-In signoff-p no port path misses its budget, and no path inside the block
-misses either: the least setup slack is +15.3 ps at SS, in the seed's
-CORDIC, and the least hold slack +11.7 ps at FF, on a scan hop.
+In signoff-q no port path misses its budget, and no path inside the block
+misses either. The least setup slack is +14.7 ps at SS, from the input
+register of ``ing_data`` into the correlator, and the least hold slack
++12.0 ps at FF, on a scan hop.
 
 Resets
 ------
@@ -285,21 +286,24 @@ distribution must fit in the rest.
 The block's drop is judged by sign-off's ir check, at the workload's power
 against 2.4% of the supply, which is the specification's 3% at 1.25 times
 that power. ``make ir-picture`` draws the check's solution at 1.25 times.
+The figures below come from signoff-q and ``make ir-picture IR_RUN=eco-s``.
 
 ==============================================  =============  =============
 Figure                                          VDD            VSS
 ==============================================  =============  =============
 Specification's limit, 1.25 times peak power    3% (21 mV)     3% (21 mV)
-Sign-off's ir check, 1.25 times                 not yet run    not yet run
-                                                on the final   on the final
-                                                layout         layout
+Sign-off's ir check, 1.0 times                  1.81%          1.81%
+                                                (12.6 mV)      (12.7 mV)
+Sign-off's ir check, 1.25 times                 2.26%          2.27%
+                                                (15.8 mV)      (15.9 mV)
 ==============================================  =============  =============
 
 Power
 -----
 
-The power of one copy at the peak workload is the figure of sign-off's
-power check, which has not yet run on the final layout.
+The power of one copy at the peak workload is 94.6 mW at TT, the figure of
+sign-off's power check in signoff-q. The SRAMs draw 29.0 mW of it and the
+clock network 10.5 mW, and leakage is 1.3 mW.
 
 The workload is the testbench run ``workload``: 30 back-to-back minimum
 bursts from two alternating ONUs at D = 512. The power is averaged over the
@@ -331,7 +335,7 @@ Chains         Clock         Flops    Pattern at the
 15             ``clk_reg``   90       not inverted
 =============  ============  =======  ===============
 
-The lengths and polarities are those of the final netlist of eco-r, traced
+The lengths and polarities are those of the final netlist of eco-s, traced
 and shifted by ``make scan-shift`` (13,632 scan flops).
 The flow stitches the chains by placement, so a new layout can change them.
 Read them from that check on the netlist you receive.
@@ -390,8 +394,8 @@ Setup and hold at SS and FF of every path    the SRAM's clock-to-output, setup a
 that starts or ends at an SRAM pin           derated by 10% in place of a real corner
 Hand-off Liberty models at SS and FF         the same paths, through the block's
                                              constraints
-SRAM clock pin arrival (350.7 ps at SS on    the SRAM clock pin load
-eco-r)
+SRAM clock pin arrival (368.8 ps at SS on    the SRAM clock pin load
+eco-s)
 Power of the SRAMs and the total power       the views' own power plus the
                                              specification's figure
 Drop on both rails                           the SRAM power above

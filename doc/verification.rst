@@ -1478,23 +1478,23 @@ enable of the register file's clock gate X, and from there it reaches
 Results
 ~~~~~~~
 
-The final netlist is that of run eco-r, and all three checks pass on it.
+The final netlist is that of run eco-s, and all three checks pass on it.
 
 =====================  ===============================================  ========  ==========
-Check                  Result on the final netlist of eco-r             Compile   Simulate
+Check                  Result on the final netlist of eco-s             Compile   Simulate
 =====================  ===============================================  ========  ==========
-``make scan-shift``    trace and shift pass, 13,632 of 13,632 scan      16 s      202 s
+``make scan-shift``    trace and shift pass, 13,632 of 13,632 scan      16 s      121 s
                        flops on 16 chains; chains 0 to 13 of 903
-                       flops, chain 14 of 900 and chain 15 of 90; 243
-                       to 461 buffers on each ``clk_core`` chain and 5
+                       flops, chain 14 of 900 and chain 15 of 90; 254
+                       to 444 buffers on each ``clk_core`` chain and 5
                        on chain 15 (the ECO's hold delay cells among
                        them), no inverter
-``make reset-sim``     every output known and 0 in idle after the       19 s      15 s
+``make reset-sim``     every output known and 0 in idle after the       13 s      11 s
                        reset
-``make bist-final``    all nine macros pass                             19 s      62 s
+``make bist-final``    all nine macros pass                             14 s      23 s
 =====================  ===============================================  ========  ==========
 
-Sign-off's gatesim check of signoff-p, which runs the testbench on the final
+Sign-off's gatesim check of signoff-q, which runs the testbench on the final
 netlist, passed 24 of 24 items.
 
 Before the final layout, both checks were run on netlists written from the
@@ -1526,7 +1526,7 @@ through the design slows the reset simulation down about tenfold, as the
 bad case shows.
 
 The bad cases (``make scan-shift-case``, ``make reset-sim-case`` and
-``make bist-final-case``) were run on the final netlist of eco-r by ``make
+``make bist-final-case``) were run on the final netlist of eco-s by ``make
 signoff`` and each failed as required; the table of bad cases above describes
 how each is derived.
 On the final netlist of route-a, ``make bist-final-case`` failed

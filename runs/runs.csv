@@ -122,3 +122,9 @@ miss-a,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,n
 miss-b,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --jobs 2 --thresh 128: every burst has a metric of 128 or more at its sync word; one window (plan 7 burst index 6) takes a hit 30 words ahead of its sync field on a word whose metric is 128 and its burst gets no seed
 miss-c,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --jobs 2 --snr 25: 22 of 3200 bursts without a seed; all 22 below the threshold at their own sync word; about 14 expected from sync-a
 miss-d,1fa8903,model,2,not run,not run,not run,not run,not run,not run,not run,not run,tests/unit/track/seed_misses.py --plans 200 --first 201 --jobs 2 --snr 25: 18 of 3200 bursts without a seed; all 18 below the threshold at their own sync word; with miss-c 40 against about 29 expected (about two standard deviations over; not looked into)
+place-l,f64a565,place,2,104207,-20.1,-1.083,not run,not run,not run,26757,60,make signoff from an empty build folder in a fresh clone on a replaced machine at the pinned thread counts: global placement 191 s and setup repair 282 s; 55.5 % at the floorplan stage; the placement equals that of ci-y and ci-aa and not place-k (-33.9 ps) whose build folder was lost; the cause was not found
+cts-m,f64a565,cts,2,104207,-8.0,not recorded,3.4,not run,not run,not recorded,not recorded,clock tree of place-l: before the tree's repair setup WNS -111.8 ps and hold WNS -84.4 ps; after it -8.0 ps and +3.4 ps; 9 registers on branch nets given a clock buffer of their own
+grt-i,f64a565,grt,2,104207,0.0,0.0,9.1,0,not run,27491,62,global route of cts-m in 320 s: no overflow (27.51 % of the resources used); setup WNS -41.4 ps and hold WNS -4.1 ps before its repair and 0.0 ps and +9.1 ps after
+route-h,f64a565,route,2,104207,-8.3,-0.027,4.4,0,0,not recorded,not recorded,detailed route of grt-i on fourteen pinned threads in 2819 s: 0 violations and no antenna fault; worst clock pin 53.7 ps at TT and no load over Liberty's slew limit
+eco-s,f64a565,eco,2,104207,14.7,0.0,12.0,not run,not run,16442,61.9,make eco on route-h: no clock-buffer swap and no slew split needed; 804 cells to SLVT in two rounds (setup +15.1 ps) and 41 one flavour slower; 310 delay cells; eight rounds of the held route (732 640 477 449 234 251 118 58 s) with 0 checker markers at an ECO net at the end; held-wire check PASS (121227 untouched nets and 0 moved of 126472 components); flow to GDS and views 12158 s
+signoff-q,f64a565,signoff,2,104198,14.7,0.0,12.0,0,0,16442,61.9,SIGNOFF_RECORD=1 make signoff on eco-s: SIGNOFF PASS with 28 checks passing (2331 s at 8 jobs); setup +14.7 ps at SS; hold +12.0 ps at FF; clock-pin slew 53.9 ps at TT; port skew 39.4 ps; power 94.56 mW; drop 1.81 % on VDD and VSS at 1.0 times; 50702 stock DRC markers in 96 windows; own checks 18 of 19 (the IR pictures failed for want of Pillow and passed once it was installed: 2.26 % and 2.27 % at 1.25 times)

@@ -12,27 +12,29 @@ per-ONU state for 256 ONUs is kept in three more. The block is one flat level,
 
 ![Layout of typhoon_acq](doc/images/layout.png)
 
-Final layout of runs route-g and eco-r, from the GDS of eco-r: M3 in green, M5 in red
+Final layout of runs route-h and eco-s, from the GDS of eco-s: M3 in green, M5 in red
 and M7 in dark blue, with the nine SRAMs outlined from their LEFs (the
 delay line along the south edge, per-ONU state in the north; the GDS holds
 the SRAMs as empty cells). The M7 wires keep to the columns between the 43
 bands that are left free for the top level.
 
-The block is **signed off**: `SIGNOFF_RECORD=1 make signoff` on commit
-0b8efac, with the pending list emptied as in the commit after it, ends
-SIGNOFF PASS (run signoff-p), and the 19 own checks and bad cases in it
-pass. The layout is that of the RTL with the
+The block is **signed off**: `SIGNOFF_RECORD=1 make signoff` from an empty
+build folder on commit f64a565 ends SIGNOFF PASS (run signoff-q). Of the
+19 own checks and bad cases in the same run, 18 passed, and the IR
+pictures, which failed there because Pillow was not installed on the new
+machine, passed once it was (below). The layout is that of the RTL with the
 repairs of runs/18_search_loop_power_repairs.rst,
 runs/19_loop_frequency_detector.rst and runs/20_seed_phase_repair.rst: the
 search after a missed window, the loop's frequency tracking, the seed's
 carrier phase with a word in every cycle and the window of the power and
-drop checks. It was laid out once from synthesis of commit fdae7c3
-(place-k to route-g) and finished by the ECO on the routed database
-(eco-r), which swaps cell flavours, makes one leaf clock buffer larger for
-its pins' slew, gives 37 loads of one long net a buffer of their own, and
-puts 329 delay cells ahead of the hold endpoints left under 12 ps, whose
-nets are routed with every other wire held
-(runs/21_layout_of_the_repaired_rtl.rst).
+drop checks. The committed files lay it out from synthesis (place-l to
+route-h) and finish it by the ECO on the routed database (eco-s), which
+swaps 845 cells' flavours and puts 310 delay cells ahead of the hold
+endpoints left under 12 ps, whose nets are routed with every other wire
+held (runs/22_rebuild_of_the_signed_off_commit.rst). An earlier layout of
+the same RTL (route-g and eco-r) was signed off too (signoff-p,
+runs/21_layout_of_the_repaired_rtl.rst), but its placement did not come
+out again from an empty build folder, so eco-s is the hand-off.
 
 The ECO scripts that gave the earlier layout (eco-n, on commit e8bbfa7)
 are the same files, since changed in place, and run at that commit. The
@@ -44,33 +46,33 @@ target of 53 %, a listed miss (below). Releases 1.4 (eco-n), 1.3 (eco-h),
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +10.1 ps (lane 1's rot[0][4] to half_sum_q[71] in the loop) | signoff-p on eco-r |
-| Hold at SS, TT and FF | no negative slack | +5.6 ps at FF (a scan hop from u_diff.re_c[40] into lane 1's in_xi[6]), +18.4 ps at SS, +11.4 ps at TT | signoff-p on eco-r |
-| Reset removal in scan shift | no negative slack | +29.7 ps at FF, the worst corner | signoff-p on eco-r |
-| Slew and capacitance | Liberty's limits | no pin over (worst slew 312.7 ps at FF against 320 ps) | signoff-p on eco-r |
-| Clock-pin slew | 60 ps | 57.3 ps at TT (lane 1's half_carry_q[16]) | signoff-p on eco-r |
-| Port-register arrivals | within 47 ps of the mean | within 33.3 ps (sign-off, SS), -22.4 to +19.0 ps at SS and -16.4 to +15.7 ps at FF (own check) | signoff-p on eco-r, `make measure-clocks` on eco-r |
-| Clock insertion and skew, `clk_core` registers | reported | mean 355.2 ps, skew 79.0 ps at SS; mean 211.1 ps, skew 56.3 ps at FF | eco-r, `make measure-clocks` |
+| Setup at SS with OCV, core clock | 941 ps period, no negative slack | +14.7 ps (u_ingress.ing_data[63] to the correlator's part_qy[1][3]) | signoff-q on eco-s |
+| Hold at SS, TT and FF | no negative slack | +12.0 ps at FF (a scan hop from u_dly.cap_lo[106] into u_egress.smp_out_data[95]), +16.8 ps at SS, +15.4 ps at TT | signoff-q on eco-s |
+| Reset removal in scan shift | no negative slack | +24.6 ps at FF, the worst corner | signoff-q on eco-s |
+| Slew and capacitance | Liberty's limits | no pin over (worst slew 286.6 ps at SS against 320 ps) | signoff-q on eco-s |
+| Clock-pin slew | 60 ps | 53.9 ps at TT (u_stokes.word[2][0]) | signoff-q on eco-s |
+| Port-register arrivals | within 47 ps of the mean | within 39.4 ps (sign-off, SS), -26.2 to +17.7 ps at SS and -19.9 to +13.6 ps at FF (own check) | signoff-q on eco-s, `make measure-clocks` on eco-s |
+| Clock insertion and skew, `clk_core` registers | reported | mean 361.2 ps, skew 71.9 ps at SS; mean 215.4 ps, skew 58.0 ps at FF | eco-s, `make measure-clocks` |
 | Throughput | 12 symbols per cycle | 12.00 | bench `workload` |
-| Synthesized size | planned at 100,000 cells (sign-off's count, buffers and ties aside) | 98,691 cells (104,207 in Yosys's count) | signoff-p on eco-r, size |
-| Starting utilization | 53% | missed: 55.5% of the frozen core (24,659 um2 of synthesis with the SRAMs), a listed miss of the floorplan check up to 56%; 54.71% of cells and SRAMs at the floorplan stage, a listed miss of the layout measurement; 62.0% in the final layout (120,930 cells) | place-j and place-k, `make check-floorplan`; eco-r, `make measure-layout` |
-| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-p on eco-r, goals |
-| M7 tracks free for the top level | one third | 53.7% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-r, `make measure-layout` |
-| SLVT share | at most 25% | 6.2% (7,549 of 120,930 cells) | eco-r, `make counts` |
-| Static IR drop | 3% at 1.25 times peak power (sign-off's limit 2.4% at 1.0 times) | 1.68% on VDD and 2.07% on VSS at 1.0 times; 2.09% and 2.58% at 1.25 times (doc/images/ir_vdd.png and ir_vss.png) | signoff-p on eco-r, ir; `make ir-picture` |
-| Power at the workload | reported | 94.8 mW at TT, from 3248.8 to 8774.4 ns of the workload run | signoff-p on eco-r, power |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (50,066 markers of the 18 rules that stock blocks break too) | signoff-p on eco-r |
-| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-p on eco-r |
-| Routing | no marker, no open or short | no marker, open or short | signoff-p on eco-r |
-| Testbench, RTL | every run passes | 16 of 16 items, the 15 runs of `tb/run_bench.sh` in twelve sign-off runs | signoff-p on eco-r, bench |
-| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-p on eco-r, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-p on eco-r, mutants |
-| Coverage | 90% of lines and branches | 100% of lines and branches | signoff-p on eco-r, coverage |
+| Synthesized size | planned at 100,000 cells (sign-off's count, buffers and ties aside) | 98,691 cells (104,207 in Yosys's count) | signoff-q on eco-s, size |
+| Starting utilization | 53% | missed: 55.5% of the frozen core (24,659 um2 of synthesis with the SRAMs), a listed miss of the floorplan check up to 56%; 54.71% of cells and SRAMs at the floorplan stage, a listed miss of the layout measurement; 61.9% in the final layout (120,530 cells) | place-j and place-l, `make check-floorplan`; eco-s, `make measure-layout` |
+| Outline | 1.2:1, 235.44 x 196.56 um at freeze | die 235.44 x 196.56 um (goal met), core 231.12 x 192.24 um | signoff-q on eco-s, goals |
+| M7 tracks free for the top level | one third | 55.7% free; no signal wire in the 43 bands (33.3% of the tracks) | eco-s, `make measure-layout` |
+| SLVT share | at most 25% | 6.2% (7,430 of 120,530 cells) | eco-s, `make counts` |
+| Static IR drop | 3% at 1.25 times peak power (sign-off's limit 2.4% at 1.0 times) | 1.81% on VDD and 1.81% on VSS at 1.0 times; 2.26% and 2.27% at 1.25 times (doc/images/ir_vdd.png and ir_vss.png) | signoff-q on eco-s, ir; `make ir-picture` |
+| Power at the workload | reported | 94.6 mW at TT, from 3248.8 to 8774.4 ns of the workload run | signoff-q on eco-s, power |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (50,702 markers of the 18 rules that stock blocks break too) | signoff-q on eco-s |
+| LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-q on eco-s |
+| Routing | no marker, no open or short | no marker, open or short | signoff-q on eco-s |
+| Testbench, RTL | every run passes | 16 of 16 items, the 15 runs of `tb/run_bench.sh` in twelve sign-off runs | signoff-q on eco-s, bench |
+| Testbench, synthesized and final netlists | every run passes | 24 of 24 items | signoff-q on eco-s, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | signoff-q on eco-s, mutants |
+| Coverage | 90% of lines and branches | 100% of lines and branches | signoff-q on eco-s, coverage |
 | Seed carrier phase at w0 + 63, 15 dB | 21 degrees | 4 of 3,157 seeds over 21 (worst 28.7), none at 45 or more, no update over 10 degrees, with a word in every cycle | seeds-b, `tests/unit/track/block_seeds.py --plans 200` |
-| Equivalence and RTL match of the final netlist | proved | pass | signoff-p on eco-r, equiv and rtl |
-| Scan shift | every chain | 16 of 16 chains, 13,632 scan flops | eco-r, `make scan-shift` |
-| Four-state reset | every output known after reset | pass | eco-r, `make reset-sim` |
-| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-r, `make bist-final` |
+| Equivalence and RTL match of the final netlist | proved | pass | signoff-q on eco-s, equiv and rtl |
+| Scan shift | every chain | 16 of 16 chains, 13,632 scan flops | eco-s, `make scan-shift` |
+| Four-state reset | every output known after reset | pass | eco-s, `make reset-sim` |
+| Memory BIST, final netlist | every SRAM passes | 9 of 9 | eco-s, `make bist-final` |
 
 Every figure names the run that made it. runs/runs.csv lists each run, and
 runs/*.rst records the runs that decided something (runs/09_grid_and_second_closure.rst
@@ -90,18 +92,19 @@ of the search, the loop and the power window, runs/19_loop_frequency_detector.rs
 for the loop's frequency detector in the RTL, runs/20_seed_phase_repair.rst
 for the seed's carrier phase with a word in every cycle, the power window's
 end and the first power and drop figures, runs/21_layout_of_the_repaired_rtl.rst
-for the layout and sign-off of the repaired RTL). runs/signoff.csv keeps the
-main figures of signoff-p. The layout of eco-r was made on commit 0b8efac
-from synthesis of the RTL of fdae7c3, which the later commits do not change,
-and its sign-off ran on 0b8efac with the pending list emptied as in the
-commit after it.
+for the layout and sign-off of the repaired RTL,
+runs/22_rebuild_of_the_signed_off_commit.rst for the rebuild of the signed-off
+commit from an empty build folder on a replaced machine). runs/signoff.csv
+keeps the main figures of signoff-q. The layout of eco-s was made on commit
+f64a565 from synthesis of the RTL of fdae7c3, which the later commits do
+not change.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 every unit at full size, the bit-exact model and the self-checking testbench,
 the constraints for both modes, and the flow from synthesis through detailed
-routing, the ECO, fill, GDS and the hand-off views. signoff-p passes every
+routing, the ECO, fill, GDS and the hand-off views. signoff-q passes every
 check that applies: lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
 ir, lvs, drc, corners, parasitics, electrical, slack, clocks, sdc,
@@ -128,23 +131,27 @@ Open:
   bursts, every one below the threshold at its own sync word, against about
   14 each that run sync-a leads to expect (runs miss-c and miss-d). That
   excess was not looked into.
-- Hold at FF is +5.6 ps and setup at SS +10.1 ps, short of the ECO's aims
-  of 8 and 15 ps. The setup swaps found no LVT or RVT cell left on the paths
-  within 15 ps. The worst hold is a scan hop from u_diff.re_c[40] into lane
-  1's in_xi[6], after 329 delay cells at the endpoints under 12 ps. Flat timing at a
-  top can read a block's internal hold some picoseconds worse than the
-  block's own timing, so a top should check these hops (run eco-r).
+- Setup at SS is +14.7 ps, 0.3 ps short of the ECO's aim of 15 ps, since
+  its third round of swaps found no LVT or RVT cell left on the paths within
+  15 ps. Hold at FF is +12.0 ps against the ECO's aim of 8 ps. The worst
+  hold is a scan hop from u_dly.cap_lo[106] into u_egress.smp_out_data[95].
+  Flat timing at a top can read a block's internal hold some picoseconds
+  worse than the block's own timing, so a top should check these hops (run
+  eco-s).
 - The ECO's held route checks its new nets with the router's checker, which
-  also lists 9 markers on single ECO nets and 1,306 between untouched nets in
-  every round; sign-off's routing check finds no marker on the final
-  database (signoff-p).
+  also lists 1,530 markers between untouched nets in every round. Sign-off's
+  routing check finds no marker on the final database (signoff-q).
+- On the replaced machine Pillow was not installed, so the step of
+  `make signoff` that draws the IR pictures failed in signoff-q. With
+  Pillow installed, `make ir-picture IR_RUN=eco-s` drew them from the same
+  solution, and its bad case passed in the same run.
 - When the engine is disabled within eight cycles of an estimator's last
   word, the drain count stops with the control clock above 0 and keeps the
   estimators' clock gate open until the next enable or reset. That costs
   clock power while disabled, not function (verification document, section
   Mutant proofs).
-- The hand-off LEF of eco-r leaves 1,203 of the 1,204 M7 band tracks free:
-  one band track is obstructed in the LEF although no block wire lies in a
+- The hand-off LEF of eco-s leaves 1,202 of the 1,204 M7 band tracks free:
+  two band tracks are obstructed in the LEF although no block wire lies in a
   band (`make measure-layout`), which was not traced further (integration
   notes, section Routing over the block).
 - Sign-off's deck runs on 96 of the die's 480 windows. The further draws
@@ -210,8 +217,8 @@ tool that the project needs and is not part of this repository.
 
 ## Hand-off views
 
-The views of the final layout are those of run eco-r, written by `make
-views` in signoff-p. Release 1.4 carried the views of eco-n, and releases
+The views of the final layout are those of run eco-s, written by `make
+views` in signoff-q. Release 1.4 carried the views of eco-n, and releases
 1.3, 1.2, 1.1 and 1.0 those of eco-h, eco-e, eco-d and eco-c. Run `make
 views` to rebuild them from the committed files.
 
@@ -223,13 +230,13 @@ SPEF in that session. doc/flow.rst describes how each file is made.
 
 | File | Content | Run |
 | --- | --- | --- |
-| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-r |
-| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-r |
-| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-r |
-| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-r |
-| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-r |
-| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-r |
-| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-r |
+| `typhoon_acq.gds` | layout, a copy of `6_final.gds` | eco-s |
+| `typhoon_acq.lef` | abstract: pins on the north, east and west sides, VDD and VSS on M9, M7 obstructed only by the block's own wires | eco-s |
+| `typhoon_acq.v` | netlist without supply pins, taps and fill | eco-s |
+| `typhoon_acq_pg.v` | netlist with VDD and VSS, every cell | eco-s |
+| `typhoon_acq_ss.spef`, `typhoon_acq_tt.spef`, `typhoon_acq_ff.spef` | parasitics for each corner | eco-s |
+| `typhoon_acq_func.sdc`, `typhoon_acq_shift.sdc` | constraints of the functional and the shift mode | eco-s |
+| `typhoon_acq_ss.lib`, `typhoon_acq_tt.lib`, `typhoon_acq_ff.lib` | timing models at SS, TT and FF | eco-s |
 
 ## Documents
 
