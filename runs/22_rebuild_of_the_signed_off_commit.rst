@@ -139,6 +139,7 @@ Not checked
 
 The views leave 1,202 of the 1,204 M7 band tracks free in the LEF, one
 fewer than those of eco-r, and the two obstructed tracks were not traced.
-The further DRC draws with other seeds were not run on this layout, so the
-deck ran on the 96 windows of sign-off's own draw. Setup at SS ends 0.3 ps
+Three further DRC draws (``signoff run --only drc --seed N`` for N = 2 to
+4, runs drc-q2 to drc-q4) passed, and with sign-off's own draw the deck has
+run on 249 of the 480 windows; the other 231 were not checked. Setup at SS ends 0.3 ps
 short of the ECO's 15 ps aim.

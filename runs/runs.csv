@@ -128,3 +128,7 @@ grt-i,f64a565,grt,2,104207,0.0,0.0,9.1,0,not run,27491,62,global route of cts-m 
 route-h,f64a565,route,2,104207,-8.3,-0.027,4.4,0,0,not recorded,not recorded,detailed route of grt-i on fourteen pinned threads in 2819 s: 0 violations and no antenna fault; worst clock pin 53.7 ps at TT and no load over Liberty's slew limit
 eco-s,f64a565,eco,2,104207,14.7,0.0,12.0,not run,not run,16442,61.9,make eco on route-h: no clock-buffer swap and no slew split needed; 804 cells to SLVT in two rounds (setup +15.1 ps) and 41 one flavour slower; 310 delay cells; eight rounds of the held route (732 640 477 449 234 251 118 58 s) with 0 checker markers at an ECO net at the end; held-wire check PASS (121227 untouched nets and 0 moved of 126472 components); flow to GDS and views 12158 s
 signoff-q,f64a565,signoff,2,104198,14.7,0.0,12.0,0,0,16442,61.9,SIGNOFF_RECORD=1 make signoff on eco-s: SIGNOFF PASS with 28 checks passing (2331 s at 8 jobs); setup +14.7 ps at SS; hold +12.0 ps at FF; clock-pin slew 53.9 ps at TT; port skew 39.4 ps; power 94.56 mW; drop 1.81 % on VDD and VSS at 1.0 times; 50702 stock DRC markers in 96 windows; own checks 18 of 19 (the IR pictures failed for want of Pillow and passed once it was installed: 2.26 % and 2.27 % at 1.25 times)
+ci-ab,2515bed,ci,2,not recorded,-20.1,-1.083,not run,not run,not run,24657,55.5,.ci/run in a fresh clone of main with the hand-off moved to eco-s (CI_JOBS=6 beside a DRC draw at two jobs): 12 of 12 steps passed in 1263 s
+drc-q2,2515bed,drc,2,not run,not run,not run,not run,not run,0,not run,not run,signoff run --only drc --seed 2 -j 2 on the GDS of eco-s (2094 s): drc PASS; 96 windows of which 73 not in sign-off's own draw; 52386 stock markers in 17 rules
+drc-q3,2515bed,drc,2,not run,not run,not run,not run,not run,0,not run,not run,signoff run --only drc --seed 3 -j 4 on the GDS of eco-s (1098 s): drc PASS; 47 new windows; 52197 stock markers in 17 rules
+drc-q4,2515bed,drc,2,not run,not run,not run,not run,not run,0,not run,not run,signoff run --only drc --seed 4 -j 4 on the GDS of eco-s (1126 s): drc PASS; 33 new windows; 54173 stock markers in 18 rules; with signoff-q and drc-q2 and drc-q3 the deck has run on 249 of the 480 windows (scripts/drc_windows.py)

@@ -61,7 +61,7 @@ target of 53 %, a listed miss (below). Releases 1.4 (eco-n), 1.3 (eco-h),
 | SLVT share | at most 25% | 6.2% (7,430 of 120,530 cells) | eco-s, `make counts` |
 | Static IR drop | 3% at 1.25 times peak power (sign-off's limit 2.4% at 1.0 times) | 1.81% on VDD and 1.81% on VSS at 1.0 times; 2.26% and 2.27% at 1.25 times (doc/images/ir_vdd.png and ir_vss.png) | signoff-q on eco-s, ir; `make ir-picture` |
 | Power at the workload | reported | 94.6 mW at TT, from 3248.8 to 8774.4 ns of the workload run | signoff-q on eco-s, power |
-| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (50,702 markers of the 18 rules that stock blocks break too) | signoff-q on eco-s |
+| DRC | no class beyond a stock block's | none, in the 96 of 480 windows that sign-off draws (50,702 markers of the 18 rules that stock blocks break too), nor in 249 windows with three more draws | signoff-q on eco-s; drc-q2 to drc-q4 |
 | LVS | ports and pins on their nets | 7 of 7 items (connectivity traced from the GDS; ASAP7 has no LVS deck; the SRAMs are traced to their LEF pins) | signoff-q on eco-s |
 | Routing | no marker, no open or short | no marker, open or short | signoff-q on eco-s |
 | Testbench, RTL | every run passes | 16 of 16 items, the 15 runs of `tb/run_bench.sh` in twelve sign-off runs | signoff-q on eco-s, bench |
@@ -154,10 +154,10 @@ Open:
   two band tracks are obstructed in the LEF although no block wire lies in a
   band (`make measure-layout`), which was not traced further (integration
   notes, section Routing over the block).
-- Sign-off's deck runs on 96 of the die's 480 windows. The further draws
-  with other seeds that covered 394 windows of the earlier layout (runs
-  drc-s2 to drc-s28, runs/16_final_clean_rebuild.rst) were not repeated on
-  this layout.
+- Sign-off's deck runs on 96 of the die's 480 windows. Three further draws
+  with seeds 2 to 4 passed on the GDS of eco-s, which brings the deck to
+  249 of the 480 windows (runs drc-q2 to drc-q4, `scripts/drc_windows.py`).
+  The other 231 windows were not checked on this layout.
 - The loop's rotation limit at w0 + 63 is 11 degrees, derived from the
   seed's rotation error and the noise at 15 dB. It cannot detect a frozen
   rotation loop, which only the payload phase check catches. Three mutants
